@@ -233,6 +233,10 @@ partial line, ``L = 1``         1                     0
 ``L = 0``                       0                     none
 =============================== ===================== ======================
 
+At most two flush lines are ever owed. When two frames owe them (a full frame,
+then a ``sof`` after one line), they run in frame order. A frame with no
+complete line gives no output, no FRAME_COUNT step and no FRAME_DONE.
+
 In every case the source row of an operand is found at a fixed place: an output
 row computed during the ``n``-th line since the frame's ``sof`` (padded and flush
 lines included, from 0) finds source row ``s`` at window row ``n - s``, where 0
@@ -245,6 +249,7 @@ A pixel that arrives when no frame is open (before the first ``sof``, or after
 ``H`` lines) is accepted and dropped, and sets ``EXTRA_LINE``. For the flush
 logic a dropped pixel counts as a pause. An ``in_eol`` on any column but
 ``W - 1``, or a missing one there, sets ``EOL_MISMATCH`` and changes nothing else.
+Only pixels of an open frame are checked.
 
 Arithmetic
 ----------
@@ -403,9 +408,10 @@ offset name            access fields                                            
                               [27:24] ramp shift
 ====== =============== ====== =================================================== ============
 
-- A write to STRIPE_WIDTH stores the value with bit 0 cleared and clamped to 8
-  to 1,024; FRAME_HEIGHT is clamped to 5 to 8,191; a CURVE alpha above 32 is
-  stored as 32. Reads return the stored value.
+- A write takes the field's bits first. STRIPE_WIDTH then stores the value
+  with bit 0 cleared and clamped to 8 to 1,024, FRAME_HEIGHT is clamped to 5 to
+  8,191, and a CURVE alpha above 32 is stored as 32. Reads return the stored
+  value.
 - CURVE[n] resets to position ``1024*n``, alpha ``min(32, 3*n)`` and ramp shift 10.
 - FRAME_COUNT counts frames whose last output pixel has been taken, and wraps.
   BUSY is high from a frame's ``sof`` until its last output pixel is taken.
