@@ -1,0 +1,2066 @@
+`timescale 1ns/1ps
+
+module fcs_tb;
+
+  // REGISTER MAP
+  localparam logic [7:0] ADDR_ID              = 8'h00;
+  localparam logic [7:0] ADDR_CTRL            = 8'h04;
+  localparam logic [7:0] ADDR_COMMIT          = 8'h08;
+  localparam logic [7:0] ADDR_STATUS          = 8'h0C;
+  localparam logic [7:0] ADDR_IRQ_ENABLE      = 8'h10;
+  localparam logic [7:0] ADDR_IRQ_STATUS      = 8'h14;
+  localparam logic [7:0] ADDR_STRIPE_WIDTH    = 8'h20;
+  localparam logic [7:0] ADDR_FRAME_HEIGHT    = 8'h24;
+  localparam logic [7:0] ADDR_CHROMA_GAIN     = 8'h30;
+  localparam logic [7:0] ADDR_SELECT_RATIO    = 8'h34;
+  localparam logic [7:0] ADDR_DISPARITY_FLOOR = 8'h38;
+  localparam logic [7:0] ADDR_VARIANCE_FLOOR  = 8'h3C;
+  localparam logic [7:0] ADDR_DIR_GAIN        = 8'h40;
+  localparam logic [7:0] ADDR_CURVE           = 8'h80;
+
+  localparam logic [31:0] STICKY_MASK = 32'h0700_0000;
+  localparam int NUM_SETTINGS = 31;
+
+  // SIZES AND MODES
+  localparam int IN_MAX = 65536;
+  localparam int OUT_MAX = 65536;
+  localparam int REG_MAX = 4096;
+  localparam int T_MAX = 128;
+  localparam int NO_LIMIT = 1 << 30;
+  localparam logic [63:0] LIST_END = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  localparam int GAP_FULL = 0;
+  localparam int GAP_RANDOM = 1;
+  localparam int GAP_BLANK = 2;
+  localparam int OUT_ALWAYS = 0;
+  localparam int OUT_RANDOM = 1;
+  localparam int OUT_DIRECTED = 2;
+
+  // PORTS
+  logic        pix_clk = 1'b0;
+  logic        pix_rst_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  logic [11:0] in_raw = '0;
+  logic [11:0] in_y = '0;
+  logic [11:0] in_cb = '0;
+  logic [11:0] in_cr = '0;
+  logic        in_sof = 1'b0;
+  logic        in_eol = 1'b0;
+  logic [1:0]  in_edge = '0;
+  logic        out_valid;
+  logic        out_ready = 1'b0;
+  logic [11:0] out_y;
+  logic [11:0] out_cb;
+  logic [11:0] out_cr;
+  logic        out_sof;
+  logic        out_eol;
+  logic [1:0]  out_edge;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        hsel = 1'b0;
+  logic [7:0]  haddr = '0;
+  logic [1:0]  htrans = '0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'b010;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic        hready_block = 1'b0;   // another slave holding the bus
+
+  assign hready = hreadyout & ~hready_block;
+
+  fcs dut (
+    .pix_clk   (pix_clk),
+    .pix_rst_n (pix_rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_raw    (in_raw),
+    .in_y      (in_y),
+    .in_cb     (in_cb),
+    .in_cr     (in_cr),
+    .in_sof    (in_sof),
+    .in_eol    (in_eol),
+    .in_edge   (in_edge),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_y     (out_y),
+    .out_cb    (out_cb),
+    .out_cr    (out_cr),
+    .out_sof   (out_sof),
+    .out_eol   (out_eol),
+    .out_edge  (out_edge),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .irq       (irq),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  string cases_dir = "tests/cases";
+  int    seed = 1;
+  int    directions = 4;
+  real   pix_period_ns = 0.889;
+  real   pix_high_ns;
+  real   pix_low_ns;
+  real   hclk_half_ns = 1.25;
+
+  // ERRORS
+  int errors = 0;
+  int mismatches = 0;
+  int show = 8;                 // mismatches printed per pass
+  bit monitors_on = 1'b0;
+
+  task automatic error(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+  endtask
+
+  // RANDOM NUMBERS
+  // Own generators keep every run repeatable on every simulator, and the
+  // pixel side has its own so that it never races the main sequence.
+  int unsigned main_state = 32'h1;
+  int unsigned pix_state = 32'h2;
+
+  function automatic int unsigned xorshift(input int unsigned value);
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  function automatic int main_range(input int low, input int high);
+    main_state = xorshift(main_state);
+    return low + int'(main_state % (high - low + 1));
+  endfunction
+
+  function automatic int pix_range(input int low, input int high);
+    pix_state = xorshift(pix_state);
+    return low + int'(pix_state % (high - low + 1));
+  endfunction
+
+  // CLOCKS
+  int pix_cycle = 0;
+  int hclk_cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", pix_period_ns));
+    pix_high_ns = $floor(pix_period_ns * 500.0 + 0.5) / 1000.0;
+    pix_low_ns = pix_period_ns - pix_high_ns;
+    #0.137;
+    forever begin
+      pix_clk = 1'b1;
+      #(pix_high_ns);
+      pix_clk = 1'b0;
+      #(pix_low_ns);
+    end
+  end
+
+  // The fabric clock starts on an odd offset so that its edges walk across
+  // the pixel clock instead of lining up with it.
+  initial begin
+    #0.911;
+    forever begin
+      hclk = 1'b1;
+      #(hclk_half_ns);
+      hclk = 1'b0;
+      #(hclk_half_ns);
+    end
+  end
+
+  always @(posedge pix_clk) pix_cycle <= pix_cycle + 1;
+  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+
+  task automatic wait_hclk(input int cycles);
+    repeat (cycles) @(negedge hclk);
+  endtask
+
+  task automatic wait_pix(input int cycles);
+    repeat (cycles) @(negedge pix_clk);
+  endtask
+
+  // WATCHDOG
+  realtime progress_time = 0;
+  realtime watchdog_ns = 60000.0;
+  realtime run_limit_ns = 3000000.0;
+
+  initial begin
+    forever begin
+      #(1000.0);
+      if ($realtime - progress_time > watchdog_ns) begin
+        $display("ERROR %0.1f ns: no progress for %0.0f ns (input %0d of %0d, output %0d of %0d)",
+                 $realtime, watchdog_ns, px_idx - px_start, px_end - px_start,
+                 ox_idx - ox_start, ox_end - ox_start);
+        $display("BENCH FAIL watchdog in test %s", test_name);
+        $finish;
+      end
+      if ($realtime > run_limit_ns) begin
+        $display("BENCH FAIL run limit of %0.0f ns reached in test %s", run_limit_ns, test_name);
+        $finish;
+      end
+    end
+  end
+
+  // CASE STORAGE
+  logic [63:0] in_mem [IN_MAX];
+  logic [63:0] out_mem [OUT_MAX];
+  logic [63:0] reg_mem [REG_MAX];
+  logic [63:0] load_mem [REG_MAX];
+  logic [63:0] status_mem [2];
+  int          in_accept_cycle [IN_MAX];
+  int          out_cycle [OUT_MAX];
+
+  int          pass_in_count = 0;
+  int          pass_out_count = 0;
+  int          pass_reg_count = 0;
+  int          pass_sofs = 0;          // sof words in the stream
+  int          pass_frame_count = 0;   // expected FRAME_COUNT steps
+  int          pass_width = 1024;
+  int          pass_height = 4320;
+  int          frame_lines [256];      // complete lines of each input frame
+  int          frame_widths [256];
+  bit          frame_repeat [256];     // a register written twice for the frame
+  int          frame_out_start [256];  // its first pixel in the expected output
+  logic [31:0] pass_sticky = '0;
+  bit          pass_status_known = 1'b1;
+  string       pass_names = "";
+
+  function automatic bit in_is_sof(input int index);
+    return in_mem[index][51];
+  endfunction
+
+  function automatic bit in_is_eol(input int index);
+    return in_mem[index][50];
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic pass_clear();
+    pass_in_count = 0;
+    pass_out_count = 0;
+    pass_reg_count = 0;
+    pass_sofs = 0;
+    pass_frame_count = 0;
+    pass_width = 1024;
+    pass_height = 4320;
+    pass_sticky = '0;
+    pass_status_known = 1'b1;
+    pass_names = "";
+  endtask
+
+  // Appends one case to the pass, so that several cases can run back to
+  // back. Frame numbers of the settings are shifted by the sof words that
+  // the earlier cases of the pass hold.
+  task automatic do_append(input string name);
+    string path;
+    int    count;
+    int    frame;
+    int    first;
+    int    pixels;
+    int    outputs;
+
+    pass_names = (pass_names == "") ? name : {pass_names, "+", name};
+
+    path = {cases_dir, "/", name, ".in.hex"};
+    if (!file_exists(path)) begin
+      error($sformatf("missing case file %s", path));
+      return;
+    end
+    for (int i = pass_in_count; i < IN_MAX; i++)
+      in_mem[i] = LIST_END;
+    $readmemh(path, in_mem, pass_in_count);
+    count = 0;
+    while (pass_in_count + count < IN_MAX && in_mem[pass_in_count + count] != LIST_END)
+      count++;
+    frame = pass_sofs;
+    first = pass_in_count;
+    for (int i = pass_in_count; i < pass_in_count + count; i++)
+      if (in_is_sof(i))
+        pass_sofs++;
+    pass_in_count += count;
+
+    path = {cases_dir, "/", name, ".out.hex"};
+    if (!file_exists(path)) begin
+      error($sformatf("missing case file %s", path));
+      return;
+    end
+    for (int i = pass_out_count; i < OUT_MAX; i++)
+      out_mem[i] = LIST_END;
+    $readmemh(path, out_mem, pass_out_count);
+    count = 0;
+    while (pass_out_count + count < OUT_MAX && out_mem[pass_out_count + count] != LIST_END)
+      count++;
+    pass_out_count += count;
+
+    path = {cases_dir, "/", name, ".reg.hex"};
+    if (!file_exists(path)) begin
+      error($sformatf("missing case file %s", path));
+      return;
+    end
+    for (int i = 0; i < REG_MAX; i++)
+      load_mem[i] = LIST_END;
+    $readmemh(path, load_mem);
+    for (int i = 0; i < REG_MAX && load_mem[i] != LIST_END; i++) begin
+      reg_mem[pass_reg_count] = load_mem[i];
+      reg_mem[pass_reg_count][63:48] = 16'(int'(load_mem[i][63:48]) + frame);
+      pass_reg_count++;
+    end
+
+    // Complete lines of each frame, from the width and height in force at
+    // its sof. Pixels past FRAME_HEIGHT lines, or before the first sof,
+    // are dropped.
+    outputs = (frame > 0) ? frame_out_start[frame - 1] + frame_lines[frame - 1] * frame_widths[frame - 1] : 0;
+    for (int f = frame; f < pass_sofs && f < 256; f++) begin
+      for (int i = 0; i < pass_reg_count; i++) begin
+        if (int'(reg_mem[i][63:48]) == f && reg_mem[i][47:40] == ADDR_STRIPE_WIDTH)
+          pass_width = int'(stored_value(ADDR_STRIPE_WIDTH, reg_mem[i][31:0]));
+        if (int'(reg_mem[i][63:48]) == f && reg_mem[i][47:40] == ADDR_FRAME_HEIGHT)
+          pass_height = int'(stored_value(ADDR_FRAME_HEIGHT, reg_mem[i][31:0]));
+      end
+      while (!in_is_sof(first))
+        first++;
+      pixels = 1;
+      while (first + pixels < pass_in_count && !in_is_sof(first + pixels))
+        pixels++;
+      frame_widths[f] = pass_width;
+      frame_repeat[f] = 1'b0;
+      for (int i = 0; i < pass_reg_count; i++)
+        for (int k = 0; k < i; k++)
+          if (int'(reg_mem[i][63:48]) == f && int'(reg_mem[k][63:48]) == f
+              && reg_mem[i][47:40] == reg_mem[k][47:40])
+            frame_repeat[f] = 1'b1;
+      frame_lines[f] = (pixels / pass_width < pass_height) ? pixels / pass_width : pass_height;
+      frame_out_start[f] = outputs;
+      outputs += frame_lines[f] * pass_width;
+      first += pixels;
+    end
+    if (outputs != pass_out_count)
+      error($sformatf("%s: its frames give %0d output pixels, the expected output holds %0d",
+                      pass_names, outputs, pass_out_count));
+
+    path = {cases_dir, "/", name, ".status.hex"};
+    if (file_exists(path)) begin
+      status_mem[0] = '0;
+      $readmemh(path, status_mem);
+      pass_frame_count += int'(status_mem[0][15:0]);
+      pass_sticky |= status_mem[0][31:0] & STICKY_MASK;
+    end else begin
+      pass_status_known = 1'b0;
+    end
+  endtask
+
+  function automatic bit frame_has_settings(input int frame);
+    for (int i = 0; i < pass_reg_count; i++)
+      if (int'(reg_mem[i][63:48]) == frame)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int next_settings_frame(input int frame);
+    int next;
+    next = NO_LIMIT;
+    for (int i = 0; i < pass_reg_count; i++)
+      if (int'(reg_mem[i][63:48]) > frame && int'(reg_mem[i][63:48]) < next)
+        next = int'(reg_mem[i][63:48]);
+    return next;
+  endfunction
+
+  // PIXEL SIDE
+  // Everything on the pixel ports happens at the falling edge: the outputs
+  // seen there are the ones the next rising edge takes, and the inputs
+  // driven there hold for half a cycle on either side of it.
+  bit px_run = 1'b0;
+  bit px_abort = 1'b0;          // reset under way: keep offering, count nothing
+  bit px_probe = 1'b0;          // offer the next word, it must not be taken
+  bit px_lookahead = 1'b0;      // hold a frame's last pixel, not the next sof
+  int px_gap_mode = GAP_FULL;
+  int px_idx = 0;
+  int px_start = 0;
+  int px_end = 0;
+  int px_sofs = 0;              // sof words taken in this pass
+  int px_ready_frames = NO_LIMIT;
+  int px_gap_left = 0;
+  int px_hold = 0;
+  int px_hold_limit = 20000;
+  bit px_offering = 1'b0;
+  int px_first_accept = -1;
+  int px_last_accept = -1;
+  int px_probe_cycles = 0;
+  int px_frame_gaps = 0;        // frame gaps so far, to walk through every kind
+
+  bit ox_run = 1'b0;
+  int ox_mode = OUT_ALWAYS;
+  bit ox_stop = 1'b0;           // main sequence holds out_ready low
+  int ox_idx = 0;
+  int ox_start = 0;
+  int ox_end = 0;
+  int ox_frame = -1;
+  int ox_row = 0;
+  int ox_col = 0;
+  int ox_stall_spacing = 11;
+  int ox_stall_events = 0;
+  int ox_stall_delay = 0;
+  int ox_stall_left = 0;
+  int ox_unexpected = 0;
+  bit ox_fresh = 1'b1;
+  bit ox_was_held = 1'b0;
+  logic [39:0] ox_held_word = '0;
+  int pix_resets = 0;
+  int ox_held_resets = 0;
+
+  bit rst_low_at_edge = 1'b1;
+
+  always @(posedge pix_clk) rst_low_at_edge <= !pix_rst_n;
+
+  function automatic string pixel_text(input logic [39:0] word);
+    return $sformatf("y %0d cb %0d cr %0d sof %0d eol %0d edge %0d",
+                     word[35:24], $signed(word[23:12]), $signed(word[11:0]),
+                     word[39], word[38], word[37:36]);
+  endfunction
+
+  task automatic schedule_gap(input int index);
+    int choice;
+    px_gap_left = 0;
+    if (px_gap_mode == GAP_RANDOM) begin
+      if (pix_range(0, 99) < 25)
+        px_gap_left = (pix_range(0, 15) == 0) ? pix_range(10, 70) : pix_range(1, 6);
+    end else if (px_gap_mode == GAP_BLANK && index + 1 < px_end) begin
+      choice = pix_range(0, 7);
+      if (in_is_sof(index + 1)) begin
+        choice = px_frame_gaps % 8;
+        px_frame_gaps++;
+        case (choice)
+          0: px_gap_left = 0;
+          1: px_gap_left = 1;
+          2: px_gap_left = 6;
+          3: px_gap_left = 33;
+          4: px_gap_left = 70;
+          5: px_gap_left = 131;
+          6: px_gap_left = 200;
+          default: px_gap_left = 400;
+        endcase
+      end else if (in_is_eol(index)) begin
+        case (choice)
+          0: px_gap_left = 0;
+          1: px_gap_left = 1;
+          2: px_gap_left = 2;
+          3: px_gap_left = 3;
+          4: px_gap_left = 7;
+          5: px_gap_left = 20;
+          6: px_gap_left = 45;
+          default: px_gap_left = 90;
+        endcase
+      end
+    end
+  endtask
+
+  task automatic drive_pixel(input logic [63:0] word);
+    {in_sof, in_eol, in_edge} = word[51:48];
+    in_raw = word[47:36];
+    in_y = word[35:24];
+    in_cb = word[23:12];
+    in_cr = word[11:0];
+  endtask
+
+  function automatic logic [31:0] pix_junk();
+    pix_state = xorshift(pix_state);
+    return pix_state;
+  endfunction
+
+  task automatic drive_junk();
+    logic [63:0] word;
+    word = {pix_junk(), pix_junk()};
+    drive_pixel(word);
+  endtask
+
+  always @(negedge pix_clk) begin
+    logic [39:0] got;
+    logic [39:0] expected;
+    bit          take;
+
+    // Reset rule: no port takes a transfer while the pixel side is in reset.
+    if (monitors_on && !pix_rst_n && rst_low_at_edge) begin
+      if (in_ready)
+        error("in_ready high during pixel reset");
+      if (out_valid)
+        error("out_valid high during pixel reset");
+    end
+
+    // OUTPUT PORT
+    if (ox_stop) begin
+      out_ready = 1'b0;
+    end else if (ox_mode == OUT_RANDOM) begin
+      if (ox_stall_left > 0) begin
+        out_ready = 1'b0;
+        ox_stall_left--;
+      end else if (pix_range(0, 99) < 20) begin
+        out_ready = 1'b0;
+        ox_stall_left = (pix_range(0, 9) == 0) ? pix_range(20, 60) : pix_range(0, 5);
+      end else begin
+        out_ready = 1'b1;
+      end
+    end else if (ox_mode == OUT_DIRECTED) begin
+      if (ox_stall_delay > 0) begin
+        out_ready = 1'b1;
+        ox_stall_delay--;
+      end else if (ox_stall_left > 0) begin
+        out_ready = 1'b0;
+        ox_stall_left--;
+      end else begin
+        out_ready = 1'b1;
+      end
+    end else begin
+      out_ready = 1'b1;
+    end
+
+    got = {out_sof, out_eol, out_edge, out_y, out_cb, out_cr};
+    if (monitors_on && pix_rst_n && !px_abort) begin
+      if (ox_was_held && ox_held_resets == pix_resets) begin
+        if (!out_valid)
+          error("out_valid fell while out_ready was low");
+        else if (got != ox_held_word)
+          error($sformatf("output changed while held: %s, then %s",
+                          pixel_text(ox_held_word), pixel_text(got)));
+      end
+      if (out_valid) begin
+        if (ox_run && ox_idx < ox_end) begin
+          if (ox_fresh)
+            out_cycle[ox_idx] = pix_cycle;
+          if (out_ready) begin
+            expected = out_mem[ox_idx][39:0];
+            if (expected[39]) begin
+              ox_frame++;
+              ox_row = 0;
+              ox_col = 0;
+            end
+            if (got != expected) begin
+              mismatches++;
+              if (mismatches <= show)
+                $display("MISMATCH %0.1f ns: %s output %0d, output frame %0d row %0d col %0d: got %s, expected %s",
+                         $realtime, pass_names, ox_idx - ox_start, ox_frame, ox_row, ox_col,
+                         pixel_text(got), pixel_text(expected));
+            end
+            if (expected[38]) begin
+              ox_row++;
+              ox_col = 0;
+            end else begin
+              ox_col++;
+            end
+            ox_idx++;
+            progress_time = $realtime;
+          end
+        end else begin
+          ox_unexpected++;
+          if (ox_unexpected <= 4)
+            error($sformatf("output with none expected (%s): %s", pass_names, pixel_text(got)));
+          else
+            errors++;
+        end
+      end
+      ox_was_held = out_valid && !out_ready;
+      ox_held_word = got;
+      ox_held_resets = pix_resets;
+      ox_fresh = !out_valid || out_ready;
+    end else begin
+      ox_was_held = 1'b0;
+      ox_fresh = 1'b1;
+    end
+
+    // INPUT PORT
+    if (px_abort && px_run) begin
+      drive_pixel(in_mem[px_idx]);
+      in_valid = 1'b1;
+    end else if (px_abort) begin
+      in_valid = 1'b0;
+      drive_junk();
+    end else if (px_probe) begin
+      drive_pixel(in_mem[px_idx]);
+      in_valid = 1'b1;
+      px_probe_cycles++;
+      if (in_ready)
+        error("in_ready high with ENABLE clear");
+    end else if (px_run && px_idx < px_end) begin
+      if (!px_offering) begin
+        take = 1'b1;
+        if (px_gap_left > 0) begin
+          px_gap_left--;
+          take = 1'b0;
+        end else if (in_is_sof(px_idx) && px_sofs >= px_ready_frames) begin
+          take = 1'b0;
+        end else if (px_lookahead && !in_is_sof(px_idx) && px_idx + 1 < px_end && in_is_sof(px_idx + 1)
+                     && px_sofs >= px_ready_frames && !frame_repeat[px_sofs] && px_hold < px_hold_limit) begin
+          px_hold++;
+          take = 1'b0;
+        end
+        if (take) begin
+          px_offering = 1'b1;
+          px_hold = 0;
+        end
+      end
+      if (px_offering) begin
+        drive_pixel(in_mem[px_idx]);
+        in_valid = 1'b1;
+        if (in_ready) begin
+          in_accept_cycle[px_idx] = pix_cycle + 1;
+          if (px_first_accept < 0)
+            px_first_accept = pix_cycle + 1;
+          px_last_accept = pix_cycle + 1;
+          if (in_is_sof(px_idx))
+            px_sofs++;
+          if (ox_mode == OUT_DIRECTED && (px_idx - px_start) % ox_stall_spacing == ox_stall_spacing - 1
+              && ox_stall_left == 0 && ox_stall_delay == 0) begin
+            ox_stall_delay = ox_stall_events % 4;
+            ox_stall_left = 1 + (ox_stall_events * 5) % 6;
+            ox_stall_events++;
+          end
+          schedule_gap(px_idx);
+          px_idx++;
+          px_offering = 1'b0;
+          progress_time = $realtime;
+        end
+      end else begin
+        in_valid = 1'b0;
+        drive_junk();
+      end
+    end else begin
+      in_valid = 1'b0;
+      drive_junk();
+    end
+  end
+
+  // AHB-LITE MASTER
+  // A batch is a list of single transfers. Each transfer takes its address
+  // phase after t_gap idle cycles, so gap 0 puts it in the data phase of the
+  // one before. Every data phase is checked: OKAY in one cycle, or ERROR
+  // with hreadyout low in the first cycle and high in the second.
+  logic [7:0]  t_addr [T_MAX];
+  logic        t_write [T_MAX];
+  logic [2:0]  t_size [T_MAX];
+  logic [1:0]  t_trans [T_MAX];
+  logic        t_sel [T_MAX];
+  logic [31:0] t_wdata [T_MAX];
+  int          t_gap [T_MAX];
+  logic        t_resp [T_MAX];
+  logic [31:0] t_rdata [T_MAX];
+  bit          t_release_reset = 1'b0;  // raise hresetn with the first address phase
+  int          t_reset_index = -1;      // lower hresetn t_reset_delay cycles into this data phase
+  int          t_reset_delay = 0;
+  int          t_reset_cycle = 0;
+  int          t_count = 0;
+  bit          ahb_active = 1'b0;
+
+  task automatic t_clear();
+    t_count = 0;
+  endtask
+
+  task automatic t_add(input logic [7:0] addr, input logic write, input logic [31:0] data,
+                       input int gap = 0, input logic [2:0] size = 3'b010,
+                       input logic [1:0] trans = 2'b10, input logic sel = 1'b1);
+    if (t_count == T_MAX) begin
+      error("too many transfers in one batch");
+      return;
+    end
+    t_addr[t_count] = addr;
+    t_write[t_count] = write;
+    t_wdata[t_count] = data;
+    t_gap[t_count] = gap;
+    t_size[t_count] = size;
+    t_trans[t_count] = trans;
+    t_sel[t_count] = sel;
+    t_resp[t_count] = 1'b0;
+    t_rdata[t_count] = '0;
+    t_count++;
+  endtask
+
+  task automatic bus_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr = 8'(main_range(0, 255));
+    hsize = 3'b010;
+  endtask
+
+  bit t_go = 1'b0;
+
+  task automatic ahb_batch();
+    t_go = 1'b1;
+    wait (!t_go);
+  endtask
+
+  initial begin : ahb_engine
+    int next;
+    int phase;
+    int idle;
+    int countdown;
+    bit error_first [T_MAX];
+    bit seen_ready;
+    bit seen_resp;
+
+    forever begin
+      wait (t_go);
+      ahb_active = 1'b1;
+      next = 0;
+      phase = -1;
+      idle = (t_count > 0) ? t_gap[0] : 0;
+      countdown = -1;
+      for (int i = 0; i < t_count; i++)
+        error_first[i] = 1'b0;
+
+      while (next < t_count || phase >= 0 || countdown >= 0) begin
+        @(negedge hclk);
+        if (phase >= 0 && t_write[phase])
+          hwdata = t_wdata[phase];
+        if (phase >= 0 && phase == t_reset_index && !error_first[phase]) begin
+          countdown = t_reset_delay;
+          t_reset_index = -1;
+        end
+        if (countdown == 0) begin
+          hresetn = 1'b0;
+          t_reset_cycle = hclk_cycle;
+        end
+        if (countdown >= 0)
+          countdown--;
+        seen_ready = hreadyout;
+        seen_resp = hresp;
+        if (phase >= 0) begin
+          if (!seen_ready) begin
+            if (!seen_resp)
+              error($sformatf("wait state on transfer to 0x%02h", t_addr[phase]));
+            else if (error_first[phase])
+              error($sformatf("ERROR response to 0x%02h longer than two cycles", t_addr[phase]));
+            error_first[phase] = 1'b1;
+          end else begin
+            if (seen_resp && !error_first[phase])
+              error($sformatf("one-cycle ERROR response to 0x%02h", t_addr[phase]));
+            if (!seen_resp && error_first[phase])
+              error($sformatf("OKAY after a first ERROR cycle on 0x%02h", t_addr[phase]));
+            t_resp[phase] = seen_resp;
+            t_rdata[phase] = hrdata;
+            progress_time = $realtime;
+          end
+        end else if (!seen_ready || (seen_resp && hresetn)) begin
+          error("hreadyout low or hresp high with no transfer");
+        end
+
+        if (seen_ready) begin
+          if (next < t_count && idle == 0) begin
+            if (t_release_reset)
+              hresetn = 1'b1;
+            t_release_reset = 1'b0;
+            hsel = t_sel[next];
+            htrans = t_trans[next];
+            haddr = t_addr[next];
+            hwrite = t_write[next];
+            hsize = t_size[next];
+            phase = next;
+            next++;
+            if (next < t_count)
+              idle = t_gap[next];
+          end else begin
+            bus_idle();
+            phase = -1;
+            if (idle > 0)
+              idle--;
+          end
+        end
+      end
+      @(negedge hclk);
+      ahb_active = 1'b0;
+      t_go = 1'b0;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (monitors_on && !ahb_active) begin
+      if (!hreadyout)
+        error("hreadyout low on an idle bus");
+      if (hresetn && hresp)
+        error("hresp high on an idle bus");
+    end
+  end
+
+  task automatic ahb_write(input logic [7:0] addr, input logic [31:0] data, output logic resp);
+    t_clear();
+    t_add(addr, 1'b1, data, 1);
+    ahb_batch();
+    resp = t_resp[0];
+  endtask
+
+  task automatic ahb_read(input logic [7:0] addr, output logic [31:0] data, output logic resp);
+    t_clear();
+    t_add(addr, 1'b0, 32'h0, 1);
+    ahb_batch();
+    data = t_rdata[0];
+    resp = t_resp[0];
+  endtask
+
+  // REGISTER RULES
+  logic [31:0] shadow [64];
+
+  function automatic logic [7:0] setting_addr(input int index);
+    if (index == 0)
+      return ADDR_CTRL;
+    if (index == 1)
+      return ADDR_STRIPE_WIDTH;
+    if (index == 2)
+      return ADDR_FRAME_HEIGHT;
+    if (index < 7)
+      return 8'(ADDR_CHROMA_GAIN + 4 * (index - 3));
+    if (index < 15)
+      return 8'(ADDR_DIR_GAIN + 4 * (index - 7));
+    return 8'(ADDR_CURVE + 4 * (index - 15));
+  endfunction
+
+  function automatic bit is_setting(input logic [7:0] addr);
+    for (int i = 0; i < NUM_SETTINGS; i++)
+      if (setting_addr(i) == addr)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit is_mapped(input logic [7:0] addr);
+    return is_setting(addr) || addr == ADDR_ID || addr == ADDR_COMMIT || addr == ADDR_STATUS
+           || addr == ADDR_IRQ_ENABLE || addr == ADDR_IRQ_STATUS;
+  endfunction
+
+  function automatic logic [31:0] id_value();
+    return {16'h0FC5, 8'h10, 8'(directions)};
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [7:0] addr);
+    int knot;
+    if (addr == ADDR_ID)
+      return id_value();
+    if (addr == ADDR_STRIPE_WIDTH)
+      return 32'd1024;
+    if (addr == ADDR_FRAME_HEIGHT)
+      return 32'd4320;
+    if (addr == ADDR_CHROMA_GAIN || addr == ADDR_DISPARITY_FLOOR || addr == ADDR_VARIANCE_FLOOR)
+      return 32'd64;
+    if (addr == ADDR_SELECT_RATIO)
+      return 32'd32;
+    if (addr >= ADDR_DIR_GAIN && addr < ADDR_DIR_GAIN + 32)
+      return (int'(addr - ADDR_DIR_GAIN) / 4 < directions) ? 32'd64 : 32'd0;
+    if (addr >= ADDR_CURVE && addr < ADDR_CURVE + 64) begin
+      knot = int'(addr - ADDR_CURVE) / 4;
+      return (32'd10 << 24) | (32'((3 * knot > 32) ? 32 : 3 * knot) << 16) | 32'(1024 * knot);
+    end
+    return 32'd0;
+  endfunction
+
+  // Value a setting holds after a write of data. Bits outside a field are
+  // ignored, so the clamps apply to the field alone.
+  function automatic logic [31:0] stored_value(input logic [7:0] addr, input logic [31:0] data);
+    int value;
+    if (addr == ADDR_CTRL)
+      return data & 32'h3F;
+    if (addr == ADDR_STRIPE_WIDTH) begin
+      value = int'(data[10:0]) & ~1;
+      return 32'((value < 8) ? 8 : (value > 1024) ? 1024 : value);
+    end
+    if (addr == ADDR_FRAME_HEIGHT) begin
+      value = int'(data[12:0]);
+      return 32'((value < 5) ? 5 : value);
+    end
+    if (addr == ADDR_CHROMA_GAIN || addr == ADDR_SELECT_RATIO)
+      return data & 32'hFF;
+    if (addr == ADDR_DISPARITY_FLOOR || addr == ADDR_VARIANCE_FLOOR)
+      return data & 32'hFFFF;
+    if (addr >= ADDR_DIR_GAIN && addr < ADDR_DIR_GAIN + 32)
+      return (int'(addr - ADDR_DIR_GAIN) / 4 < directions) ? (data & 32'hFF) : 32'd0;
+    if (addr >= ADDR_CURVE && addr < ADDR_CURVE + 64)
+      return {4'h0, data[27:24], 2'b00, (data[21:16] > 6'd32) ? 6'd32 : data[21:16], data[15:0]};
+    return 32'd0;
+  endfunction
+
+  task automatic shadow_reset();
+    for (int i = 0; i < 64; i++)
+      shadow[i] = reset_value(8'(4 * i));
+  endtask
+
+  task automatic write_expect(input logic [7:0] addr, input logic [31:0] data, input logic expect_error,
+                              input string what);
+    logic resp;
+    ahb_write(addr, data, resp);
+    if (resp != expect_error)
+      error($sformatf("%s: write of 0x%08h to 0x%02h got %s", what, data, addr, resp ? "ERROR" : "OKAY"));
+    if (!resp && is_setting(addr))
+      shadow[addr >> 2] = stored_value(addr, data);
+  endtask
+
+  task automatic read_expect(input logic [7:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    logic        resp;
+    ahb_read(addr, data, resp);
+    if (resp)
+      error($sformatf("%s: read of 0x%02h got ERROR", what, addr));
+    else if (data !== value)
+      error($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, addr, data, value));
+  endtask
+
+  task automatic read_value(input logic [7:0] addr, output logic [31:0] data);
+    logic resp;
+    ahb_read(addr, data, resp);
+    if (resp)
+      error($sformatf("read of 0x%02h got ERROR", addr));
+  endtask
+
+  bit pending_stuck = 1'b0;
+
+  task automatic wait_pending_clear(input int limit_hclk = 40000);
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    pending_stuck = 1'b0;
+    forever begin
+      read_value(ADDR_COMMIT, data);
+      if (!data[0])
+        return;
+      if (waited > limit_hclk) begin
+        error($sformatf("PENDING still set after %0d hclk cycles", waited));
+        pending_stuck = 1'b1;
+        return;
+      end
+      wait_hclk(6);
+      waited += 9;
+    end
+  endtask
+
+  task automatic check_settings(input string what);
+    for (int i = 0; i < NUM_SETTINGS; i++)
+      read_expect(setting_addr(i), shadow[setting_addr(i) >> 2], what);
+  endtask
+
+  // COMMITS
+  bit probe_commits = 1'b0;
+  bit probe_open = 1'b0;
+  logic [7:0] probe_first = ADDR_CHROMA_GAIN;
+  logic [7:0] probe_second = ADDR_CURVE + 8'h0C;
+
+  // Writes the settings of one frame of the pass and commits them, after
+  // the sof of the frame before has been taken so that it cannot take them.
+  // By default the commit follows as soon as PENDING allows. With
+  // commit_late it waits until the frame before has sent its first output
+  // pixel, where that does not need the next frame's lines.
+  bit commit_late = 1'b0;
+
+  task automatic settings_batch(input int frame, input int from, input int upto);
+    t_clear();
+    for (int i = from; i < upto; i++)
+      if (int'(reg_mem[i][63:48]) == frame)
+        t_add(reg_mem[i][47:40], 1'b1, reg_mem[i][31:0], 0);
+    if (t_count > 0)
+      ahb_batch();
+    for (int i = 0; i < t_count; i++) begin
+      if (t_resp[i])
+        error($sformatf("%s frame %0d: write to 0x%02h got ERROR", pass_names, frame, t_addr[i]));
+      else
+        shadow[t_addr[i] >> 2] = stored_value(t_addr[i], t_wdata[i]);
+    end
+  endtask
+
+  task automatic commit_and_check(input int frame, input bit probe);
+    // Commit, then a setting write whose address phase meets the data
+    // phase of the commit, then PENDING. A read never follows a write to
+    // the same word directly, because their order is not fixed.
+    t_clear();
+    t_add(ADDR_COMMIT, 1'b1, 32'h1, 1);
+    if (probe)
+      t_add(probe_first, 1'b1, shadow[probe_first >> 2] ^ 32'h55, 0);
+    t_add(ADDR_COMMIT, 1'b0, 32'h0, probe ? 0 : 1);
+    ahb_batch();
+    if (t_resp[0])
+      error($sformatf("%s frame %0d: COMMIT got ERROR", pass_names, frame));
+    if (probe && !t_resp[1])
+      error($sformatf("%s frame %0d: setting write in the data phase of COMMIT got OKAY", pass_names, frame));
+    if (t_resp[t_count - 1] || !t_rdata[t_count - 1][0])
+      error($sformatf("%s frame %0d: PENDING not set after COMMIT", pass_names, frame));
+  endtask
+
+  task automatic commit_frame(input int frame);
+    realtime started;
+    int      split;
+
+    if (frame > 0) begin
+      started = $realtime;
+      while (px_sofs < frame
+             || (commit_late && frame_lines[frame - 1] >= 3 && ox_idx <= frame_out_start[frame - 1])) begin
+        wait_hclk(4);
+        if (!px_run || $realtime - started > watchdog_ns)
+          return;
+      end
+    end
+    wait_pending_clear(4000);
+    if (pending_stuck && frame > 0) begin
+      error($sformatf("%s frame %0d: its settings cannot be committed while the stream waits at its sof",
+                      pass_names, frame));
+      for (int f = 0; f < frame; f++)
+        $display("    frame %0d: %0d complete lines of %0d pixels%s", f, frame_lines[f], frame_widths[f],
+                 frame_has_settings(f) ? ", own settings" : "");
+    end
+
+    if (probe_open) begin
+      read_expect(probe_first, shadow[probe_first >> 2], "setting written while PENDING");
+      read_expect(probe_second, shadow[probe_second >> 2], "setting written while PENDING");
+      probe_open = 1'b0;
+    end
+
+    // A register written twice for one frame is committed in two steps.
+    // The first step is committed with no frame in progress, so that it is
+    // copied at once, and a sof offered under ENABLE clear must wait.
+    split = pass_reg_count;
+    for (int i = 0; i < pass_reg_count && split == pass_reg_count; i++)
+      if (int'(reg_mem[i][63:48]) == frame)
+        for (int k = 0; k < i; k++)
+          if (int'(reg_mem[k][63:48]) == frame && reg_mem[k][47:40] == reg_mem[i][47:40])
+            split = i;
+    if (split < pass_reg_count) begin
+      while (px_idx < px_end && !(in_is_sof(px_idx) && px_sofs == frame) || ox_idx < frame_out_start[frame])
+        wait_hclk(4);
+      wait_pix(200);
+      settings_batch(frame, 0, split);
+      commit_and_check(frame, 1'b0);
+      wait_pending_clear(2000);
+      if (!shadow[ADDR_CTRL >> 2][0]) begin
+        px_probe_cycles = 0;
+        px_probe = 1'b1;
+        wait_pix(300);
+        px_probe = 1'b0;
+        progress_time = $realtime;
+        $display("%s frame %0d: sof offered for %0d cycles with ENABLE clear", pass_names, frame,
+                 px_probe_cycles);
+      end
+      settings_batch(frame, split, pass_reg_count);
+    end else begin
+      settings_batch(frame, 0, pass_reg_count);
+    end
+
+    commit_and_check(frame, probe_commits);
+    if (probe_commits)
+      probe_open = 1'b1;
+
+    // While an earlier frame is still in progress the commit cannot be
+    // taken, so PENDING must hold through these refused writes.
+    if (probe_commits && frame > 0 && px_lookahead) begin
+      t_clear();
+      t_add(probe_second, 1'b1, shadow[probe_second >> 2] ^ 32'h0001_0101, 2);
+      t_add(ADDR_COMMIT, 1'b1, 32'h1, 1);
+      t_add(probe_first, 1'b1, shadow[probe_first >> 2] ^ 32'hAA, 0);
+      t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
+      ahb_batch();
+      if (!t_resp[0] || !t_resp[1] || !t_resp[2])
+        error($sformatf("%s frame %0d: write while PENDING got OKAY (%0d %0d %0d)",
+                        pass_names, frame, t_resp[0], t_resp[1], t_resp[2]));
+      if (!t_rdata[3][0])
+        error($sformatf("%s frame %0d: PENDING fell before the frame started", pass_names, frame));
+    end
+
+    wait_hclk(16);
+    px_ready_frames = next_settings_frame(frame);
+  endtask
+
+  // PASSES
+  int status_base = 0;
+
+  task automatic status_prepare();
+    logic [31:0] data;
+    write_expect(ADDR_STATUS, STICKY_MASK, 1'b0, "STATUS clear");
+    write_expect(ADDR_IRQ_STATUS, 32'h3, 1'b0, "IRQ_STATUS clear");
+    read_value(ADDR_STATUS, data);
+    status_base = int'(data[15:0]);
+    if (data & STICKY_MASK)
+      error($sformatf("STATUS sticky bits 0x%08h survive a write of ones", data));
+  endtask
+
+  // Starts a pass over the cases appended so far. With settings clear, the
+  // pixel side runs on what it already holds.
+  task automatic do_start(input int gap_mode, input int out_mode, input bit lookahead,
+                            input bit settings = 1'b1, input bit prepare = 1'b1);
+    if (prepare)
+      status_prepare();
+    px_gap_mode = gap_mode;
+    px_lookahead = lookahead;
+    px_idx = 0;
+    px_start = 0;
+    px_end = pass_in_count;
+    px_sofs = 0;
+    px_gap_left = 0;
+    px_hold = 0;
+    px_offering = 1'b0;
+    px_first_accept = -1;
+    px_last_accept = -1;
+    ox_mode = out_mode;
+    ox_idx = 0;
+    ox_start = 0;
+    ox_end = pass_out_count;
+    ox_frame = -1;
+    ox_row = 0;
+    ox_col = 0;
+    ox_stall_events = 0;
+    ox_stall_delay = 0;
+    ox_stall_left = 0;
+    probe_open = 1'b0;
+    mismatches = 0;
+    px_ready_frames = NO_LIMIT;
+    if (settings) begin
+      px_ready_frames = 0;
+      commit_frame(0);
+    end
+    progress_time = $realtime;
+    ox_run = 1'b1;
+    px_run = 1'b1;
+  endtask
+
+  task automatic do_commits();
+    int frame;
+    frame = next_settings_frame(0);
+    while (frame < NO_LIMIT && px_run) begin
+      commit_frame(frame);
+      frame = next_settings_frame(frame);
+    end
+  endtask
+
+  task automatic do_wait();
+    while (px_idx < px_end || ox_idx < ox_end)
+      wait_hclk(8);
+    wait_pix(300);
+    px_run = 1'b0;
+    ox_run = 1'b0;
+  endtask
+
+  task automatic do_status(input bit count_known = 1'b1);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] irq_status;
+    wait_hclk(40);
+    read_value(ADDR_STATUS, data);
+    if (data[16])
+      error($sformatf("%s: BUSY still set after the last output pixel", pass_names));
+    if (pass_status_known) begin
+      expected = pass_sticky;
+      if (count_known)
+        expected |= 32'(16'(status_base + pass_frame_count));
+      else
+        data[15:0] = 0;
+      if (data != expected)
+        error($sformatf("%s: STATUS 0x%08h, expected 0x%08h", pass_names, data, expected));
+      read_value(ADDR_IRQ_STATUS, irq_status);
+      if (count_known && irq_status != {30'b0, pass_sticky != 0, pass_frame_count != 0})
+        error($sformatf("%s: IRQ_STATUS 0x%08h after %0d frames and sticky bits 0x%08h",
+                        pass_names, irq_status, pass_frame_count, pass_sticky));
+    end
+    if (irq)
+      error($sformatf("%s: irq high with IRQ_ENABLE clear", pass_names));
+  endtask
+
+  task automatic do_report(input string label);
+    $display("%s: %s, %0d pixels in, %0d out, %0d mismatches", label, pass_names,
+             px_idx - px_start, ox_idx - ox_start, mismatches);
+    if (mismatches > 0)
+      error($sformatf("%s: %0d of %0d output pixels differ", pass_names, mismatches, ox_end - ox_start));
+  endtask
+
+  // PASS SERVER
+  // The pass steps run in this one process and the tests only post
+  // requests to it, so that each step is compiled once however often the
+  // tests call it.
+  localparam int OP_APPEND = 1;
+  localparam int OP_START = 2;
+  localparam int OP_COMMITS = 3;
+  localparam int OP_WAIT = 4;
+  localparam int OP_STATUS = 5;
+  localparam int OP_REPORT = 6;
+  localparam int OP_LATENCY = 7;
+
+  int    op = 0;
+  string op_text = "";
+  int    op_gap = GAP_FULL;
+  int    op_out = OUT_ALWAYS;
+  bit    op_lookahead = 1'b0;
+  bit    op_settings = 1'b1;
+  bit    op_prepare = 1'b1;
+  bit    op_flag = 1'b1;
+
+  task automatic request(input int code);
+    op = code;
+    wait (op == 0);
+  endtask
+
+  task automatic pass_append(input string name);
+    op_text = name;
+    request(OP_APPEND);
+  endtask
+
+  task automatic pass_start(input int gap_mode, input int out_mode, input bit lookahead,
+                            input bit settings = 1'b1, input bit prepare = 1'b1);
+    op_gap = gap_mode;
+    op_out = out_mode;
+    op_lookahead = lookahead;
+    op_settings = settings;
+    op_prepare = prepare;
+    request(OP_START);
+  endtask
+
+  task automatic pass_later_commits();
+    request(OP_COMMITS);
+  endtask
+
+  task automatic pass_wait_done();
+    request(OP_WAIT);
+  endtask
+
+  task automatic pass_check_status(input bit count_known = 1'b1);
+    op_flag = count_known;
+    request(OP_STATUS);
+  endtask
+
+  task automatic pass_report(input string label);
+    op_text = label;
+    request(OP_REPORT);
+  endtask
+
+  task automatic latency_analysis(input bit per_pixel);
+    op_flag = per_pixel;
+    request(OP_LATENCY);
+  endtask
+
+  initial begin : pass_server
+    forever begin
+      wait (op != 0);
+      case (op)
+        OP_APPEND:  do_append(op_text);
+        OP_START:   do_start(op_gap, op_out, op_lookahead, op_settings, op_prepare);
+        OP_COMMITS: do_commits();
+        OP_WAIT:    do_wait();
+        OP_STATUS:  do_status(op_flag);
+        OP_REPORT:  do_report(op_text);
+        OP_LATENCY: do_latency(op_flag);
+        default:    error($sformatf("unknown request %0d", op));
+      endcase
+      op = 0;
+    end
+  end
+
+  task automatic run_pass(input string label, input int gap_mode, input int out_mode,
+                          input bit lookahead);
+    pass_start(gap_mode, out_mode, lookahead);
+    pass_later_commits();
+    pass_wait_done();
+    pass_check_status();
+    pass_report(label);
+  endtask
+
+  task automatic run_case(input string name, input string label, input int gap_mode,
+                          input int out_mode, input bit lookahead = 1'b0);
+    pass_clear();
+    pass_append(name);
+    run_pass(label, gap_mode, out_mode, lookahead);
+  endtask
+
+  // LATENCY
+  // Only for passes of whole frames, where input pixel i and output pixel i
+  // are the same position.
+  int lat_worst = 0;
+  int lat_line = 0;
+  int lat_late = 0;
+  int lat_early = 0;
+
+  task automatic do_latency(input bit per_pixel);
+    int frame_start;
+    int width;
+    int lines;
+    int row;
+    int col;
+    int index;
+    int shift;
+    int line_start;
+    int latency;
+    lat_worst = 0;
+    lat_line = 0;
+    lat_late = 0;
+    lat_early = 0;
+    if (pass_in_count != pass_out_count) begin
+      error($sformatf("%s: latency needs whole frames (%0d in, %0d out)", pass_names,
+                      pass_in_count, pass_out_count));
+      return;
+    end
+    line_start = -1;
+    frame_start = 0;
+    width = 0;
+    lines = 0;
+    row = 0;
+    col = 0;
+    for (int i = 0; i < pass_in_count; i++) begin
+      if (in_is_sof(i)) begin
+        frame_start = i;
+        width = 0;
+        while (i + width < pass_in_count - 1 && !in_is_eol(i + width))
+          width++;
+        width++;
+        lines = 1;
+        while (i + lines * width < pass_in_count && !in_is_sof(i + lines * width))
+          lines++;
+        row = 0;
+        col = 0;
+      end
+      if (col == 0) begin
+        if (line_start >= 0 && in_accept_cycle[i] - in_accept_cycle[line_start] > lat_line)
+          lat_line = in_accept_cycle[i] - in_accept_cycle[line_start];
+        line_start = i;
+      end
+      latency = out_cycle[i] - in_accept_cycle[i];
+      if (latency > lat_worst)
+        lat_worst = latency;
+
+      // Output (r, c) is computed on the shift that brings input (r+2, c+2)
+      // into the window. Past the line end that is a trailing shift, made
+      // in the cycles right after the line's last pixel.
+      if (per_pixel && row + 2 < lines) begin
+        if (col + 2 < width) begin
+          shift = in_accept_cycle[i + 2 * width + 2];
+        end else begin
+          index = frame_start + (row + 2) * width + width - 1;
+          shift = in_accept_cycle[index] + col + 2 - width + 1;
+        end
+        if (out_cycle[i] <= shift) begin
+          lat_early++;
+          if (lat_early <= 4)
+            error($sformatf("%s: output row %0d col %0d came before the input that completes its window",
+                            pass_names, row, col));
+        end
+        if (out_cycle[i] - shift > 34) begin
+          lat_late++;
+          if (lat_late <= 4)
+            error($sformatf("%s: output row %0d col %0d came %0d cycles after its window shift",
+                            pass_names, row, col, out_cycle[i] - shift));
+        end
+      end
+      col++;
+      if (col == width) begin
+        col = 0;
+        row++;
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int pixels;
+    real per_cycle;
+    pass_clear();
+    pass_append("workload");
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b1);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    pass_later_commits();
+    pass_wait_done();
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    pass_check_status();
+    pass_report("workload");
+    latency_analysis(1'b1);
+    pixels = px_idx - px_start;
+    per_cycle = real'(pixels) / real'(px_last_accept - px_first_accept + 1);
+    $display("FIGURE pixels_per_cycle %0.4f", per_cycle);
+    $display("FIGURE latency_cycles %0d", lat_worst);
+    $display("FIGURE line_cycles %0d", lat_line);
+    $display("FIGURE cycles %0d", px_last_accept - px_first_accept + 1);
+    if (per_cycle < 1.0)
+      error($sformatf("workload: %0.4f pixels per cycle, below 1.0", per_cycle));
+    if (lat_worst - 2 * lat_line > 36)
+      error($sformatf("workload: latency %0d is %0d cycles past two lines of %0d, above 36",
+                      lat_worst, lat_worst - 2 * lat_line, lat_line));
+  endtask
+
+  task automatic test_blanking();
+    for (int round = 0; round < 4; round++) begin
+      run_case("blanking", $sformatf("blanking %0d", round), GAP_BLANK, OUT_ALWAYS);
+      latency_analysis(1'b1);
+      $display("blanking %0d: worst latency %0d cycles, longest line period %0d, %0d late outputs",
+               round, lat_worst, lat_line, lat_late);
+      if (lat_worst - 2 * lat_line > 36)
+        error($sformatf("blanking: latency %0d is %0d cycles past two lines of %0d, above 36",
+                        lat_worst, lat_worst - 2 * lat_line, lat_line));
+    end
+  endtask
+
+  task automatic test_stalls();
+    run_case("stalls", "stalls random", GAP_RANDOM, OUT_RANDOM);
+    for (int round = 0; round < 2; round++) begin
+      ox_stall_spacing = (round == 0) ? 11 : 7;
+      run_case("stalls", $sformatf("stalls directed %0d", round), GAP_FULL, OUT_DIRECTED);
+      $display("stalls directed %0d: %0d stalls", round, ox_stall_events);
+    end
+    run_case("stalls", "stalls directed with gaps", GAP_RANDOM, OUT_DIRECTED);
+  endtask
+
+  task automatic test_widths();
+    pass_clear();
+    pass_append("width_8");
+    pass_append("width_10");
+    pass_append("width_514");
+    pass_append("width_1022");
+    run_pass("widths back to back", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("resize", "resize", GAP_FULL, OUT_ALWAYS);
+    run_case("resize", "resize with gaps", GAP_RANDOM, OUT_RANDOM);
+    run_case("width_10", "width_10 with stalls", GAP_RANDOM, OUT_RANDOM);
+    run_case("width_514", "width_514 with stalls", GAP_RANDOM, OUT_RANDOM);
+    run_case("width_8", "width_8 with stalls", GAP_RANDOM, OUT_RANDOM);
+  endtask
+
+  task automatic test_frames();
+    run_case("height_5", "height_5", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("height_6", "height_6", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("early_sof", "early_sof", GAP_FULL, OUT_ALWAYS);
+    run_case("eol_mismatch", "eol_mismatch", GAP_FULL, OUT_ALWAYS);
+    run_case("short_frames", "short_frames", GAP_FULL, OUT_ALWAYS);
+    run_case("short_frames", "short_frames with gaps", GAP_BLANK, OUT_RANDOM);
+    run_case("height_5", "height_5 with gaps", GAP_BLANK, OUT_RANDOM);
+    run_case("height_6", "height_6 with gaps", GAP_RANDOM, OUT_RANDOM);
+    run_case("early_sof", "early_sof with gaps", GAP_RANDOM, OUT_RANDOM);
+    run_case("early_sof", "early_sof with blanking", GAP_BLANK, OUT_ALWAYS);
+  endtask
+
+  task automatic test_commits();
+    probe_commits = 1'b1;
+    run_case("commits", "commits back to back", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("commits", "commits with stalls", GAP_RANDOM, OUT_RANDOM, 1'b1);
+    probe_commits = 1'b0;
+    commit_late = 1'b1;
+    run_case("commits", "commits late in the frame", GAP_FULL, OUT_ALWAYS, 1'b1);
+    commit_late = 1'b0;
+    run_case("commits", "commits with blanking", GAP_BLANK, OUT_ALWAYS);
+  endtask
+
+  task automatic test_edge();
+    run_case("edge", "edge", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("edge", "edge with gaps", GAP_RANDOM, OUT_RANDOM);
+  endtask
+
+  task automatic test_modes();
+    run_case("modes", "modes", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("modes", "modes with gaps", GAP_RANDOM, OUT_RANDOM);
+    run_case("extremes", "extremes", GAP_FULL, OUT_ALWAYS, 1'b1);
+  endtask
+
+  // Registers, commit and interrupt, with the pixel side idle unless a
+  // frame is sent.
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] patterns [4];
+    logic [7:0]  addr;
+    logic        resp;
+
+    // Reset values
+    for (int i = 0; i < 64; i++)
+      if (is_mapped(8'(4 * i)))
+        read_expect(8'(4 * i), reset_value(8'(4 * i)), "reset value");
+    if (irq)
+      error("irq high after reset");
+
+    // Write and read back, with clamps and ignored fields
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h0000_0000;
+    patterns[2] = 32'hA5A5_A5A5;
+    patterns[3] = 32'h5A5A_5A5A;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < NUM_SETTINGS; i++) begin
+        addr = setting_addr(i);
+        data = patterns[p];
+        write_expect(addr, data, 1'b0, "setting write");
+      end
+      check_settings($sformatf("pattern %0d", p));
+    end
+    begin
+      int widths [10] = '{0, 7, 8, 9, 11, 514, 1022, 1023, 1025, 2047};
+      int heights [6] = '{0, 4, 5, 6, 4320, 8191};
+      for (int i = 0; i < 10; i++) begin
+        write_expect(ADDR_STRIPE_WIDTH, 32'(widths[i]), 1'b0, "STRIPE_WIDTH");
+        read_expect(ADDR_STRIPE_WIDTH, stored_value(ADDR_STRIPE_WIDTH, 32'(widths[i])),
+                    $sformatf("STRIPE_WIDTH written %0d", widths[i]));
+      end
+      for (int i = 0; i < 6; i++) begin
+        write_expect(ADDR_FRAME_HEIGHT, 32'(heights[i]), 1'b0, "FRAME_HEIGHT");
+        read_expect(ADDR_FRAME_HEIGHT, stored_value(ADDR_FRAME_HEIGHT, 32'(heights[i])),
+                    $sformatf("FRAME_HEIGHT written %0d", heights[i]));
+      end
+      for (int alpha = 30; alpha < 64; alpha += 3) begin
+        write_expect(ADDR_CURVE + 8'h14, {8'h07, 2'b0, 6'(alpha), 16'h1234}, 1'b0, "CURVE alpha");
+        read_expect(ADDR_CURVE + 8'h14, stored_value(ADDR_CURVE + 8'h14, {8'h07, 2'b0, 6'(alpha), 16'h1234}),
+                    $sformatf("CURVE[5] alpha written %0d", alpha));
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      write_expect(8'(ADDR_DIR_GAIN + 4 * i), 32'(8'h11 * (i + 1)), 1'b0, "DIR_GAIN");
+      read_expect(8'(ADDR_DIR_GAIN + 4 * i), (i < directions) ? 32'(8'h11 * (i + 1)) : 32'h0,
+                  $sformatf("DIR_GAIN[%0d] with %0d directions", i, directions));
+    end
+
+    // Read-only fields ignore writes
+    write_expect(ADDR_ID, 32'h1234_5678, 1'b0, "ID write");
+    read_expect(ADDR_ID, id_value(), "ID after a write");
+    write_expect(ADDR_STATUS, 32'h00FF_FFFF, 1'b0, "STATUS read-only fields");
+    read_expect(ADDR_STATUS, 32'h0, "STATUS after a write to read-only fields");
+    write_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0, "IRQ_ENABLE");
+    read_expect(ADDR_IRQ_ENABLE, 32'h3, "IRQ_ENABLE");
+    write_expect(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+    write_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 1'b0, "IRQ_STATUS");
+    read_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+
+    // ERROR responses change nothing
+    shadow_reset();
+    for (int i = 0; i < NUM_SETTINGS; i++)
+      write_expect(setting_addr(i), reset_value(setting_addr(i)), 1'b0, "setting restore");
+    for (int i = 0; i < 64; i++) begin
+      addr = 8'(4 * i);
+      if (!is_mapped(addr)) begin
+        write_expect(addr, 32'hFFFF_FFFF, 1'b1, "unmapped word");
+        ahb_read(addr, data, resp);
+        if (!resp)
+          error($sformatf("read of unmapped word 0x%02h got OKAY", addr));
+      end
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      t_clear();
+      t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h0000_0011, 1, 3'(size));
+      t_add(ADDR_IRQ_ENABLE, 1'b1, 32'h0000_0003, 1, 3'(size));
+      t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 1, 3'(size));
+      t_add(ADDR_ID, 1'b0, 32'h0, 0, 3'(size));
+      ahb_batch();
+      for (int i = 0; i < 4; i++)
+        if (!t_resp[i])
+          error($sformatf("transfer of size %0d to 0x%02h got OKAY", size, t_addr[i]));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      t_clear();
+      t_add(8'(ADDR_CHROMA_GAIN + offset), 1'b1, 32'h0000_0022, 1);
+      t_add(8'(ADDR_CTRL + offset), 1'b1, 32'h0000_003F, 0);
+      t_add(8'(ADDR_ID + offset), 1'b0, 32'h0, 0);
+      t_add(8'(ADDR_STRIPE_WIDTH + offset), 1'b0, 32'h0, 1);
+      ahb_batch();
+      for (int i = 0; i < 4; i++)
+        if (!t_resp[i])
+          error($sformatf("misaligned transfer to 0x%02h got OKAY", t_addr[i]));
+    end
+
+    // IDLE, BUSY and unselected transfers do nothing
+    t_clear();
+    t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h33, 1, 3'b010, 2'b00);
+    t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h34, 0, 3'b010, 2'b01);
+    t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h35, 0, 3'b010, 2'b10, 1'b0);
+    t_add(8'h18, 1'b1, 32'h36, 0, 3'b010, 2'b01);
+    t_add(8'h18, 1'b1, 32'h37, 0, 3'b010, 2'b10, 1'b0);
+    t_add(8'h19, 1'b0, 32'h0, 0, 3'b000, 2'b00);
+    ahb_batch();
+    for (int i = 0; i < 6; i++)
+      if (t_resp[i])
+        error($sformatf("IDLE, BUSY or unselected transfer %0d got ERROR", i));
+
+    // A transfer is not taken while hready is low
+    @(negedge hclk);
+    ahb_active = 1'b1;
+    hready_block = 1'b1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = ADDR_CHROMA_GAIN;
+    hwrite = 1'b1;
+    hsize = 3'b010;
+    @(negedge hclk);
+    hwdata = 32'h44;
+    bus_idle();
+    @(negedge hclk);
+    hready_block = 1'b0;
+    ahb_active = 1'b0;
+    check_settings("after the error tests");
+    read_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the error tests");
+
+    // Commit with the pixel side idle
+    write_expect(ADDR_COMMIT, 32'h0, 1'b0, "COMMIT of 0");
+    read_expect(ADDR_COMMIT, 32'h0, "COMMIT of 0");
+    write_expect(ADDR_COMMIT, 32'hFFFF_FFFE, 1'b0, "COMMIT with bit 0 clear");
+    read_expect(ADDR_COMMIT, 32'h0, "COMMIT with bit 0 clear");
+    t_clear();
+    t_add(ADDR_COMMIT, 1'b1, 32'h1, 1);
+    t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h66, 0);
+    t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
+    ahb_batch();
+    if (t_resp[0] || !t_resp[1] || t_resp[2] || t_rdata[2] != 32'h1)
+      error($sformatf("COMMIT with a setting write behind it: %0d %0d %0d, COMMIT reads 0x%08h",
+                      t_resp[0], t_resp[1], t_resp[2], t_rdata[2]));
+    wait_pending_clear(2000);
+    check_settings("after a commit");
+
+    // First transfers after a fabric reset
+    for (int round = 0; round < 2; round++) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+      wait_hclk(15);
+      shadow_reset();
+      t_clear();
+      if (round == 0) begin
+        // raised hresetn and the first address phase share one edge
+        t_release_reset = 1'b1;
+        t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h5A, 0);
+        t_add(ADDR_IRQ_ENABLE, 1'b0, 32'h0, 0);
+        t_add(ADDR_IRQ_ENABLE, 1'b1, 32'h2, 0);
+        t_add(ADDR_ID, 1'b0, 32'h0, 0);
+      end else begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+        t_add(ADDR_ID, 1'b0, 32'h0, 0);
+        t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h5A, 0);
+        t_add(ADDR_IRQ_ENABLE, 1'b1, 32'h2, 0);
+        t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 0);
+      end
+      ahb_batch();
+
+      // An address phase on the edge where hresetn is first high is more
+      // than AHB-Lite allows a master, so there the outcome is only held
+      // to be consistent: taken, or refused and without effect.
+      if (round == 1) begin
+        for (int i = 0; i < 4; i++)
+          if (t_resp[i])
+            error($sformatf("transfer %0d to 0x%02h in the first cycle after hresetn got ERROR", i, t_addr[i]));
+        if (t_rdata[0] != id_value() || t_rdata[3] != 32'h5A)
+          error($sformatf("first reads after hresetn: ID 0x%08h, CHROMA_GAIN 0x%08h", t_rdata[0], t_rdata[3]));
+      end
+      if (round == 0)
+        $display("registers: address phase on the edge where hresetn rises: write %0s, read %0s",
+                 t_resp[0] ? "refused" : "taken", t_resp[1] ? "refused" : "taken");
+      if (!t_resp[0])
+        shadow[ADDR_CHROMA_GAIN >> 2] = 32'h5A;
+      read_expect(ADDR_CHROMA_GAIN, shadow[ADDR_CHROMA_GAIN >> 2], "setting written right after hresetn");
+      read_expect(ADDR_IRQ_ENABLE, t_resp[2] ? 32'h0 : 32'h2, "IRQ_ENABLE written right after hresetn");
+      write_expect(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+    end
+
+    // Sticky bits, interrupt and BUSY with pixel traffic
+    pass_clear();
+    pass_append("reset_frame");
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0);
+    pass_wait_done();
+    pass_check_status();
+    pass_report("reset_frame");
+
+    status_prepare();
+    ox_run = 1'b0;
+    pass_clear();
+    pass_append("reset_frame");
+    for (int i = 0; i < 5; i++) begin
+      in_mem[IN_MAX - 8 + i] = in_mem[1 + i];
+    end
+    px_idx = IN_MAX - 8;
+    px_start = px_idx;
+    px_end = IN_MAX - 3;
+    px_gap_mode = GAP_FULL;
+    px_ready_frames = NO_LIMIT;
+    px_run = 1'b1;
+    while (px_idx < px_end)
+      wait_pix(1);
+    px_run = 1'b0;
+    wait_hclk(40);
+    read_expect(ADDR_STATUS, (32'(16'(status_base))) | 32'h0200_0000, "pixels outside a frame");
+    read_expect(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after pixels outside a frame");
+    if (irq)
+      error("irq high with IRQ_ENABLE clear");
+    write_expect(ADDR_IRQ_ENABLE, 32'h1, 1'b0, "IRQ_ENABLE");
+    wait_hclk(2);
+    if (irq)
+      error("irq high for a disabled cause");
+    write_expect(ADDR_IRQ_ENABLE, 32'h2, 1'b0, "IRQ_ENABLE");
+    wait_hclk(2);
+    if (!irq)
+      error("irq low with ERROR pending and enabled");
+    write_expect(ADDR_STATUS, 32'h0500_0000, 1'b0, "STATUS write of other sticky bits");
+    read_expect(ADDR_STATUS, (32'(16'(status_base))) | 32'h0200_0000, "STATUS after clearing other bits");
+    write_expect(ADDR_STATUS, 32'h0200_0000, 1'b0, "STATUS clear");
+    read_expect(ADDR_STATUS, 32'(16'(status_base)), "STATUS after a write of one");
+    if (!irq)
+      error("irq fell when STATUS was cleared, before IRQ_STATUS");
+    write_expect(ADDR_IRQ_STATUS, 32'h1, 1'b0, "IRQ_STATUS clear of the other bit");
+    read_expect(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS");
+    write_expect(ADDR_IRQ_STATUS, 32'h2, 1'b0, "IRQ_STATUS clear");
+    read_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    wait_hclk(2);
+    if (irq)
+      error("irq high after IRQ_STATUS was cleared");
+
+    // FRAME_DONE, BUSY while the output is held
+    write_expect(ADDR_IRQ_ENABLE, 32'h1, 1'b0, "IRQ_ENABLE");
+    pass_clear();
+    pass_append("reset_frame");
+    ox_stop = 1'b1;
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0, 1'b0, 1'b0);
+    wait_pix(400);
+    read_value(ADDR_STATUS, data);
+    if (!data[16])
+      error($sformatf("BUSY clear during a frame (STATUS 0x%08h)", data));
+    if (irq)
+      error("irq high before the frame was done");
+    progress_time = $realtime;
+    ox_stop = 1'b0;
+    pass_wait_done();
+    pass_report("reset_frame held");
+    wait_hclk(40);
+    read_expect(ADDR_STATUS, 32'(16'(status_base + 1)), "STATUS after a frame");
+    read_expect(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after a frame");
+    if (!irq)
+      error("irq low with FRAME_DONE pending and enabled");
+    write_expect(ADDR_IRQ_STATUS, 32'h1, 1'b0, "IRQ_STATUS clear");
+    wait_hclk(2);
+    if (irq)
+      error("irq high after FRAME_DONE was cleared");
+    write_expect(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+  endtask
+
+  // RESETS
+  // Pixel reset: asserted at a random point of the cycle, held for at
+  // least the 40 ns minimum, released at a random point.
+  task automatic pixel_reset(input real length_ns);
+    px_abort = 1'b1;
+    pix_resets++;
+    #(real'(main_range(0, 887)) / 1000.0);
+    pix_rst_n = 1'b0;
+    #(length_ns);
+    pix_rst_n = 1'b1;
+    pixel_reset_end();
+  endtask
+
+  task automatic pixel_reset_end();
+    px_run = 1'b0;
+    ox_run = 1'b0;
+    px_offering = 1'b0;
+    in_valid = 1'b0;
+    px_abort = 1'b0;
+  endtask
+
+  task automatic fabric_reset_start();
+    @(negedge hclk);
+    hresetn = 1'b0;
+  endtask
+
+  // Starts the reset frame on the settings the pixel side already holds,
+  // offering its sof from the first cycle.
+  task automatic restart_reset_frame(input int repeats, input int out_mode, input bit prepare = 1'b0);
+    pass_clear();
+    for (int i = 0; i < repeats; i++)
+      pass_append("reset_frame");
+    pass_start(GAP_FULL, out_mode, 1'b0, 1'b0, prepare);
+  endtask
+
+  task automatic finish_reset_frame(input string label, input bit count_known);
+    pass_wait_done();
+    pass_check_status(count_known);
+    pass_report(label);
+  endtask
+
+  task automatic wait_accepted(input int count);
+    while (px_idx - px_start < count && px_idx < px_end)
+      wait_pix(1);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic        resp;
+    int          crossing;
+    int          length;
+
+    run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
+
+    // Pixel reset alone in mid-traffic, then the frame again at once
+    for (int round = 0; round < 4; round++) begin
+      pass_clear();
+      for (int i = 0; i < 4; i++)
+        pass_append("reset_frame");
+      pass_start(GAP_RANDOM, OUT_RANDOM, 1'b0, 1'b0);
+      wait_accepted(main_range(1, 300));
+      pixel_reset(round == 0 ? 40.0 : 40.0 + real'(main_range(0, 100)));
+      pixel_reset_end();
+      restart_reset_frame(1, round[0] ? OUT_RANDOM : OUT_ALWAYS);
+      @(negedge hclk);
+      t_clear();
+      t_add(ADDR_ID, 1'b0, 32'h0, 0);
+      t_add(ADDR_STATUS, 1'b0, 32'h0, 0);
+      ahb_batch();
+      if (t_resp[0] || t_rdata[0] != id_value())
+        error($sformatf("ID read right after a pixel reset: 0x%08h", t_rdata[0]));
+      finish_reset_frame($sformatf("after pixel reset %0d", round), 1'b0);
+    end
+
+    // Fabric reset alone in mid-traffic: the frames in flight must come out
+    // unchanged. A write during the reset must not be taken.
+    for (int round = 0; round < 3; round++) begin
+      pass_clear();
+      for (int i = 0; i < 3; i++)
+        pass_append("reset_frame");
+      pass_start(round == 2 ? GAP_FULL : GAP_RANDOM, round == 1 ? OUT_RANDOM : OUT_ALWAYS, 1'b0, 1'b0);
+      wait_accepted(main_range(1, 250));
+      fabric_reset_start();
+      ahb_active = 1'b1;
+      length = (round == 0) ? 16 : main_range(16, 30);
+      for (int cycle = 0; cycle < length - 1; cycle++) begin
+        if (cycle == 3) begin
+          hsel = 1'b1;
+          htrans = 2'b10;
+          haddr = ADDR_IRQ_ENABLE;
+          hwrite = 1'b1;
+        end else if (cycle == 4) begin
+          hwdata = 32'h3;
+          bus_idle();
+        end
+        @(negedge hclk);
+        if (!hreadyout)
+          error("hreadyout low during fabric reset");
+      end
+      ahb_active = 1'b0;
+      shadow_reset();
+      t_clear();
+      t_release_reset = 1'b0;
+      @(negedge hclk);
+      hresetn = 1'b1;
+      t_add(ADDR_IRQ_ENABLE, 1'b0, 32'h0, 0);
+      t_add(ADDR_IRQ_ENABLE, 1'b1, 32'h1, 0);
+      t_add(ADDR_ID, 1'b0, 32'h0, 0);
+      ahb_batch();
+      if (t_resp[0] || t_rdata[0] != 32'h0)
+        error($sformatf("IRQ_ENABLE after fabric reset reads 0x%08h (written during the reset)", t_rdata[0]));
+      if (t_resp[1] || t_resp[2] || t_rdata[2] != id_value())
+        error("transfers right after fabric reset failed");
+      read_expect(ADDR_IRQ_ENABLE, 32'h1, "IRQ_ENABLE written right after fabric reset");
+      write_expect(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+      pass_wait_done();
+      pass_report($sformatf("across fabric reset %0d", round));
+      wait_pending_clear();
+      check_settings("reset values after fabric reset");
+      run_case("reset_frame", "reset_frame after fabric reset", GAP_FULL, OUT_ALWAYS);
+    end
+
+    // Both resets at their minimum length from a random point of traffic
+    for (int round = 0; round < 3; round++) begin
+      pass_clear();
+      for (int i = 0; i < 3; i++)
+        pass_append("reset_frame");
+      pass_start(GAP_RANDOM, OUT_RANDOM, 1'b0, 1'b0);
+      wait_accepted(main_range(0, 250));
+      fork
+        pixel_reset(40.0);
+        begin
+          wait_hclk(main_range(0, 3));
+          fabric_reset_start();
+          wait_hclk(16);
+          hresetn = 1'b1;
+        end
+      join
+      pixel_reset_end();
+      shadow_reset();
+      wait_pending_clear();
+      check_settings("reset values after both resets");
+      run_case("reset_frame", $sformatf("after both resets %0d", round), GAP_FULL,
+               round[0] ? OUT_RANDOM : OUT_ALWAYS);
+    end
+
+    // Pixel reset while settings are being written. First the same values
+    // again, so the copy the pixel side asks for is known whatever the
+    // mix, then another case's settings, whose refused writes must have
+    // changed nothing.
+    for (int round = 0; round < 4; round++) begin
+      pass_clear();
+      pass_append(round < 2 ? "reset_frame" : "edge");
+      fork
+        begin
+          wait_hclk(main_range(2, 30));
+          pixel_reset(40.0);
+        end
+        begin
+          t_clear();
+          for (int i = 0; i < pass_reg_count; i++)
+            if (reg_mem[i][63:48] == 0)
+              t_add(reg_mem[i][47:40], 1'b1, reg_mem[i][31:0], main_range(0, 1));
+          ahb_batch();
+        end
+      join
+      pixel_reset_end();
+      for (int i = 0; i < t_count; i++)
+        if (!t_resp[i])
+          shadow[t_addr[i] >> 2] = stored_value(t_addr[i], t_wdata[i]);
+      wait_pending_clear();
+      check_settings("settings written across a pixel reset");
+      if (round < 2) begin
+        restart_reset_frame(1, OUT_ALWAYS, 1'b1);
+        finish_reset_frame($sformatf("reset_frame after pixel reset during writes %0d", round), 1'b1);
+      end else begin
+        run_case("edge", "edge after pixel reset during writes", GAP_FULL, OUT_ALWAYS);
+      end
+    end
+    run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
+
+    // Fabric reset in each cycle of a commit crossing. The commit carries
+    // the values the pixel side already holds, so a cancelled and a
+    // completed commit give the same frame, and a stale request would copy
+    // reset values.
+    t_clear();
+    t_add(ADDR_COMMIT, 1'b1, 32'h1, 1);
+    for (int i = 0; i < 40; i++)
+      t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
+    ahb_batch();
+    crossing = 1;
+    while (crossing < 40 && t_rdata[crossing + 1][0])
+      crossing++;
+    $display("resets: idle commit crossing takes %0d hclk cycles", crossing);
+    if (crossing == 1 || crossing >= 40)
+      error($sformatf("commit crossing of %0d cycles", crossing));
+    for (int delay = 0; delay <= crossing + 2; delay++) begin
+      wait_pending_clear();
+      t_clear();
+      for (int i = 0; i < pass_reg_count; i++)
+        if (reg_mem[i][63:48] == 0)
+          t_add(reg_mem[i][47:40], 1'b1, reg_mem[i][31:0], 0);
+      t_add(ADDR_COMMIT, 1'b1, 32'h1, 0);
+      t_reset_index = t_count - 1;
+      t_reset_delay = delay;
+      ahb_batch();
+      for (int i = 0; i < t_count - 1; i++)
+        if (t_resp[i])
+          error($sformatf("write to 0x%02h before the crossing test got ERROR", t_addr[i]));
+      while (hclk_cycle < t_reset_cycle + 16)
+        @(negedge hclk);
+      hresetn = 1'b1;
+      shadow_reset();
+      wait_pending_clear();
+      check_settings($sformatf("reset values after fabric reset %0d cycles into a commit", delay));
+      restart_reset_frame(1, OUT_ALWAYS);
+      finish_reset_frame($sformatf("reset_frame after fabric reset %0d cycles into a commit", delay), 1'b0);
+    end
+
+    // Pixel reset in each cycle of a commit crossing. The pixel side must
+    // start over and copy the committed values, which alternate between two
+    // cases, so the frame after it, sent without a commit, tells which it
+    // holds.
+    for (int delay = 0; delay <= crossing + 2; delay++) begin
+      pass_clear();
+      pass_append(delay[0] ? "reset_frame" : "edge");
+      wait_pending_clear();
+      t_clear();
+      for (int i = 0; i < pass_reg_count; i++)
+        t_add(reg_mem[i][47:40], 1'b1, reg_mem[i][31:0], 0);
+      t_add(ADDR_COMMIT, 1'b1, 32'h1, 0);
+      ahb_batch();
+      for (int i = 0; i < t_count; i++)
+        if (t_resp[i])
+          error($sformatf("write to 0x%02h before the crossing test got ERROR", t_addr[i]));
+        else if (is_setting(t_addr[i]))
+          shadow[t_addr[i] >> 2] = stored_value(t_addr[i], t_wdata[i]);
+      wait_hclk(delay);
+      pixel_reset(40.0);
+      wait_pending_clear();
+      check_settings($sformatf("settings after a pixel reset %0d cycles into a commit", delay));
+      pass_start(GAP_FULL, OUT_ALWAYS, 1'b0, 1'b0, 1'b1);
+      pass_wait_done();
+      pass_check_status();
+      pass_report($sformatf("%s after a pixel reset %0d cycles into a commit", pass_names, delay));
+    end
+    run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
+
+    // The same with a frame in progress, where the copy waits for the sof
+    pass_clear();
+    pass_append("reset_frame");
+    pass_append("reset_frame");
+    pass_append("reset_frame");
+    t_clear();
+    for (int i = 0; i < pass_reg_count; i++)
+      if (reg_mem[i][63:48] == 0)
+        t_add(reg_mem[i][47:40], 1'b1, reg_mem[i][31:0], 0);
+    ahb_batch();
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0, 1'b0, 1'b1);
+    wait_accepted(40);
+    write_expect(ADDR_COMMIT, 32'h1, 1'b0, "COMMIT during a frame");
+    wait_hclk(main_range(0, 12));
+    hresetn = 1'b0;
+    wait_hclk(16);
+    hresetn = 1'b1;
+    pass_wait_done();
+    pass_report("frames across a fabric reset during a commit");
+    shadow_reset();
+    wait_pending_clear();
+    check_settings("reset values after fabric reset during a frame");
+    run_case("reset_frame", "reset_frame at the end", GAP_FULL, OUT_ALWAYS);
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("directions=%d", directions));
+    void'($value$plusargs("show=%d", show));
+    main_state = xorshift(32'h9E37_79B9 ^ 32'(seed));
+    pix_state = xorshift(32'h7F4A_7C15 ^ (32'(seed) << 8));
+    $display("fcs_tb: test %s, seed %0d, pix_clk %0.3f ns, cases %s, %0d directions",
+             test_name, seed, pix_period_ns, cases_dir, directions);
+    shadow_reset();
+
+    // Both resets from time 0, well past their minimum
+    bus_idle();
+    wait_hclk(4);
+    monitors_on = 1'b1;
+    wait_hclk(16);
+    hresetn = 1'b1;
+    #(real'(main_range(100, 2000)) / 1000.0);
+    pix_rst_n = 1'b1;
+    wait_hclk(4);
+    progress_time = $realtime;
+
+    case (test_name)
+      "workload":  test_workload();
+      "blanking":  test_blanking();
+      "stalls":    test_stalls();
+      "widths":    test_widths();
+      "frames":    test_frames();
+      "commits":   test_commits();
+      "edge":      test_edge();
+      "registers": test_registers();
+      "resets":    test_resets();
+      "modes":     test_modes();
+      default:     error($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_hclk(8);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  end
+
+endmodule
