@@ -473,8 +473,10 @@ Crossings
 ---------
 
 Every crossing is inside ``fcs_regs``. The request, acknowledge and status event
-toggles and the ``frozen`` and ``copying`` levels pass through two-flop
-synchronizers (``fcs_sync``). The settings and the pixel-side status word are
+toggles and the ``frozen``, ``copying``, ``reload`` and ``busy`` levels pass
+through two-flop synchronizers (``fcs_sync``). ``reload`` is the pixel side's
+request after a pixel reset: its acknowledge restarts from 0, and the ``hclk``
+side answers ``reload`` with a request toggle, as for a COMMIT. The settings and the pixel-side status word are
 held while their toggle is in flight and are captured under a synchronized
 toggle, as qualified crossings. Status events (frame done, each error) are
 toggles in the pixel domain, counted and made sticky in the ``hclk`` domain.

@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below was worked as a concrete case.
+The table keeps the failing case, its severity, what was done, and the
+testbench run or flow step that covers it. Bench runs are named by their
+``+test`` plusarg. A covering run that does not yet pass is listed in
+``tb/pending`` or ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - STRIPE_WIDTH 10: the read of pair 4 and the end-of-line prefetch of
+       pair 0 both land in read register 0 when the register is chosen by pair
+       parity. Every width with STRIPE_WIDTH/2 odd fails.
+     - serious
+     - A toggle that flips on every read, the prefetch included, chooses the
+       read register, and its value travels with the pair to the window load
+       and the write.
+     - ``widths`` (8, 10, 514, 1,022)
+   * - R2
+     - A COMMIT during frame n with frames back to back: the last pixels of
+       frame n, still in the pipeline at frame n+1's sof, leave with the new
+       settings.
+     - serious
+     - A frame bit travels with every output pixel; each stage group copies its
+       settings when the first pixel of the next frame reaches it, and the
+       acknowledge follows the last group.
+     - ``commits``
+   * - R3
+     - An even column in the input register when the registered stall rises:
+       its read overwrites the read register that the halted window still needs.
+     - serious
+     - An SRAM access is issued only in a cycle in which the input stage
+       advances, under the registered advance that drives the clock gates.
+     - ``stalls`` (random and a stall started in each cycle of a pair)
+   * - R4
+     - Full-rate stripes with no vertical blanking: a flush that holds in_ready
+       low for 2W+2 cycles at each frame end gives about 0.91 pixels per cycle.
+     - serious
+     - The next frame's first two lines carry the owed flush lines; phantom
+       flush lines run only while the input pauses.
+     - ``workload`` (FIGURE pixels_per_cycle), ``blanking``
+   * - R5
+     - The stripe-edge flags of output (r, c) are not in the 384-bit line buffer
+       word, and per-pixel storage would take about 4,100 flops.
+     - serious
+     - out_sof and out_eol come from the output counters; in_edge is defined per
+       line and reaches the output through a line FIFO.
+     - ``edge``
+   * - R6
+     - Core 207 x 104 um with the macro row about 136 um wide: the datapath
+       region east of it would sit near 79% before growth from scan to routing.
+     - serious
+     - Narrow channels, and the north strip takes the register block, the
+       confidence unit and the folded delay line; target about 70% in the
+       datapath region at global placement.
+     - floorplan check (density per region)
+   * - R7
+     - M5 and M7 are both vertical, so no via joins them: the rails, the M5
+       straps and the SRAM supply pins float from the M9 pins.
+     - serious
+     - Horizontal M6 straps join M5 and M7.
+     - floorplan check (check_power_grid on each net); sign-off grid and ir
+   * - R8
+     - pix_rst_n pulses while the CURVE registers are being written: the pixel
+       side reloads a mix of old and new words.
+     - serious
+     - After its reset the pixel side asks for the settings through the request
+       toggle; the hclk side answers it like a COMMIT and refuses writes, and
+       in_ready stays low until the copy is done.
+     - ``resets``
+   * - R9
+     - hresetn falls while a COMMIT is pending: the settings take their reset
+       values while the pixel side may still copy them, and the toggles can
+       leave a request that nobody made.
+     - serious
+     - Settings and request are kept until the pixel side confirms it is not
+       copying; each toggle restarts from the synchronized value of the other
+       side's; the minimum reset length covers the round trip.
+     - ``resets`` (hresetn in each cycle of a commit crossing)
+   * - R10
+     - A two-flop synchronizer on hresetn keeps the slave in reset for the first
+       address phase after the release, so the first write is lost.
+     - serious
+     - hresetn is used as a synchronous reset with the AHB input budget, and
+       hreadyout is high during reset.
+     - ``registers`` (a write and a read in the first cycle after hresetn rises)
+   * - R11
+     - FRAME_HEIGHT 5: a read-only first flush line leaves the words unshifted,
+       and the second flush line builds output row 4 around row 3.
+     - moderate
+     - Flush lines write back like ordinary lines, with the newest stored line as
+       their new line.
+     - ``heights`` (heights 5 and 6)
+   * - R12
+     - sof, one complete line, sof: two flush lines would output rows -1 and 0;
+       heights of 3 or less need clamping at the top and bottom at once.
+     - moderate
+     - A frame ended early outputs exactly its complete lines; the flush owed
+       follows the table of the specification; the border multiplexers clamp at
+       both ends.
+     - ``heights`` (early sof after 1, 2, 3 lines and in mid-line)
+   * - R13
+     - The SRAM power would count twice, once from its Liberty (about 3.03 mW
+       with the clock running) and once more from a macro power setting.
+     - moderate
+     - No macro power setting; the documents state that the 3 mW comes from the
+       Liberty with the clock running.
+     - sign-off power figures for the macros
+   * - R14
+     - The planned size in the limits (100,000 cells) is twice the estimate.
+     - none
+     - No change: the limit is a ceiling, the size is set by NUM_DIRECTIONS at the
+       first synthesis, and the outline follows the measured cell area.
+     - first synthesis cell count, in ``runs/``
+   * - R15
+     - The stage table summed to 27 while the text said 30.
+     - minor
+     - The text says 27, with 7 stages in reserve against the bound of 34.
+     - ``workload`` (FIGURE latency_cycles)

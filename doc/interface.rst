@@ -1,0 +1,150 @@
+fcs interface
+=============
+
+This note gives what is seen at the ports and registers of ``fcs``, fully
+enough to verify the block from. The arithmetic behind the output values is in
+the specification (``doc/plan.rst``, section Arithmetic), and the reference
+model in ``model/`` computes them.
+
+Pixel input
+-----------
+
+- A pixel is accepted at a rising edge of ``pix_clk`` where ``in_valid`` and
+  ``in_ready`` are both high. ``in_ready`` leaves a register, so it never depends
+  on ``in_valid`` in the same cycle. The source may raise or drop ``in_valid`` in
+  any cycle.
+- ``in_sof`` on an accepted pixel starts a frame, and that pixel is column 0 of
+  line 0. Lines are counted by ``STRIPE_WIDTH`` alone. ``in_eol`` is only checked.
+- ``in_edge`` is sampled on column 0 of every line and is ignored on the other
+  columns.
+- With full-rate input and no output stall, ``in_ready`` stays high across line
+  and frame ends, so back-to-back frames run at one pixel per cycle.
+
+``in_ready`` is low:
+
+- while ``pix_rst_n`` is asserted, and after its release until the pixel domain
+  has copied the settings,
+- while ``CTRL.ENABLE`` is clear in the pixel domain,
+- while the output is stalled and the skid buffer is full,
+- at a ``sof`` that waits for a phantom flush line to end, for the owed flush
+  lines to run at the old width (the new frame has another STRIPE_WIDTH), or for
+  a partial line to be padded (an early ``sof`` in mid-line).
+
+Pixel output
+------------
+
+- An output pixel is taken where ``out_valid`` and ``out_ready`` are both high.
+  While ``out_valid`` is high and ``out_ready`` low, all outputs hold.
+- ``out_valid`` and all outputs leave registers. ``out_ready`` is registered at
+  the east edge, so the output stops one cycle after ``out_ready`` falls at the
+  latest, and the pixels already in flight wait in the skid buffer.
+- Each frame gives exactly one output line for each of its complete input
+  lines, ``STRIPE_WIDTH`` pixels each, in raster order. ``out_sof`` is high on
+  row 0, column 0, ``out_eol`` on the last column of every line, and
+  ``out_edge`` carries the ``in_edge`` of the input line with the same row.
+- Output (r, c) is produced after input (r+2, c+2) has been accepted, or after
+  the flush that replaces it. The latency from the input register to the output
+  register is at most two input line periods plus 36 cycles.
+
+Frame rules as seen at the ports
+--------------------------------
+
+========================================== ==================================================
+event                                      outcome
+========================================== ==================================================
+``sof`` after exactly FRAME_HEIGHT lines   normal frame end; the next frame carries the flush
+input pauses with flush lines owed         phantom flush lines run; output continues
+``sof`` during a phantom flush line        ``in_ready`` low until that line ends; the new
+                                           frame carries any flush line still owed
+``sof`` with another STRIPE_WIDTH          ``in_ready`` low until every owed flush line has
+                                           run at the old width; then the new width applies
+``sof`` after L < FRAME_HEIGHT lines       frame ends with L output lines; EARLY_SOF set
+``sof`` in mid-line                        ``in_ready`` low while the partial line is padded;
+                                           the partial line gives no output line; EARLY_SOF
+pixel after FRAME_HEIGHT lines, or before  accepted and dropped; EXTRA_LINE set
+the first ``sof``
+``in_eol`` on the wrong column, or missing EOL_MISMATCH set; nothing else changes
+a stall at any point of a line end         output values and order unchanged; trailing and
+                                           phantom shifts wait for the pipeline to advance
+========================================== ==================================================
+
+The output values of every case follow the specification's formula for the
+operands, with the padded partial line of an early ``sof`` as its one exception.
+Whether a trailing shift or a flush line is carried by the next input or made
+as a phantom never changes an output value.
+
+AHB-Lite slave
+--------------
+
+- A transfer is taken where ``hsel``, ``hready`` and ``htrans[1]`` are high in
+  the address phase. Zero wait states: an OKAY transfer completes in its first
+  data-phase cycle.
+- ERROR is the two-cycle response: ``hreadyout`` low with ``hresp`` high, then
+  ``hreadyout`` high with ``hresp`` high. A transfer that gets ERROR changes
+  nothing.
+- ERROR is given for ``hsize`` other than 3'b010, ``haddr[1:0]`` not 0, an
+  unmapped word, a write to a setting or to COMMIT while PENDING is high, and a
+  setting write whose address phase meets the data phase of a COMMIT write.
+- IDLE and BUSY transfers get OKAY and do nothing.
+- ``hreadyout`` is high during ``hresetn``. The first address phase after
+  ``hresetn`` rises is taken.
+
+The register map, fields, reset values and write rules are in the
+specification, section Registers.
+
+Requests that meet
+------------------
+
+============================================== ================================================
+case                                           outcome
+============================================== ================================================
+write to a setting while PENDING               ERROR; the setting keeps its value
+COMMIT while PENDING                           ERROR; the pending commit goes on unchanged
+setting write in the cycle after a COMMIT      ERROR; the COMMIT is taken
+write (address phase meets its data phase)
+pixel reset during a commit                    the pixel side starts over: after its reset it
+                                               asks for the settings, PENDING stays high, and
+                                               it copies the hclk registers (the committed
+                                               values) once they are frozen; PENDING then falls
+fabric reset during a commit not yet started   the commit is cancelled; the settings take their
+by the pixel side                              reset values once the pixel side confirms it is
+                                               not copying; PENDING falls
+fabric reset during a commit that the pixel    the commit completes with the committed values;
+side has started                               then the settings take their reset values
+AHB access in the first cycle after hresetn    taken normally
+rises
+``sof`` during a phantom flush line            see Frame rules
+change of STRIPE_WIDTH between frames          see Frame rules
+stall at a line end                            see Frame rules
+read in the cycle after a write to the same    the read returns the written value
+register (address phase meets its data phase)
+COMMIT write that meets a pixel reset          order free: the COMMIT is either refused
+                                               (ERROR), or taken and served by the copy that
+                                               follows the reset, which copies the newest
+                                               settings; PENDING falls after that copy
+DIR_GAIN past NUM_DIRECTIONS written while     ERROR, like every setting
+PENDING
+STATUS write 1 to clear in the same cycle as   the new event wins: the bit stays set
+a new event of that bit
+IRQ_STATUS write 1 to clear with a new event   the new event wins: the bit stays set
+============================================== ================================================
+
+Resets
+------
+
+- ``pix_rst_n`` is asserted asynchronously and released through a two-stage
+  synchronizer. While it is asserted, and until the first settings copy after
+  it, ``in_ready`` and ``out_valid`` are low. Frames in flight are lost. The
+  register block is not reset by it.
+- ``hresetn`` is synchronous to ``hclk``. It resets STATUS, IRQ_ENABLE,
+  IRQ_STATUS and the AHB state at the first ``hclk`` edge. The settings take
+  their reset values as described above. The pixel stream is not disturbed:
+  the pixel side runs on its own copy of the settings.
+- Each reset must be held low for at least 16 cycles of the slower clock of the
+  mode: 40 ns in ``func`` and 160 ns in ``shift``.
+
+Test ports
+----------
+
+``scan_en`` and ``test_mode`` must be held low in functional operation.
+``scan_out`` is low while ``scan_en`` is low.
