@@ -436,7 +436,14 @@ the first pixel of the next output frame reaches it, so the tail of the old
 frame finishes on the old settings. The input side (counters, width and height)
 copies at the accepted ``sof``. While no frame is in progress, all groups copy at
 once. The acknowledge toggles back after the last group has copied, and PENDING
-falls when it reaches the ``hclk`` domain.
+falls when it reaches the ``hclk`` domain. A copy that was started at a ``sof``
+is also finished at once when the pipeline is empty and no row of an older
+frame is owed.
+
+A frame whose output rows wait for the next frame's lines (a frame ended early
+with fewer than three lines) can hold PENDING high until the next ``sof``
+arrives. Software must then send the next frame without waiting for PENDING
+to fall.
 
 Resets
 ~~~~~~
@@ -464,7 +471,8 @@ Every flop but the reset synchronizer's has a synchronous reset or none.
 - The pixel side keeps running on its own copy of the settings through a fabric
   reset.
 - No port accepts a transfer while the logic behind it is in reset: ``in_ready``
-  and ``out_valid`` are low during a pixel reset.
+  and ``out_valid`` are gated by the synchronized reset, so they fall as soon as
+  ``pix_rst_n`` is asserted.
 - Each reset must be held for at least 16 cycles of the slower clock of the mode
   (40 ns in ``func``, 160 ns in ``shift``), which covers the round trip between
   the domains.

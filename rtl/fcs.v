@@ -1,6 +1,6 @@
 // False-color and moire suppression unit of the ISP, top level.
 module fcs #(
-  parameter NUM_DIRECTIONS = 4          // 2 to 8
+  parameter NUM_DIRECTIONS = 2          // 2 to 8
 ) (
   input         pix_clk,
   input         pix_rst_n,

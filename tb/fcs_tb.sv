@@ -121,7 +121,7 @@ module fcs_tb;
   string test_name = "workload";
   string cases_dir = "tests/cases";
   int    seed = 1;
-  int    directions = 4;
+  int    directions = 2;
   real   pix_period_ns = 0.889;
   real   pix_high_ns;
   real   pix_low_ns;

@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model import fcs_model as model  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
-NUM_DIRECTIONS = 4      # default parameter of fcs
+NUM_DIRECTIONS = 2      # default parameter of fcs
 
 
 # SIGNAL TABLES
