@@ -16,7 +16,8 @@ The block works on a vertical stripe of ``STRIPE_WIDTH`` pixels (even, 8 to
 1,024) and ``FRAME_HEIGHT`` lines (5 to 8,191). For every pixel it builds a 5x5
 window from a four-line buffer of six ``fakeram_256x128`` macros, and from it:
 
-- one aliasing detector per direction (``NUM_DIRECTIONS``, 2 to 8, default 4),
+- one aliasing detector per direction (``NUM_DIRECTIONS``, 2 to 8, default 2,
+  the count nearest 50,000 cells at the first synthesis),
 - a windowed high-frequency chroma measure,
 - a confidence, mapped through a 16-point curve to an alpha of 0 to 32,
 - a replacement value, either a 5-tap median along the direction of the lowest
