@@ -479,9 +479,19 @@ module fcs_frame (
       trail_row_q <= current_row_q;
     debt_head_q <= debt_head_d;
     debt_tail_q <= debt_tail_d;
-    if (start_real)
-      edge_fifo_q[2*edge_write_q +: 2] <= input_edge_q;
   end
+
+  // Each entry is written under its own decode. Yosys writes an indexed
+  // part-select with a variable base on the left as a read at a negative
+  // base, which Verilator takes as base zero.
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : gen_edge_entry
+      always @(posedge clk)
+        if (start_real && edge_write_q == entry)
+          edge_fifo_q[2*entry +: 2] <= input_edge_q;
+    end
+  endgenerate
 
   // STAGE B
   wire stage_clk;
