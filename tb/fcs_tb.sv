@@ -32,6 +32,7 @@ module fcs_tb;
   localparam int GAP_FULL = 0;
   localparam int GAP_RANDOM = 1;
   localparam int GAP_BLANK = 2;
+  localparam int GAP_SWEEP = 3;
   localparam int OUT_ALWAYS = 0;
   localparam int OUT_RANDOM = 1;
   localparam int OUT_DIRECTED = 2;
@@ -417,6 +418,10 @@ module fcs_tb;
   int px_last_accept = -1;
   int px_probe_cycles = 0;
   int px_frame_gaps = 0;        // frame gaps so far, to walk through every kind
+  int px_line_gaps = 0;
+  int px_fixed_gap = -1;        // gap before every sof, when not negative
+  bit px_sof_bound = 1'b0;      // check how long a sof waits
+  int px_sof_wait = 0;
 
   bit ox_run = 1'b0;
   int ox_mode = OUT_ALWAYS;
@@ -448,9 +453,33 @@ module fcs_tb;
                      word[39], word[38], word[37:36]);
   endfunction
 
+  // Gaps of the sweep, in the order they are used: a frame end takes the
+  // next pair, as lines of its own width plus cycles.
+  localparam int SWEEP_FRAME_GAPS = 24;
+  localparam int SWEEP_LINE_GAPS = 7;
+  int sweep_frame_lines [SWEEP_FRAME_GAPS] = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1,
+                                               2, 2, 2, 2, 2, 2, 2, 3, 0, 0, 0};
+  int sweep_frame_cycles [SWEEP_FRAME_GAPS] = '{0, 1, 2, 3, 4, -3, -2, -1, 0, 1, 2, 3, 4,
+                                                -2, -1, 0, 1, 2, 3, 5, 0, 5, 6, 2};
+  int sweep_line_gap [SWEEP_LINE_GAPS] = '{0, 1, 2, 3, 1, 2, 0};
+
   task automatic schedule_gap(input int index);
     int choice;
     px_gap_left = 0;
+    if (px_fixed_gap >= 0 && index + 1 < px_end && in_is_sof(index + 1)) begin
+      px_gap_left = px_fixed_gap;
+      return;
+    end
+    if (px_gap_mode == GAP_SWEEP && index + 1 < px_end) begin
+      if (in_is_sof(index + 1)) begin
+        px_gap_left = sweep_frame_lines[px_frame_gaps % SWEEP_FRAME_GAPS] * frame_widths[(px_sofs > 0) ? px_sofs - 1 : 0]
+                      + sweep_frame_cycles[px_frame_gaps % SWEEP_FRAME_GAPS];
+        px_frame_gaps++;
+      end else if (in_is_eol(index)) begin
+        px_gap_left = sweep_line_gap[px_line_gaps % SWEEP_LINE_GAPS];
+        px_line_gaps++;
+      end
+    end
     if (px_gap_mode == GAP_RANDOM) begin
       if (pix_range(0, 99) < 25)
         px_gap_left = (pix_range(0, 15) == 0) ? pix_range(10, 70) : pix_range(1, 6);
@@ -482,6 +511,20 @@ module fcs_tb;
         endcase
       end
     end
+  endtask
+
+  // A sof waits only for a phantom flush line in progress or for the padding
+  // of a partial line, and for owed flush lines at the old width when the
+  // width changes, so with the output never stalled it waits at most one
+  // line at the same width and three at another.
+  task automatic check_sof_wait();
+    int old_width;
+    int bound;
+    old_width = frame_widths[px_sofs - 1];
+    bound = (old_width == frame_widths[px_sofs]) ? old_width + 2 : 3 * old_width + 4;
+    if (px_sof_wait > bound)
+      error($sformatf("%s: sof of frame %0d waited %0d cycles, above %0d", pass_names, px_sofs,
+                      px_sof_wait, bound));
   endtask
 
   task automatic drive_pixel(input logic [63:0] word);
@@ -625,6 +668,7 @@ module fcs_tb;
         if (take) begin
           px_offering = 1'b1;
           px_hold = 0;
+          px_sof_wait = 0;
         end
       end
       if (px_offering) begin
@@ -635,8 +679,11 @@ module fcs_tb;
           if (px_first_accept < 0)
             px_first_accept = pix_cycle + 1;
           px_last_accept = pix_cycle + 1;
-          if (in_is_sof(px_idx))
+          if (in_is_sof(px_idx)) begin
+            if (px_sof_bound && px_sofs > 0)
+              check_sof_wait();
             px_sofs++;
+          end
           if (ox_mode == OUT_DIRECTED && (px_idx - px_start) % ox_stall_spacing == ox_stall_spacing - 1
               && ox_stall_left == 0 && ox_stall_delay == 0) begin
             ox_stall_delay = ox_stall_events % 4;
@@ -647,6 +694,8 @@ module fcs_tb;
           px_idx++;
           px_offering = 1'b0;
           progress_time = $realtime;
+        end else if (in_is_sof(px_idx)) begin
+          px_sof_wait++;
         end
       end else begin
         in_valid = 1'b0;
@@ -1294,6 +1343,7 @@ module fcs_tb;
   int lat_line = 0;
   int lat_late = 0;
   int lat_early = 0;
+  int lat_gaps = 0;
 
   task automatic do_latency(input bit per_pixel);
     int frame_start;
@@ -1305,10 +1355,15 @@ module fcs_tb;
     int shift;
     int line_start;
     int latency;
+    int next_sof;
+    bit phantom;
+    bit steady;
     lat_worst = 0;
     lat_line = 0;
     lat_late = 0;
     lat_early = 0;
+    lat_gaps = 0;
+    steady = ox_mode == OUT_ALWAYS && px_gap_mode != GAP_RANDOM;
     if (pass_in_count != pass_out_count) begin
       error($sformatf("%s: latency needs whole frames (%0d in, %0d out)", pass_names,
                       pass_in_count, pass_out_count));
@@ -1365,6 +1420,27 @@ module fcs_tb;
                             pass_names, row, col, out_cycle[i] - shift));
         end
       end
+      // With the output never stalled and the input pausing only at line
+      // ends, a row leaves in consecutive cycles, and rows that flush lines
+      // compute follow each other with no more than the two shifts of a
+      // line start between them.
+      if (per_pixel && steady && i > 0 && (col > 0 || row > 0)) begin
+        next_sof = frame_start + lines * width;
+        phantom = next_sof >= pass_in_count
+                  || in_accept_cycle[next_sof] - in_accept_cycle[next_sof - 1] >= 2 * width + 8;
+        if (col > 0 && out_cycle[i] != out_cycle[i - 1] + 1) begin
+          lat_gaps++;
+          if (lat_gaps <= 4)
+            error($sformatf("%s: output row %0d col %0d came %0d cycles after the one before it",
+                            pass_names, row, col, out_cycle[i] - out_cycle[i - 1]));
+        end
+        if (col == 0 && row + 2 >= lines && phantom && out_cycle[i] - out_cycle[i - 1] > 3) begin
+          lat_gaps++;
+          if (lat_gaps <= 4)
+            error($sformatf("%s: flushed output row %0d came %0d cycles after row %0d", pass_names, row,
+                            out_cycle[i] - out_cycle[i - 1], row - 1));
+        end
+      end
       col++;
       if (col == width) begin
         col = 0;
@@ -1410,6 +1486,81 @@ module fcs_tb;
         error($sformatf("blanking: latency %0d is %0d cycles past two lines of %0d, above 36",
                         lat_worst, lat_worst - 2 * lat_line, lat_line));
     end
+
+    sweep_case("blanking", 1'b1);
+    sweep_case("height_5", 1'b1);
+    sweep_case("short_frames", 1'b0);
+    sweep_case("early_sof", 1'b0);
+    sweep_case("resize", 1'b0);
+    sweep_case("frame_ends", 1'b0);
+    for (int offset = -6; offset <= 40; offset++)
+      copy_after_flush(offset);
+  endtask
+
+  // Each pass of a case starts further along the sweep, so that every frame
+  // end of the case meets every gap.
+  task automatic sweep_case(input string name, input bit whole);
+    int rounds;
+    int ends;
+    pass_clear();
+    pass_append(name);
+    ends = pass_sofs - int'(in_is_sof(0));
+    rounds = (SWEEP_FRAME_GAPS + ends - 1) / ends;
+    px_sof_bound = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      px_frame_gaps = round * ends;
+      px_line_gaps = round;
+      run_case(name, $sformatf("%s sweep %0d", name, round), GAP_SWEEP, OUT_ALWAYS);
+      if (whole)
+        latency_analysis(1'b1);
+    end
+    px_sof_bound = 1'b0;
+  endtask
+
+  // A commit made during frame 0 is copied at frame 1's sof. Once the
+  // pipeline is empty and no row of frame 0 is owed, the copy finishes at
+  // once, so PENDING falls within a round trip between the domains (16 hclk
+  // cycles) and one read after the later of frame 1's sof and frame 0's last
+  // output. Here frame 1's sof is offered at offset cycles from the end of
+  // frame 0's second phantom flush line. The copy may also finish when
+  // frame 0 ends.
+  task automatic copy_after_flush(input int offset);
+    logic [31:0] data;
+    int          first;
+    int          width;
+    int          last;
+    int          fell;
+    int          ready;
+    pass_clear();
+    pass_append("blanking");
+    width = frame_widths[0];
+    first = frame_out_start[1];
+    last = frame_lines[0] * width - 1;
+    px_fixed_gap = 2 * width + 4 + offset;
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0);
+    wait_accepted(width);
+    write_expect(ADDR_COMMIT, 32'h1, 1'b0, "COMMIT during a frame");
+    fell = -1;
+    data = 32'h1;
+    while (data[0] && px_run && $realtime - progress_time < watchdog_ns) begin
+      read_value(ADDR_COMMIT, data);
+      if (!data[0])
+        fell = pix_cycle;
+    end
+    pass_wait_done();
+    px_fixed_gap = -1;
+    ready = in_accept_cycle[last + 1];
+    if (out_cycle[first - 1] > ready)
+      ready = out_cycle[first - 1];
+    ready += int'($ceil(18 * 2.0 * hclk_half_ns / pix_period_ns));
+    if (fell < 0)
+      error($sformatf("%s: PENDING never fell after a COMMIT during frame 0", pass_names));
+    else if (in_accept_cycle[last + 1] - in_accept_cycle[last] >= 2 * width + 5 && fell > ready)
+      error($sformatf("%s: PENDING fell %0d cycles after frame 1's sof, %0d after frame 0's last output",
+                      pass_names, fell - in_accept_cycle[last + 1], fell - out_cycle[first - 1]));
+    pass_check_status();
+    pass_report($sformatf("copy at a sof %0d cycles past the flush, PENDING fell %0d cycles after the sof, %0d after the last output",
+                          offset, fell - in_accept_cycle[last + 1], fell - out_cycle[first - 1]));
   endtask
 
   task automatic test_stalls();
@@ -1447,6 +1598,17 @@ module fcs_tb;
     run_case("height_6", "height_6 with gaps", GAP_RANDOM, OUT_RANDOM);
     run_case("early_sof", "early_sof with gaps", GAP_RANDOM, OUT_RANDOM);
     run_case("early_sof", "early_sof with blanking", GAP_BLANK, OUT_ALWAYS);
+
+    // Every frame gap up to two lines and ten cycles, at all frame ends at once
+    px_sof_bound = 1'b1;
+    for (int gap = 0; gap <= 2 * 16 + 10; gap++) begin
+      px_fixed_gap = gap;
+      px_line_gaps = gap;
+      run_case("short_frames", $sformatf("short_frames with frame gaps of %0d", gap), GAP_SWEEP, OUT_ALWAYS);
+      run_case("early_sof", $sformatf("early_sof with frame gaps of %0d", gap), GAP_SWEEP, OUT_ALWAYS);
+    end
+    px_fixed_gap = -1;
+    px_sof_bound = 1'b0;
   endtask
 
   task automatic test_commits();
@@ -1469,6 +1631,8 @@ module fcs_tb;
     run_case("modes", "modes", GAP_FULL, OUT_ALWAYS, 1'b1);
     run_case("modes", "modes with gaps", GAP_RANDOM, OUT_RANDOM);
     run_case("extremes", "extremes", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("ramps", "ramps", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("gains", "gains", GAP_FULL, OUT_ALWAYS, 1'b1);
   endtask
 
   // Registers, commit and interrupt, with the pixel side idle unless a
@@ -1789,6 +1953,150 @@ module fcs_tb;
       wait_pix(1);
   endtask
 
+  // Fabric reset while the pixel side copies a commit that frame 1's sof
+  // started. Until the copy is done and seen in the hclk domain, PENDING
+  // reads 1, setting writes get ERROR and the settings keep the committed
+  // values. Then they take their reset values, and every write after that
+  // is taken. The frames run on the pixel side's copy throughout.
+  task automatic fabric_reset_in_copy(input int delay);
+    localparam int STEPS = (T_MAX - 1) / 3;
+    logic [31:0] committed;
+    logic [31:0] data;
+    int          taken;
+    pass_clear();
+    pass_append("blanking");
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0);
+    px_ready_frames = 1;
+    wait_accepted(100);
+    settings_batch(0, 0, pass_reg_count);
+    commit_and_check(1, 1'b0);
+    committed = shadow[ADDR_CHROMA_GAIN >> 2];
+    px_ready_frames = NO_LIMIT;
+    while (px_sofs < 2 && px_run)
+      wait_hclk(1);
+    wait_hclk(delay);
+    fabric_reset_start();
+    wait_hclk(15);
+    @(negedge hclk);
+    hresetn = 1'b1;
+
+    // Back-to-back writes of new values across the end of the copy, each
+    // followed by a read of COMMIT and a read of the written register
+    t_clear();
+    t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 0);
+    for (int i = 0; i < STEPS; i++) begin
+      t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h80 + i, 0);
+      t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
+      t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 0);
+    end
+    ahb_batch();
+    if (t_resp[0] || t_rdata[0] != committed)
+      error($sformatf("CHROMA_GAIN reads 0x%08h right after a fabric reset during a copy, committed 0x%08h",
+                      t_rdata[0], committed));
+    if (!t_resp[1] || t_resp[2] || !t_rdata[2][0])
+      error($sformatf("right after a fabric reset during a copy: setting write got %s, PENDING reads %0d",
+                      t_resp[1] ? "ERROR" : "OKAY", t_rdata[2][0]));
+    taken = -1;
+    for (int i = 0; i < STEPS; i++) begin
+      if (t_resp[3 * i + 2] || t_resp[3 * i + 3])
+        error("read after a fabric reset got ERROR");
+      if (!t_resp[3 * i + 1] && taken < 0)
+        taken = i;
+      if (taken >= 0 && t_rdata[3 * i + 2][0])
+        error($sformatf("PENDING reads 1 after write %0d of CHROMA_GAIN was taken, following a fabric reset", taken));
+      if (i > 0 && !t_rdata[3 * i - 1][0] && t_resp[3 * i + 1])
+        error($sformatf("write %0d of CHROMA_GAIN got ERROR after PENDING read 0", i));
+      if (taken >= 0 && t_rdata[3 * i + 3] != 32'h80 + i)
+        error($sformatf("CHROMA_GAIN reads 0x%08h after write %0d of 0x%08h was taken, following a fabric reset",
+                        t_rdata[3 * i + 3], i, 32'h80 + i));
+      if (taken < 0 && t_rdata[3 * i + 3] != committed && t_rdata[3 * i + 3] != reset_value(ADDR_CHROMA_GAIN))
+        error($sformatf("CHROMA_GAIN reads 0x%08h during the hold of a fabric reset", t_rdata[3 * i + 3]));
+    end
+    if (taken < 0) begin
+      wait_pending_clear();
+      read_value(ADDR_CHROMA_GAIN, data);
+      if (data != reset_value(ADDR_CHROMA_GAIN))
+        error($sformatf("CHROMA_GAIN reads 0x%08h after a fabric reset during a copy", data));
+    end
+    $display("fabric reset %0d cycles into a copy: first write taken at transfer %0d after hresetn rose",
+             delay, 3 * taken + 1);
+    shadow_reset();
+    shadow[ADDR_CHROMA_GAIN >> 2] = (taken < 0) ? reset_value(ADDR_CHROMA_GAIN) : 32'h80 + STEPS - 1;
+    check_settings("settings after a fabric reset during a copy");
+    pass_wait_done();
+    pass_check_status(1'b0);
+    pass_report($sformatf("blanking across a fabric reset %0d cycles into a copy", delay));
+  endtask
+
+  // After a pixel reset during a commit the pixel side must hold the
+  // committed settings, those of switch_tail's frame 0, which is sent
+  // without a commit. Frame 1's settings are written before it and committed
+  // right after its sof, so a group that copies early takes them.
+  task automatic switch_after_reset(input string label);
+    wait_pending_clear();
+    check_settings(label);
+    pass_clear();
+    pass_append("switch_tail");
+    settings_batch(1, 0, pass_reg_count);
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b1, 1'b0, 1'b1);
+    px_ready_frames = 1;
+    while (px_sofs < 1 && px_run)
+      @(negedge hclk);
+    commit_and_check(1, 1'b0);
+    wait_hclk(16);
+    px_ready_frames = NO_LIMIT;
+    pass_wait_done();
+    pass_check_status();
+    pass_report($sformatf("switch_tail %s", label));
+  endtask
+
+  // Pixel reset at offset cycles from frame 1's sof, with frame 1's commit
+  // made during frame 0. A frame first on odd rounds changes how many frames
+  // the pixel side has seen at the reset.
+  task automatic pixel_reset_in_switch(input int offset, input bit extra);
+    int start;
+    if (extra)
+      run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
+    pass_clear();
+    pass_append("switch");
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0);
+    px_ready_frames = 1;
+    start = frame_lines[0] * frame_widths[0];
+    wait_accepted(main_range(10, 100));
+    settings_batch(1, 0, pass_reg_count);
+    commit_and_check(1, 1'b0);
+    if (offset >= 0)
+      px_ready_frames = 2;
+    while (px_idx < start + offset && px_run)
+      wait_pix(1);
+    pixel_reset(40.0);
+    switch_after_reset($sformatf("after a pixel reset %0d cycles from a sof", offset));
+  endtask
+
+  // Pixel reset at a fine step after an idle commit of switch_tail's frame 0
+  // settings, across the whole crossing
+  task automatic pixel_reset_in_crossing(input real delay_ns, input bit extra);
+    if (extra)
+      run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
+    pass_clear();
+    pass_append("switch_tail");
+    wait_pending_clear();
+    settings_batch(0, 0, pass_reg_count);
+    t_clear();
+    t_add(ADDR_COMMIT, 1'b1, 32'h1, 0);
+    ahb_batch();
+    if (t_resp[0])
+      error("COMMIT before a pixel reset got ERROR");
+    px_abort = 1'b1;
+    pix_resets++;
+    #(delay_ns);
+    pix_rst_n = 1'b0;
+    #(40.0);
+    pix_rst_n = 1'b1;
+    pixel_reset_end();
+    switch_after_reset($sformatf("after a pixel reset %0.2f ns after a COMMIT", delay_ns));
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic        resp;
@@ -2013,6 +2321,12 @@ module fcs_tb;
     shadow_reset();
     wait_pending_clear();
     check_settings("reset values after fabric reset during a frame");
+    for (int delay = 0; delay < 12; delay++)
+      fabric_reset_in_copy(delay);
+    for (int offset = -48; offset < 160; offset += 6)
+      pixel_reset_in_switch(offset + main_range(0, 5), offset % 12 == 0);
+    for (int step = 0; step < 8 * (crossing + 3); step++)
+      pixel_reset_in_crossing(0.3125 * real'(step) + real'(main_range(0, 300)) / 1000.0, step[3]);
     run_case("reset_frame", "reset_frame at the end", GAP_FULL, OUT_ALWAYS);
   endtask
 

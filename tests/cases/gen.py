@@ -174,6 +174,24 @@ def render(scene, width, height, cfa_phase, seed, noise=12):
             for row in range(height)]
 
 
+def alternating(width, height, seed, bounds):
+    """Colour differences and chroma in a checkerboard of signs, each of a random
+    size between the bounds that bounds(row, column) gives."""
+    rng = random.Random(seed)
+    image = []
+    for row in range(height):
+        line = []
+        for column in range(width):
+            sign = 1 if (row + column) % 2 else -1
+            low, high = bounds(row, column)
+            size = rng.randint(low, high)
+            middle = 2048 + rng.randint(size - 2047, 2047 - size)
+            line.append(model.Pixel(clip12(middle + sign * size), clip12(middle - sign * size),
+                                    sign * rng.randint(low, high), -sign * rng.randint(low, high)))
+        image.append(line)
+    return image
+
+
 def random_image(width, height, seed):
     rng = random.Random(seed)
     return [[model.Pixel(rng.randrange(4096), rng.randrange(4096),
@@ -498,6 +516,40 @@ def reset_frame(case):
     case.scene_frame(false_colour(16, 1000), seed=1000)
 
 
+SWITCH_SETTINGS = (
+    dict(BASE, control=ctrl(mode=0, cfa_phase=0)),
+    dict(BASE, control=ctrl(mode=1, cfa_phase=2), chroma_gain=90, select_ratio=24, disparity_floor=20,
+         dir_gain=(120, 24, 80, 40, 60, 50, 70, 30),
+         curve=spaced_curve((20, 60, 120, 200, 300, 420, 560, 720, 900, 1100, 1350, 1650, 2000, 2400, 2850, 3400),
+                            (32, 30, 28, 26, 24, 22, 20, 18, 16, 14, 12, 10, 8, 6, 4, 2))),
+    dict(BASE, control=ctrl(mode=2, cfa_phase=3), chroma_gain=20, variance_floor=10,
+         dir_gain=(30, 140, 40, 90, 20, 60, 110, 50)),
+)
+
+
+def switch_case(first):
+    # Two frames, each with every setting written, on the settings of
+    # SWITCH_SETTINGS from first on.
+    def build(case):
+        for index in range(2):
+            case.configure(full_settings(32, 6, **SWITCH_SETTINGS[first + index]), repeat=True)
+            seed = 1500 + 10 * first + index
+            case.scene_frame(false_colour(32, seed), seed=seed)
+    return build
+
+
+def frame_ends(case):
+    # New settings come only after a frame of eight lines, which leaves time
+    # to commit them before it ends. Frames of one to three lines end early.
+    cuts = [(8, 0, 0), (8, 0, 1), (3, 10, 2), (1, 0, None), (8, 0, None), (8, 0, 0), (2, 0, 1), (8, 0, None),
+            (8, 0, 2), (1, 33, None), (8, 0, None)]
+    for index, (lines, pixels, settings) in enumerate(cuts):
+        if settings is not None:
+            case.configure(full_settings(64, 8, **SWITCH_SETTINGS[settings]))
+        seed = 1600 + index
+        case.send(render(false_colour(64, seed), 64, 8, case.cfa_phase, seed), lines=lines, pixels=pixels)
+
+
 def eol_mismatch(case):
     case.configure(full_settings(16, 6, **BASE))
     case.scene_frame(false_colour(16, 1100), seed=1100, eol_errors={(1, 15), (3, 7), (4, 0), (4, 15)})
@@ -545,6 +597,52 @@ def extremes(case):
     case.send(random_image(16, 6, 1301))
 
 
+# With both floors at 0, the banded image gives scores of about 5,000 to
+# 61,000 and chroma of 4,000 to 17,000, and the ramp takes both up from 0
+# across the columns.
+def wide_levels(seed, ramp):
+    if ramp:
+        return alternating(64, 8, seed, lambda row, column: (0, 32 * column + 31))
+    return alternating(64, 8, seed, lambda row, column: (2047 - 292 * ((column // 8 + row) % 8), 2047))
+
+
+def capped_curve(positions, alphas, shift):
+    positions = list(positions) + [65535] * (model.KNOTS - len(positions))
+    return [knot(min(65535, position), alphas[index % len(alphas)], shift)
+            for index, position in enumerate(positions)]
+
+
+def ramps(case):
+    # Ramp shifts of 11 to 15, each once with ramps that end before the next
+    # knot and once with knots 21,000 apart, over levels from 0 to 65,535.
+    case.configure(full_settings(64, 8, disparity_floor=0, variance_floor=0))
+    for index, shift in enumerate((15, 15, 14, 14, 13, 13, 12, 12, 11, 11)):
+        if index % 2:
+            curve = capped_curve(range(1000, 65536, 21000), (32, 0, 29, 3), shift)
+        else:
+            step = 3 << (shift - 1)
+            curve = capped_curve(range(300, 65536, step)[:model.KNOTS], (0, 32), shift)
+        gain = 48 if index % 2 else 32
+        case.configure({model.CHROMA_GAIN: gain, model.CTRL: ctrl(mode=index % 4, cfa_phase=index % 4),
+                        **gain_words((gain, gain, 0, 0, 0, 0, 0, 0)), **curve_words(curve)})
+        case.send(wide_levels(2100 + index, ramp=index % 2))
+
+
+def gains(case):
+    # One product at a time, with high gain bits and a curve that turns
+    # every step of 128 levels into a step of alpha.
+    case.configure(full_settings(64, 8, disparity_floor=0, variance_floor=0,
+                                 curve=[knot(4096 * n, 32 * (n % 2), 12) for n in range(model.KNOTS)]))
+    index = 0
+    for product in range(case.num_directions + 1):
+        for gain, ramp in ((0xFF, 1), (0xF8, 0), (0x88, 0), (0x0F, 0), (0x7F, 1)):
+            directions = [gain if product == direction + 1 else 0 for direction in range(model.MAX_DIRECTIONS)]
+            case.configure({model.CHROMA_GAIN: gain if product == 0 else 0, **gain_words(directions),
+                            model.CTRL: ctrl(mode=index % 4, cfa_phase=(index + 1) % 4)})
+            case.send(wide_levels(2200 + index, ramp))
+            index += 1
+
+
 CASE_LIST = [
     ("workload", workload),
     ("blanking", blanking),
@@ -564,6 +662,11 @@ CASE_LIST = [
     ("eol_mismatch", eol_mismatch),
     ("resize", resize),
     ("extremes", extremes),
+    ("ramps", ramps),
+    ("gains", gains),
+    ("switch", switch_case(0)),
+    ("switch_tail", switch_case(1)),
+    ("frame_ends", frame_ends),
 ]
 
 
