@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# SETTINGS
+DESIGN_JSON ?= design.json
+BUILD ?= build/fcs
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+RUNS := runs
+
+export TOP BUILD REPORTS THREADS FLOW_HOME PLATFORM_DIR RTL_FILES RTL_INCLUDES SDC_FUNC SDC_SHIFT RUNS
+export TMPDIR := /tmp
+
+# Each stage reruns only when the content of its inputs changes. A stage's
+# .hash file is rewritten only when the digest of its inputs differs, and the
+# checkpoint depends on it, so a fresh checkout with new dates rebuilds nothing.
+digest = { sha256sum $(1); printf '%s\n' $(2); $(3); } | sha256sum | cut -d' ' -f1 > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Run time and peak memory of each stage go into its log.
+run = mkdir -p $(REPORTS) $(LOGS); /usr/bin/time -f 'STAGE $(1) elapsed %e s, peak memory %M kB' \
+  $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; tail -1 $(LOGS)/$(1).log
+
+COMMON := flow/common.tcl flow/macros.tcl
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: all synth floorplan pdn scan place stitch detail report check early ci clean FORCE
+all: report
+
+# SYNTHESIS
+SYNTH_PERIOD_PS ?= 889
+export SYNTH_PERIOD_PS
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.hash: FORCE
+	@mkdir -p $(BUILD)
+	@$(call digest,flow/synth.tcl $(RTL_FILES) $(wildcard $(addsuffix /*.vh,$(RTL_INCLUDES))) $(DESIGN_JSON),$(TOP) $(SYNTH_PERIOD_PS),yosys -V)
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	@$(call run,1_synth,yosys -c flow/synth.tcl)
+
+# FLOORPLAN
+UTILIZATION ?= 0.56
+ASPECT ?= 2.0
+export UTILIZATION ASPECT
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v FORCE
+	@$(call digest,$< $(COMMON) flow/floorplan.tcl $(SDC_FUNC),$(UTILIZATION) $(ASPECT),openroad -version)
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
+	@$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# POWER GRID
+pdn: $(BUILD)/3_pdn.odb
+$(BUILD)/3_pdn.hash: $(BUILD)/2_floorplan.odb FORCE
+	@$(call digest,$< $(COMMON) flow/pdn.tcl,,openroad -version)
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.hash
+	@$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# SCAN FLOPS
+scan: $(BUILD)/4_scan.odb
+$(BUILD)/4_scan.hash: $(BUILD)/3_pdn.odb FORCE
+	@$(call digest,$< $(BUILD)/1_synth_instances.txt $(COMMON) flow/scan.tcl,,openroad -version)
+$(BUILD)/4_scan.odb: $(BUILD)/4_scan.hash
+	@$(call run,4_scan,$(OPENROAD) flow/scan.tcl)
+
+# GLOBAL PLACEMENT
+place: $(BUILD)/5_gpl.odb
+$(BUILD)/5_gpl.hash: $(BUILD)/4_scan.odb FORCE
+	@$(call digest,$< $(COMMON) flow/slices.tcl flow/place.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+$(BUILD)/5_gpl.odb: $(BUILD)/5_gpl.hash
+	@$(call run,5_gpl,$(OPENROAD) flow/place.tcl)
+
+# SCAN CHAINS
+stitch: $(BUILD)/6_stitch.odb
+$(BUILD)/6_stitch.hash: $(BUILD)/5_gpl.odb FORCE
+	@$(call digest,$< $(BUILD)/1_synth_instances.txt $(COMMON) flow/stitch.tcl $(SDC_SHIFT),,openroad -version)
+$(BUILD)/6_stitch.odb: $(BUILD)/6_stitch.hash
+	@$(call run,6_stitch,$(OPENROAD) flow/stitch.tcl)
+
+# DETAILED PLACEMENT
+detail: $(BUILD)/7_dpl.odb
+$(BUILD)/7_dpl.hash: $(BUILD)/6_stitch.odb FORCE
+	@$(call digest,$< $(COMMON) flow/detail.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+$(BUILD)/7_dpl.odb: $(BUILD)/7_dpl.hash
+	@$(call run,7_dpl,$(OPENROAD) flow/detail.tcl)
+
+# PLACED TIMING AND PICTURE
+report: $(REPORTS)/7_timing.txt
+$(REPORTS)/7_timing.hash: $(BUILD)/7_dpl.odb FORCE
+	@mkdir -p $(REPORTS)
+	@$(call digest,$< $(COMMON) flow/report.tcl flow/layout_image.py $(SDC_FUNC),,openroad -version; klayout -v)
+$(REPORTS)/7_timing.txt: $(REPORTS)/7_timing.hash
+	@$(call run,7_report,$(OPENROAD) flow/report.tcl)
+
+# CHECKS
+check: $(BUILD)/7_dpl.odb
+	$(OPENROAD) scripts/floorplan_check.tcl
+
+early: $(BUILD)/7_dpl.odb
+	signoff run signoff/fcs.toml -j $(THREADS) --early $(BUILD)/7_dpl.odb --out $(BUILD)/early
+
+# TESTBENCH
+include tb/bench.mk
+
+# LANDING CHECKS
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)
