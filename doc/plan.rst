@@ -347,29 +347,31 @@ line periods and two cycles after input (R, C). The latency bound of two lines
 plus 36 cycles, input register to output register, therefore leaves at most 34
 stages between them.
 
+As built, 19 stages lie between the input register and the output register:
+
 ====== =========================================================================
 stages step
 ====== =========================================================================
-2      input register to window column 4, aligned with the registered read data
-1      border multiplexers into the operand registers
-12     detectors and chroma measure: differences, squares, sums, floors
-8      gains, sum, curve segment, interpolation, alpha
-10     gradients, direction choice, tap select, median; low-pass (in parallel)
-3      blend multiply, add and round, saturate
+2      SRAM access stage, then window column 4 with the registered read data
+1      border multiplexers into the operand registers (datapath stage 0)
+2      detector taps, colour differences and Y gradient (``LAT_GRAD``)
+4      squares, sums, variance, floors, score; chroma measure (``LAT_SCORE``)
+7      gains, sum, level, curve segment, ramp step, alpha (``LAT_ALPHA``);
+       low-pass, direction choice, tap select and median run alongside
+2      blend: difference, weighted sum, rounding and saturation (``LAT_OUT``)
 1      output register
 ====== =========================================================================
 
-The table sums to 27 stages, which keeps 7 in reserve for timing repair and for
-the wires of the folded delay line. A stage holds about 680 ps of logic at SS in
-LVT (889 ps less 27 ps of uncertainty, about 65 ps clock to output, 20 ps setup,
-30 ps of local skew and the 5% derate), about 20 gate levels. Multipliers of 12
-by 8 bits or more take two stages. The measured depth is in the RTL section of
-the integration notes.
+The measured latency is two lines plus 21 cycles, so 15 stages of the bound
+remain in reserve for timing repair. A stage holds about 680 ps of logic at SS
+in LVT (889 ps less 27 ps of uncertainty, about 65 ps clock to output, 20 ps
+setup, 30 ps of local skew and the 5% derate), about 20 gate levels.
 
-The pipeline advances as a whole. ``out_ready`` is registered at the east edge,
-the registered stall fans out through the stage clock gates, and a skid buffer
-in ``fcs_output`` takes the pixels already in flight. ``in_ready`` comes from a
-register.
+The pipeline advances as a whole. The advance is a register computed from the
+occupancy of a two-entry skid buffer in ``fcs_output``; it fans out through the
+stage clock gates, and the skid buffer takes the pixels already in flight when
+it falls. ``out_ready`` acts on the output register and the occupancy count in
+its own cycle, as the handshake needs. ``in_ready`` comes from a register.
 
 Registers
 ---------
@@ -507,10 +509,12 @@ pins hang on the register tree, behind no gate.
 Floorplan and power grid
 ------------------------
 
-The first estimate is 6,600 um2 of standard cells (about 8,400 flops at 0.36 um2
-after scan and 42,000 other cells at 0.085 um2). At 56% of the area that macros
-and halos leave free, with 1 um halos, that gives a core of about 207 x 104 um.
-The outline is derived again from the first synthesis and fixed at RTL freeze.
+The plan's first estimate was 6,600 um2 of standard cells and a core of about
+207 x 104 um. The first synthesis at two directions gives 7,325 um2, and the
+SDFH swap of its 8,413 flops adds 613 um2, so 7,938 um2 must be placed. The six
+macros with 1 um halos take 6 x 18.72 x 85 = 9,547 um2. At 56% of the free
+area the core is 7,938 / 0.56 + 9,547 = 23,722 um2, which at 2:1 and rounded to
+rows and sites is 217.51 x 109.08 um. The outline is fixed at RTL freeze.
 
 - The six macros stand in one row, flush with the south core edge. The two banks
   of one macro column face a channel of about 8 um: the bank-0 macro is mirrored
