@@ -54,9 +54,9 @@ set pixel_sync_first [get_pins {u_regs.u_pixel.u_sync_*.sync_stage1_q*/D}]
 # first stage keeps the settling time it was designed for.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to $pixel_sync_first
 set_false_path -hold -from [get_clocks hclk] -to $pixel_sync_first
-# The settings are frozen while a request is in flight, and each stage group
-# copies them only under the synchronized request, two or more pixel cycles
-# after the toggle left. The bound of one period keeps their skew
+# The settings are frozen while a request is in flight, and the settings bank
+# and the input side copy them only under the synchronized request, two or
+# more pixel cycles after the toggle left. The bound of one period keeps their skew
 # against the toggle well inside that.
 set settings [get_cells {u_regs.ctrl_q* u_regs.stripe_width_q* u_regs.frame_height_q* u_regs.chroma_gain_q*
   u_regs.select_ratio_q* u_regs.disp_floor_q* u_regs.var_floor_q* u_regs.gen_dir_gain*.gain_q*

@@ -127,3 +127,72 @@ testbench run or flow step that covers it. Bench runs are named by their
      - minor
      - The text says 27, with 7 stages in reserve against the bound of 34.
      - ``workload`` (FIGURE latency_cycles)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each held for the plan as written. Four were already handled by the design as
+built, and each now has a directed test; the fabric reset case needed a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A COMMIT reaching the pixel domain in line 1 of frame N: the input side
+       copies at N+1's sof, while the later groups would copy at N's first
+       output pixel, so N is received at the old width but leaves at the new
+       one with the new gains.
+     - serious
+     - Already handled. A copy starts only at an accepted sof, and its switch
+       bit travels with that frame's first output pixel, so each group switches
+       on the frame that started the copy.
+     - ``commits`` (case ``commit_timing``: 20 landing points in line 1 and
+       while the first pixel passes the groups)
+   * - S2
+     - An early sof after ``j`` pixels of line ``L``: row ``L-2`` is already
+       partly computed from the partial line, and the next frame's column 0
+       would enter at once with the line buffer pairs holding different lines.
+     - serious
+     - Already handled. The partial line is padded with line ``L-1`` while
+       ``in_ready`` is low for ``W - j`` cycles, row ``L-2`` reads the padded
+       line, row ``L-1`` clamps. The specification now also gives the padding
+       time and the case ``L = 0``.
+     - ``frames`` (cases ``early_wide`` and ``early_narrow``, every ``j`` at
+       widths 8 and 10)
+   * - S3
+     - A fabric reset while a committed frame is still switching its groups:
+       the settings must hold until the last group has copied, which can take
+       any time, so no minimum reset length is safe.
+     - serious
+     - A pixel-domain settings bank takes the whole settings word in one
+       cycle at the copy's start, and the groups copy from it. The fabric reset
+       waits only for that load, and the minimum reset length is 7 cycles of
+       the slower clock in ``func``. No new copy starts until every group has
+       switched.
+     - ``resets`` (both seeds: hresetn at the minimum with the frame held by a
+       paused input or a stalled output, then registers at reset values and a
+       new COMMIT)
+   * - S4
+     - A pixel reset while ``out_ready`` holds the pipeline stalled: the
+       pipeline clock gates stay closed, so the synchronous resets of the
+       pipeline flops see no edge, and old pixels leave after the reset.
+     - serious
+     - Already handled. The registered advance resets to 1, so every stage
+       gate opens at the first edge of the reset.
+     - ``resets`` (pipeline full and stalled, pixel reset at the minimum with
+       ``out_ready`` low, and from power-up)
+   * - S5
+     - A three-entry ``in_edge`` FIFO read at the output: at width 8 six lines
+       are live, and at wide stripes four, so rows take another line's flags.
+     - moderate
+     - Already handled. The FIFO has four entries, is read when a row's first
+       result leaves the window, and the flags travel with each pixel.
+     - ``edge`` (cases ``edge_narrow`` and ``edge_wide``, a different
+       ``in_edge`` on every line)

@@ -140,8 +140,8 @@ Resets
   IRQ_STATUS and the AHB state at the first ``hclk`` edge. The settings take
   their reset values as described above. The pixel stream is not disturbed:
   the pixel side runs on its own copy of the settings.
-- Each reset must be held low for at least 16 cycles of the slower clock of the
-  mode: 40 ns in ``func`` and 160 ns in ``shift``.
+- Each reset must be held low for at least 7 cycles of the slower clock in
+  ``func`` (17.5 ns) and 11 in ``shift`` (110 ns).
 
 Test ports
 ----------

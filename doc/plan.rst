@@ -214,7 +214,9 @@ A pixel with ``in_sof`` is always column 0 of line 0, so a ``sof`` that comes in
 mid-line, after ``j`` pixels (1 to ``W-1``) of line ``L``, leaves a partial
 line. The partial line is padded: ``in_ready`` is low while its remaining
 ``W - j`` columns run as in a phantom flush line, each taking slot 3, which is
-line ``L-1``. The padded line makes no output row of its own and is not counted
+line ``L-1``. With the output not stalled this takes exactly ``W - j`` cycles.
+A partial line of a frame with no complete line (``L = 0``) is padded in the
+same way and gives no output. The padded line makes no output row of its own and is not counted
 in ``L``, but it stays in the line buffer, and an output row computed during it
 takes it as row ``R + 2`` without clamping:
 
@@ -417,7 +419,10 @@ offset name            access fields                                            
   value.
 - CURVE[n] resets to position ``1024*n``, alpha ``min(32, 3*n)`` and ramp shift 10.
 - FRAME_COUNT counts frames whose last output pixel has been taken, and wraps.
-  BUSY is high from a frame's ``sof`` until its last output pixel is taken.
+  BUSY is high from a frame's ``sof`` until its last output pixel is taken. It
+  is read through a synchronizer from the pixel side, so after a fabric reset
+  alone it reads 1 again within three ``hclk`` cycles while a frame is in
+  progress.
 - IRQ_STATUS.FRAME_DONE is set with each FRAME_COUNT step and IRQ_STATUS.ERROR
   whenever a STATUS error bit is set. ``irq`` is the OR of IRQ_STATUS and
   IRQ_ENABLE bit by bit.
@@ -433,20 +438,35 @@ domain. While PENDING is high the settings are frozen: a write to a setting, or
 to COMMIT, gets ERROR and changes nothing. This holds also for a setting write
 whose address phase meets the data phase of the COMMIT write.
 
-A frame bit travels with every output pixel in the pipeline. Each stage group
-of the pixel domain copies the settings it uses from the frozen registers when
-the first pixel of the next output frame reaches it, so the tail of the old
-frame finishes on the old settings. The input side (counters, width and height)
-copies at the accepted ``sof``. While no frame is in progress, all groups copy at
-once. The acknowledge toggles back after the last group has copied, and PENDING
-falls when it reaches the ``hclk`` domain. A copy that was started at a ``sof``
-is also finished at once when the pipeline is empty and no row of an older
-frame is owed.
+The pixel domain holds a settings bank, a copy of the whole settings word. A
+copy starts at the next accepted ``sof``, or at once while no frame is in
+progress. The bank and the input side (counters, ENABLE, width and height) take
+the frozen registers at the end of the cycle in which the copy starts, which
+never waits for the pipeline to advance. The acknowledge toggles at the same
+edge, and PENDING falls when it reaches the ``hclk`` domain. PENDING can
+therefore fall before the frame that uses the new settings has reached the
+later stages, or, after a copy made while idle, before that frame starts.
+
+A frame bit travels with every output pixel in the pipeline. Each later stage
+group copies the settings it uses from the bank when the first pixel of the
+next output frame reaches it, so the tail of the old frame finishes on the old
+settings. After a copy made while idle, all groups copy from the bank in the
+next cycle. A copy that was started at a ``sof`` is also finished at once when
+the pipeline is empty and no row of an older frame is owed.
+
+New settings take effect with the frame whose ``sof`` started the copy, or with
+the first frame after a copy made while idle. A COMMIT whose request reaches the
+pixel domain in the cycles around an accepted ``sof`` is taken by that frame or
+by the next one, and always as a whole set. No copy starts again until every
+group has switched, which is when that frame's first output pixel reaches the
+output stage or the copy is finished at once. A COMMIT written before then
+stays PENDING and is taken at the first ``sof`` after the switch, or at once if
+no frame is in progress.
 
 A frame whose output rows wait for the next frame's lines (a frame ended early
-with fewer than three lines) can hold PENDING high until the next ``sof``
-arrives. Software must then send the next frame without waiting for PENDING
-to fall.
+with fewer than three lines) can hold the switch until the next ``sof``
+arrives, so a COMMIT written during it is taken one frame later. Software must
+then send the next frame without waiting for PENDING to fall.
 
 Resets
 ~~~~~~
@@ -457,28 +477,34 @@ synchronous reset, because AHB-Lite releases it synchronously to ``hclk``, so th
 first address phase after reset is taken. ``hreadyout`` is high during reset.
 Every flop but the reset synchronizer's has a synchronous reset or none.
 
-- A pixel reset alone clears the pipeline, the line buffer state, the counters
-  and the pixel-side settings. The pixel side then asks for the settings through
-  the request toggle. The ``hclk`` side answers it like a COMMIT (PENDING high,
-  writes refused), and ``in_ready`` stays low until the copy is done. The copy
-  waits until the ``hclk`` side confirms, through a synchronizer, that the
-  settings are frozen.
+- A pixel reset alone clears the pipeline, the line buffer state, the counters,
+  the settings bank and the groups' copies. The pixel side then asks for the
+  settings through the request toggle. The ``hclk`` side answers it like a
+  COMMIT (PENDING high, writes refused), and ``in_ready`` stays low until the
+  copy is done. The copy waits until the ``hclk`` side confirms, through a
+  synchronizer, that the settings are frozen.
 - A fabric reset alone clears STATUS, IRQ_ENABLE, IRQ_STATUS and the AHB state
   at once. The settings and the request keep their values until the pixel side
   has confirmed, through its synchronizer, that it is not copying (or is itself
-  in reset). A commit that the pixel side has not started is then cancelled; one
-  that it has started completes first. The settings then take their reset
-  values, and each toggle restarts from the synchronized value of the other
-  side's, so no stale request survives. Until then PENDING reads 1 and setting
-  writes get ERROR.
-- The pixel side keeps running on its own copy of the settings through a fabric
-  reset.
+  in reset). ``copying`` is high only in the cycle after a bank load. A commit
+  that the pixel side has not started is then cancelled; one that it has
+  started has completed. The settings then take their reset values, and each
+  toggle restarts from the synchronized value of the other side's, so no stale
+  request survives. Until then PENDING reads 1 and setting writes get ERROR.
+  After a reset of the minimum length below, this happens at the first ``hclk``
+  edge with ``hresetn`` high.
+- The pixel side keeps running on its settings bank and the groups' copies
+  through a fabric reset.
 - No port accepts a transfer while the logic behind it is in reset: ``in_ready``
   and ``out_valid`` are gated by the synchronized reset, so they fall as soon as
   ``pix_rst_n`` is asserted.
-- Each reset must be held for at least 16 cycles of the slower clock of the mode
-  (40 ns in ``func``, 160 ns in ``shift``), which covers the round trip between
-  the domains.
+- Each reset must be held for at least 7 cycles of the slower clock in ``func``
+  (17.5 ns) and 11 in ``shift`` (110 ns). This covers the fall of ``frozen``
+  into the pixel domain, the last bank load that the pixel side can still start
+  before it sees that fall, and the return of ``copying`` and the acknowledge
+  through their synchronizers to the hold check, at most 2D + 5 pixel cycles +
+  4 ``hclk`` cycles with D the crossing bound (one pixel period in ``func``,
+  10 ns in ``shift``).
 
 Crossings
 ---------
@@ -487,10 +513,13 @@ Every crossing is inside ``fcs_regs``. The request, acknowledge and status event
 toggles and the ``frozen``, ``copying``, ``reload`` and ``busy`` levels pass
 through two-flop synchronizers (``fcs_sync``). ``reload`` is the pixel side's
 request after a pixel reset: its acknowledge restarts from 0, and the ``hclk``
-side answers ``reload`` with a request toggle, as for a COMMIT. The settings and the pixel-side status word are
-held while their toggle is in flight and are captured under a synchronized
-toggle, as qualified crossings. Status events (frame done, each error) are
-toggles in the pixel domain, counted and made sticky in the ``hclk`` domain.
+side answers ``reload`` with a request toggle, as for a COMMIT. The settings are
+held while the request is in flight. They are captured into the settings bank
+(``u_regs.u_pixel.bank_q``), and into the input side's width, height and
+ENABLE, only at a copy that the synchronized request and ``frozen`` have armed,
+as a qualified crossing. The stage groups copy from the bank inside the pixel
+domain. Status events (frame done, each error) are toggles in the pixel
+domain, counted and made sticky in the ``hclk`` domain.
 
 Scan and clock gating
 ---------------------
@@ -528,13 +557,18 @@ rows and sites is 217.51 x 109.08 um. The outline is fixed at RTL freeze.
   the AHB pins, and at its east end the confidence unit and the centre-pixel
   delay line, folded west and back. We aim at about 70% density in the datapath
   region at global placement.
-- In the datapath region the window, operand, detector operand and replacement
-  datapath registers stand in bit-slice columns whose row order follows the SRAM
-  data pins, so read data run east without crossing. ``flow/slices.tcl`` finds
-  them by name, takes each column's box from the macro pin positions, and fences
-  them.
+- In the datapath region the window, operand and detector operand registers
+  stand in bit-slice columns whose row order follows the SRAM data pins, so read
+  data run east without crossing. ``flow/slices.tcl`` finds them by name, takes
+  each column's box from the macro pin positions, and fences them. The replace
+  unit's registers are placed freely with their logic east of the fences: fenced,
+  all of their 1,425 nets crossed the fence's east edge and overflowed the
+  horizontal layers there at global routing.
 - Signals use M1 to M7, with pins on M4 at the west and east edges and on M5 at
-  the north and south edges. Power uses M1 and M2 rails, vertical M5 straps
+  the north and south edges. ``hresetn`` stands with the AHB pins on the north
+  edge, since it gates ``hreadyout`` and ``hresp`` in logic; the clocks,
+  ``pix_rst_n``, ``scan_en``, ``test_mode`` and the scan ports are on the south
+  edge, east of the macros. Power uses M1 and M2 rails, vertical M5 straps
   (also over each macro to its M4 supply pins), horizontal M6 straps that join
   M5 to M7, vertical M7 straps, and an M8 and M9 mesh with the supply pins on M9.
 - Static IR drop is at most 3% per rail. Each SRAM counts at 3 mW, which is what

@@ -57,7 +57,8 @@ module fcs #(
   );
 
   // REGISTERS
-  wire [SETTINGS_BITS-1:0] settings;
+  wire [SETTINGS_BITS-1:0] settings;       // hclk registers, for the input side
+  wire [SETTINGS_BITS-1:0] settings_bank;  // pixel-domain copy, for the stage groups
   wire commit_armed;
   wire commit_start;
   wire commit_done;
@@ -88,6 +89,7 @@ module fcs #(
     .pix_rst_n          (rst_n),
     .scan_en            (scan_en),
     .settings           (settings),
+    .settings_bank      (settings_bank),
     .commit_armed       (commit_armed),
     .commit_start       (commit_start),
     .commit_done        (commit_done),
@@ -216,7 +218,7 @@ module fcs #(
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .advance           (advance),
-    .settings          (settings),
+    .settings          (settings_bank),
     .copy_all          (copy_all),
     .column_shift      (column_shift),
     .column            (column),
@@ -261,7 +263,7 @@ module fcs #(
         .operand        (operand),
         .operand_phase  (operand_phase),
         .operand_switch (operand_switch),
-        .settings       (settings),
+        .settings       (settings_bank),
         .copy_all       (copy_all),
         .grad           (grad[14*d +: 14]),
         .score          (score[16*d +: 16])
@@ -331,7 +333,7 @@ module fcs #(
     .score     (score),
     .chroma    (chroma),
     .in_switch (score_switch),
-    .settings  (settings),
+    .settings  (settings_bank),
     .copy_all  (copy_all),
     .alpha     (alpha)
   );
@@ -350,7 +352,7 @@ module fcs #(
     .operand        (operand),
     .operand_switch (operand_switch),
     .grad           (grad),
-    .settings       (settings),
+    .settings       (settings_bank),
     .copy_all       (copy_all),
     .new_cb         (new_cb),
     .new_cr         (new_cr)

@@ -72,7 +72,7 @@ module fcs_frame (
   input  [SETTINGS_BITS-1:0] settings;       // width, height and enable only
   /* verilator lint_on UNUSEDSIGNAL */
   input                      commit_armed;
-  output                     commit_start;
+  output                     commit_start;   // the settings bank loads at the end of this cycle
   output                     copy_all;
   input                      pixel_taken;
   output                     busy;
@@ -177,7 +177,6 @@ module fcs_frame (
 
   reg [5:0]  in_flight_q;
   reg        copy_all_q;
-  reg        commit_start_q;
   reg        busy_q;
   reg        early_sof_q;
   reg        extra_line_q;
@@ -332,9 +331,11 @@ module fcs_frame (
   wire [8:0] address_now  = ~column_even ? column_pair : pair_final ? 9'd0 : column_pair + 9'd1;
 
   // IDLE AND COPY
-  // A copy started at a sof is finished by copy_all once the pipeline is
-  // empty and no row of an older frame is owed, so a short frame waiting
-  // for the next sof cannot hold the commit.
+  // A copy starts at an accepted sof, or at once while idle, where the bank
+  // and the input side take the frozen settings at the same edge. One
+  // started at a sof is finished by copy_all once the pipeline is empty and
+  // no row of an older frame is owed, so a short frame waiting for the next
+  // sof cannot hold the switch.
   wire old_rows = ((debt_count_q != 2'd0) & (debt_head_q[ROW_ROUND] != round_q)) |
                   ((debt_count_q == 2'd2) & (debt_tail_q[ROW_ROUND] != round_q)) |
                   (line_active_q & current_valid_q & (current_row_q[ROW_ROUND] != round_q)) |
@@ -343,12 +344,11 @@ module fcs_frame (
   wire idle = ~frame_open_q & ~line_active_q & (debt_count_q == 2'd0) & (trail_q == 2'd0) & (in_flight_q == 6'd0);
   wire copy_fire = ((armed & idle & ~(input_sof & enable_effective)) | (token_q & drained)) & ~copy_all_q;
   wire copy_frame = start_frame & armed;
-  wire copy_load = copy_frame | copy_all_q;
+  wire copy_load = copy_frame | (copy_fire & armed);
 
   // NEXT STATE
   wire        input_valid_d = accept | (input_valid_q & ~consume);
-  wire        commit_start_d = copy_frame | (copy_fire & armed);
-  wire        armed_mask_d  = commit_start_d | (armed_mask_q & armed_q);
+  wire        armed_mask_d  = copy_load | (armed_mask_q & armed_q);
   wire        configured_d  = configured_q | copy_all_q;
   wire        enable_d      = copy_load ? enable_setting : enable_q;
   wire [10:0] width_d       = copy_load ? width_setting : width_q;
@@ -415,7 +415,6 @@ module fcs_frame (
       edge_read_q     <= 2'd0;
       in_flight_q     <= 6'd0;
       copy_all_q      <= 1'b0;
-      commit_start_q  <= 1'b0;
       busy_q          <= 1'b0;
       early_sof_q     <= 1'b0;
       extra_line_q    <= 1'b0;
@@ -462,7 +461,6 @@ module fcs_frame (
         edge_read_q <= edge_read_q + 2'd1;
       in_flight_q     <= in_flight_q + {5'd0, result_now} - {5'd0, pixel_taken};
       copy_all_q      <= copy_fire;
-      commit_start_q  <= commit_start_d;
       busy_q          <= ~idle;
       early_sof_q     <= close_early;
       extra_line_q    <= drop;
@@ -564,7 +562,7 @@ module fcs_frame (
   // in_ready is forced low by the reset itself, so no pixel is taken in the
   // cycles between the assertion of pix_rst_n and the next clock edge.
   assign in_ready           = in_ready_q & rst_n;
-  assign commit_start       = commit_start_q;
+  assign commit_start       = copy_load;
   assign copy_all           = copy_all_q;
   assign busy               = busy_q;
   assign event_early_sof    = early_sof_q;

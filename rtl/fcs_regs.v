@@ -19,6 +19,7 @@ module fcs_regs #(
   pix_rst_n,
   scan_en,
   settings,
+  settings_bank,
   commit_armed,
   commit_start,
   commit_done,
@@ -49,7 +50,8 @@ module fcs_regs #(
   input                      pix_clk;
   input                      pix_rst_n;      // already synchronized
   input                      scan_en;
-  output [SETTINGS_BITS-1:0] settings;
+  output [SETTINGS_BITS-1:0] settings;       // hclk registers
+  output [SETTINGS_BITS-1:0] settings_bank;  // pixel-domain copy
   output                     commit_armed;
   input                      commit_start;
   input                      commit_done;
@@ -132,11 +134,14 @@ module fcs_regs #(
   fcs_regs_pixel u_pixel (
     .clk           (pix_clk),
     .rst_n         (pix_rst_n),
+    .scan_en       (scan_en),
     .request       (request_q),
     .frozen        (frozen_q),
+    .settings      (settings),
     .commit_start  (commit_start),
     .commit_done   (commit_done),
     .events        ({event_eol_mismatch, event_extra_line, event_early_sof, event_frame_done}),
+    .bank          (settings_bank),
     .commit_armed  (commit_armed),
     .acknowledge   (acknowledge),
     .copying       (copying),
@@ -213,7 +218,7 @@ module fcs_regs #(
   // FABRIC RESET HOLD
   // The settings and the request stay as they are after a fabric reset
   // until the pixel side shows no copy in progress for two cycles. By then
-  // the acknowledge, launched with the fall of copying, has arrived too.
+  // the acknowledge, launched with the rise of copying, has arrived too.
   wire restart = hold_q & hresetn & ~copying_sync & ~copying_last_q;
 
   always @(posedge hclk) begin

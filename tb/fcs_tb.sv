@@ -232,6 +232,7 @@ module fcs_tb;
   logic [63:0] load_mem [REG_MAX];
   logic [63:0] status_mem [2];
   int          in_accept_cycle [IN_MAX];
+  int          in_offer_cycle [IN_MAX];   // first cycle the pixel was offered
   int          out_cycle [OUT_MAX];
 
   int          pass_in_count = 0;
@@ -243,6 +244,9 @@ module fcs_tb;
   int          pass_height = 4320;
   int          frame_lines [256];      // complete lines of each input frame
   int          frame_widths [256];
+  int          frame_heights [256];
+  int          frame_in_start [256];   // its sof in the input
+  int          commit_at [256];        // COMMIT this many pixels into the frame before, if not negative
   bit          frame_repeat [256];     // a register written twice for the frame
   int          frame_out_start [256];  // its first pixel in the expected output
   logic [31:0] pass_sticky = '0;
@@ -277,6 +281,9 @@ module fcs_tb;
     pass_sticky = '0;
     pass_status_known = 1'b1;
     pass_names = "";
+    for (int f = 0; f < 256; f++)
+      commit_at[f] = -1;
+    px_stop_index = NO_LIMIT;
   endtask
 
   // Appends one case to the pass, so that several cases can run back to
@@ -354,6 +361,8 @@ module fcs_tb;
       while (first + pixels < pass_in_count && !in_is_sof(first + pixels))
         pixels++;
       frame_widths[f] = pass_width;
+      frame_heights[f] = pass_height;
+      frame_in_start[f] = first;
       frame_repeat[f] = 1'b0;
       for (int i = 0; i < pass_reg_count; i++)
         for (int k = 0; k < i; k++)
@@ -413,6 +422,7 @@ module fcs_tb;
   int px_gap_left = 0;
   int px_hold = 0;
   int px_hold_limit = 20000;
+  int px_stop_index = NO_LIMIT;  // offer nothing from this pixel on
   bit px_offering = 1'b0;
   int px_first_accept = -1;
   int px_last_accept = -1;
@@ -658,6 +668,8 @@ module fcs_tb;
         if (px_gap_left > 0) begin
           px_gap_left--;
           take = 1'b0;
+        end else if (px_idx >= px_stop_index) begin
+          take = 1'b0;
         end else if (in_is_sof(px_idx) && px_sofs >= px_ready_frames) begin
           take = 1'b0;
         end else if (px_lookahead && !in_is_sof(px_idx) && px_idx + 1 < px_end && in_is_sof(px_idx + 1)
@@ -667,6 +679,7 @@ module fcs_tb;
         end
         if (take) begin
           px_offering = 1'b1;
+          in_offer_cycle[px_idx] = pix_cycle + 1;
           px_hold = 0;
           px_sof_wait = 0;
         end
@@ -1114,6 +1127,14 @@ module fcs_tb;
       settings_batch(frame, 0, pass_reg_count);
     end
 
+    // Timed commit
+    if (frame > 0 && commit_at[frame] >= 0) begin
+      while (px_idx < frame_in_start[frame - 1] + commit_at[frame] && px_run)
+        wait_pix(1);
+      $display("%s frame %0d: COMMIT issued %0d pixels into frame %0d, aimed at %0d", pass_names, frame,
+               px_idx - frame_in_start[frame - 1], frame - 1, commit_at[frame]);
+    end
+
     commit_and_check(frame, probe_commits);
     if (probe_commits)
       probe_open = 1'b1;
@@ -1250,6 +1271,7 @@ module fcs_tb;
   localparam int OP_STATUS = 5;
   localparam int OP_REPORT = 6;
   localparam int OP_LATENCY = 7;
+  localparam int OP_COMMIT = 8;
 
   int    op = 0;
   string op_text = "";
@@ -1259,6 +1281,7 @@ module fcs_tb;
   bit    op_settings = 1'b1;
   bit    op_prepare = 1'b1;
   bit    op_flag = 1'b1;
+  int    op_frame = 0;
 
   task automatic request(input int code);
     op = code;
@@ -1282,6 +1305,11 @@ module fcs_tb;
 
   task automatic pass_later_commits();
     request(OP_COMMITS);
+  endtask
+
+  task automatic pass_commit(input int frame);
+    op_frame = frame;
+    request(OP_COMMIT);
   endtask
 
   task automatic pass_wait_done();
@@ -1314,6 +1342,7 @@ module fcs_tb;
         OP_STATUS:  do_status(op_flag);
         OP_REPORT:  do_report(op_text);
         OP_LATENCY: do_latency(op_flag);
+        OP_COMMIT:  commit_frame(op_frame);
         default:    error($sformatf("unknown request %0d", op));
       endcase
       op = 0;
@@ -1447,6 +1476,53 @@ module fcs_tb;
         row++;
       end
     end
+  endtask
+
+  // PADDING OF A PARTIAL LINE
+  // A sof after j pixels of line L (1 <= L < H) holds in_ready low while the
+  // W - j padding columns run, and the next frame's column 1 is taken only
+  // after them. Measured where the input was offered without a break, at the
+  // same width on both sides and with the output never stalled. The upper
+  // bound allows for the registered in_ready.
+  localparam int PAD_SLACK = 4;
+
+  task automatic check_padding(input int expected_count);
+    int width;
+    int pixels;
+    int cut;
+    int start;
+    int low;
+    int count;
+    int fewest;
+    int most;
+    count = 0;
+    fewest = NO_LIMIT;
+    most = -NO_LIMIT;
+    for (int f = 1; f < pass_sofs && f < 256; f++) begin
+      start = frame_in_start[f];
+      width = frame_widths[f - 1];
+      pixels = start - frame_in_start[f - 1];
+      cut = pixels % width;
+      if (cut == 0 || pixels < width || pixels >= frame_heights[f - 1] * width || frame_widths[f] != width
+          || start + 1 >= pass_in_count || in_is_sof(start + 1))
+        continue;
+      if (in_offer_cycle[start] != in_accept_cycle[start - 1] + 1
+          || in_offer_cycle[start + 1] != in_accept_cycle[start] + 1)
+        continue;
+      low = in_accept_cycle[start] - in_offer_cycle[start] + in_accept_cycle[start + 1] - in_offer_cycle[start + 1];
+      count++;
+      if (low - (width - cut) < fewest)
+        fewest = low - (width - cut);
+      if (low - (width - cut) > most)
+        most = low - (width - cut);
+      if (low < width - cut || low > width - cut + PAD_SLACK)
+        error($sformatf("%s: sof after %0d lines and %0d pixels held in_ready low for %0d cycles, padding is %0d",
+                        pass_names, pixels / width, cut, low, width - cut));
+    end
+    $display("%s: %0d partial lines padded, in_ready low for W - j %0d to %0d cycles", pass_names, count,
+             fewest, most);
+    if (count != expected_count)
+      error($sformatf("%s: %0d partial lines measured, %0d expected", pass_names, count, expected_count));
   endtask
 
   // TESTS
@@ -1599,6 +1675,14 @@ module fcs_tb;
     run_case("early_sof", "early_sof with gaps", GAP_RANDOM, OUT_RANDOM);
     run_case("early_sof", "early_sof with blanking", GAP_BLANK, OUT_ALWAYS);
 
+    // Partial lines at full width and at every cut point of a narrow line
+    run_case("early_wide", "early_wide", GAP_FULL, OUT_ALWAYS);
+    check_padding(7);
+    run_case("early_narrow", "early_narrow", GAP_FULL, OUT_ALWAYS);
+    check_padding(16);
+    run_case("early_narrow", "early_narrow with gaps", GAP_RANDOM, OUT_RANDOM);
+    run_case("early_wide", "early_wide with stalls", GAP_FULL, OUT_RANDOM);
+
     // Every frame gap up to two lines and ten cycles, at all frame ends at once
     px_sof_bound = 1'b1;
     for (int gap = 0; gap <= 2 * 16 + 10; gap++) begin
@@ -1612,6 +1696,7 @@ module fcs_tb;
   endtask
 
   task automatic test_commits();
+    int width;
     probe_commits = 1'b1;
     run_case("commits", "commits back to back", GAP_FULL, OUT_ALWAYS, 1'b1);
     run_case("commits", "commits with stalls", GAP_RANDOM, OUT_RANDOM, 1'b1);
@@ -1620,11 +1705,42 @@ module fcs_tb;
     run_case("commits", "commits late in the frame", GAP_FULL, OUT_ALWAYS, 1'b1);
     commit_late = 1'b0;
     run_case("commits", "commits with blanking", GAP_BLANK, OUT_ALWAYS);
+
+    // Commits made while frame 0 or frame 2 of commit_timing is in its line
+    // 1, then from 20 pixels before the one that completes its first output
+    // window (pixel 2 * W + 2) to 12 after it. A COMMIT takes a few hclk
+    // cycles to reach the pixel side, so the later points land while that
+    // output pixel passes the stage groups.
+    for (int point = 0; point < 3 + 17; point++) begin
+      pass_clear();
+      pass_append("commit_timing");
+      for (int frame = 1; frame < 4; frame += 2) begin
+        width = frame_widths[frame - 1];
+        commit_at[frame] = (point == 0) ? width + 1 : (point == 1) ? width + width / 2
+                           : (point == 2) ? 2 * width - 1 : 2 * width + 2 - 20 + 2 * (point - 3);
+      end
+      run_pass($sformatf("commit_timing, commits at pixels %0d and %0d", commit_at[1], commit_at[3]),
+               GAP_FULL, OUT_ALWAYS, 1'b0);
+    end
   endtask
 
   task automatic test_edge();
     run_case("edge", "edge", GAP_FULL, OUT_ALWAYS, 1'b1);
     run_case("edge", "edge with gaps", GAP_RANDOM, OUT_RANDOM);
+
+    // Every line unlike the two before it, across frame ends, partial lines
+    // and dropped pixels
+    run_case("edge_narrow", "edge_narrow", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("edge_narrow", "edge_narrow with blanking", GAP_BLANK, OUT_ALWAYS);
+    run_case("edge_narrow", "edge_narrow with stalls", GAP_RANDOM, OUT_RANDOM);
+    sweep_case("edge_narrow", 1'b0);
+    run_case("edge_wide", "edge_wide", GAP_FULL, OUT_ALWAYS, 1'b1);
+    run_case("edge_wide", "edge_wide with blanking", GAP_BLANK, OUT_ALWAYS);
+
+    // Both flush lines of every frame as phantom lines
+    px_fixed_gap = 2 * 1024 + 40;
+    run_case("edge_wide", "edge_wide with phantom flush lines", GAP_FULL, OUT_ALWAYS);
+    px_fixed_gap = -1;
   endtask
 
   task automatic test_modes();
@@ -1908,6 +2024,8 @@ module fcs_tb;
   endtask
 
   // RESETS
+  localparam int RESET_MIN_HCLK = 7;     // minimum of either reset in func, in cycles of the slower clock
+
   // Pixel reset: asserted at a random point of the cycle, held for at
   // least the 40 ns minimum, released at a random point.
   task automatic pixel_reset(input real length_ns);
@@ -1954,10 +2072,11 @@ module fcs_tb;
   endtask
 
   // Fabric reset while the pixel side copies a commit that frame 1's sof
-  // started. Until the copy is done and seen in the hclk domain, PENDING
-  // reads 1, setting writes get ERROR and the settings keep the committed
-  // values. Then they take their reset values, and every write after that
-  // is taken. The frames run on the pixel side's copy throughout.
+  // started. The copy into the pixel-side bank takes a fixed few cycles,
+  // which the minimum reset length covers, so from the first cycle after
+  // the reset the settings read their reset values, PENDING reads 0 and
+  // every write is taken. The frames run on the pixel side's copy
+  // throughout.
   task automatic fabric_reset_in_copy(input int delay);
     localparam int STEPS = (T_MAX - 1) / 3;
     logic [31:0] committed;
@@ -1990,10 +2109,10 @@ module fcs_tb;
       t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 0);
     end
     ahb_batch();
-    if (t_resp[0] || t_rdata[0] != committed)
-      error($sformatf("CHROMA_GAIN reads 0x%08h right after a fabric reset during a copy, committed 0x%08h",
-                      t_rdata[0], committed));
-    if (!t_resp[1] || t_resp[2] || !t_rdata[2][0])
+    if (t_resp[0] || t_rdata[0] != reset_value(ADDR_CHROMA_GAIN))
+      error($sformatf("CHROMA_GAIN reads 0x%08h right after a fabric reset during a copy, reset value 0x%08h",
+                      t_rdata[0], reset_value(ADDR_CHROMA_GAIN)));
+    if (t_resp[1] || t_resp[2] || t_rdata[2][0])
       error($sformatf("right after a fabric reset during a copy: setting write got %s, PENDING reads %0d",
                       t_resp[1] ? "ERROR" : "OKAY", t_rdata[2][0]));
     taken = -1;
@@ -2097,13 +2216,166 @@ module fcs_tb;
     switch_after_reset($sformatf("after a pixel reset %0.2f ns after a COMMIT", delay_ns));
   endtask
 
+  // Frame 1 of two switch cases has its settings copied at its sof, then
+  // stays in flight before its first output pixel has passed every stage
+  // group: the input stops at pause_at pixels into it, or out_ready falls
+  // stall_after pixels past the one that completes its first output window.
+  // Then hresetn alone for exactly the minimum. From the first cycle after
+  // it, every register reads its reset value and takes writes, and frame
+  // 2's settings, written and committed at once, must reach frame 2 while
+  // frame 1 leaves on its own.
+  task automatic fabric_reset_in_flight(input int pause_at, input int stall_after);
+    int first_write;
+    int commit_write;
+    int frame_one;
+    bit refused;
+    int wrong;
+    string examples;
+    logic [31:0] expected;
+
+    pass_clear();
+    pass_append("switch");
+    pass_append("switch");
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0);
+    frame_one = frame_in_start[1];
+    if (pause_at >= 0)
+      px_stop_index = frame_one + pause_at;
+    pass_commit(1);
+    if (stall_after >= 0) begin
+      while (px_idx < frame_one + 2 * frame_widths[1] + 2 + stall_after && px_run)
+        wait_pix(1);
+      ox_stop = 1'b1;
+    end
+    wait_pix(300);
+    if (px_idx < frame_one + 1 || ox_idx > frame_out_start[1])
+      error($sformatf("%s: frame 1 is not in flight at the fabric reset (%0d pixels in, %0d out)",
+                      pass_names, px_idx - frame_one, ox_idx - frame_out_start[1]));
+    progress_time = $realtime;
+
+    // Minimum fabric reset, then every register from the first cycle after it
+    fabric_reset_start();
+    wait_hclk(RESET_MIN_HCLK - 1);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    shadow_reset();
+    t_clear();
+    for (int i = 0; i < 64; i++)
+      if (is_mapped(8'(4 * i)))
+        t_add(8'(4 * i), 1'b0, 32'h0, 0);
+    first_write = t_count;
+    for (int i = 0; i < pass_reg_count; i++)
+      if (int'(reg_mem[i][63:48]) == 2)
+        t_add(reg_mem[i][47:40], 1'b1, reg_mem[i][31:0], 0);
+    commit_write = t_count;
+    t_add(ADDR_COMMIT, 1'b1, 32'h1, 0);
+    t_add(ADDR_COMMIT, 1'b0, 32'h0, 1);
+    ahb_batch();
+
+    // BUSY is left out, since frame 1 is still in progress
+    wrong = 0;
+    examples = "";
+    for (int i = 0; i < first_write; i++) begin
+      expected = reset_value(t_addr[i]);
+      if (t_resp[i] || (t_addr[i] == ADDR_STATUS ? t_rdata[i] & ~32'h0001_0000 : t_rdata[i]) != expected) begin
+        wrong++;
+        if (wrong <= 4)
+          examples = {examples, $sformatf(" 0x%02h %s 0x%08h (reset 0x%08h)", t_addr[i],
+                                          t_resp[i] ? "ERROR" : "reads", t_rdata[i], expected)};
+      end
+    end
+    if (wrong > 0)
+      error($sformatf("%s: %0d of %0d registers off their reset value after a fabric reset with frame 1 in flight:%s",
+                      pass_names, wrong, first_write, examples));
+    refused = 1'b0;
+    for (int i = first_write; i <= commit_write; i++)
+      if (t_resp[i])
+        refused = 1'b1;
+      else if (is_setting(t_addr[i]))
+        shadow[t_addr[i] >> 2] = stored_value(t_addr[i], t_wdata[i]);
+    if (refused)
+      error($sformatf("%s: writes after a fabric reset with frame 1 in flight got ERROR (first at 0x%02h)",
+                      pass_names, t_addr[first_write]));
+    else if (!t_rdata[commit_write + 1][0])
+      error($sformatf("%s: PENDING not set by a COMMIT after a fabric reset", pass_names));
+
+    // Let frame 1 go. Writes that were refused are made again once they are
+    // taken, so that frame 2 still checks the commit path.
+    px_stop_index = NO_LIMIT;
+    ox_stop = 1'b0;
+    if (refused) begin
+      wait_pending_clear();
+      settings_batch(2, 0, pass_reg_count);
+      commit_and_check(2, 1'b0);
+    end
+    px_ready_frames = 3;
+    pass_commit(3);
+    pass_wait_done();
+    pass_check_status(1'b0);
+    pass_report($sformatf("switch twice across a fabric reset, frame 1 %s", (pause_at >= 0)
+                          ? $sformatf("paused %0d pixels in", pause_at)
+                          : $sformatf("stalled %0d pixels past its first window", stall_after)));
+    wait_pending_clear();
+    check_settings("settings after a fabric reset with a frame in flight");
+  endtask
+
+  // Pixel reset of exactly the minimum length while out_ready, low
+  // throughout, holds the pipeline full. Nothing from before the reset may
+  // leave, so out_valid stays low until the next frame's first output.
+  task automatic pixel_reset_stalled(input int stall_at);
+    int taken;
+    pass_clear();
+    for (int i = 0; i < 3; i++)
+      pass_append("reset_frame");
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0, 1'b0);
+    wait_accepted(stall_at);
+    ox_stop = 1'b1;
+    wait_pix(150);
+    taken = px_idx;
+    wait_pix(50);
+    if (px_idx != taken || !out_valid)
+      error($sformatf("pipeline not full and stalled after out_ready fell (%0d pixels taken, out_valid %0d)",
+                      px_idx - taken, out_valid));
+    progress_time = $realtime;
+    pixel_reset(RESET_MIN_HCLK * 2.0 * hclk_half_ns);
+    stalled_restart($sformatf("reset_frame after a pixel reset in a stall at pixel %0d", stall_at));
+  endtask
+
+  // With out_ready still low, the first output pixel of the new traffic
+  // must wait at the port. Any earlier out_valid is an output with none
+  // expected.
+  task automatic release_first_output(input string label);
+    realtime started;
+    started = $realtime;
+    while (!out_valid && $realtime - started < 2000.0)
+      wait_pix(1);
+    if (!out_valid)
+      error($sformatf("%s: no output pixel waits with out_ready low", label));
+    wait_pix(20);
+    ox_stop = 1'b0;
+  endtask
+
+  task automatic stalled_restart(input string label);
+    wait_pix(120);
+    restart_reset_frame(1, OUT_ALWAYS, 1'b1);
+    release_first_output(label);
+    finish_reset_frame(label, 1'b1);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic        resp;
     int          crossing;
     int          length;
 
-    run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
+    // out_ready has been low since power-up, through both resets
+    wait_pix(120);
+    pass_clear();
+    pass_append("reset_frame");
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0);
+    release_first_output("reset_frame from power-up");
+    pass_wait_done();
+    pass_check_status();
+    pass_report("reset_frame from power-up with out_ready low");
 
     // Pixel reset alone in mid-traffic, then the frame again at once
     for (int round = 0; round < 4; round++) begin
@@ -2124,6 +2396,10 @@ module fcs_tb;
         error($sformatf("ID read right after a pixel reset: 0x%08h", t_rdata[0]));
       finish_reset_frame($sformatf("after pixel reset %0d", round), 1'b0);
     end
+
+    // Pixel reset with the output stalled and the pipeline full
+    for (int round = 0; round < 3; round++)
+      pixel_reset_stalled(40 + 30 * round + main_range(0, 9));
 
     // Fabric reset alone in mid-traffic: the frames in flight must come out
     // unchanged. A write during the reset must not be taken.
@@ -2323,6 +2599,12 @@ module fcs_tb;
     check_settings("reset values after fabric reset during a frame");
     for (int delay = 0; delay < 12; delay++)
       fabric_reset_in_copy(delay);
+    // The switch case is 32 pixels wide: pauses in lines 0 and 1 and just
+    // before column 1 of line 2, then output stalls with frame 1's first
+    // output pixel at three depths
+    for (int round = 0; round < 6; round++)
+      fabric_reset_in_flight((round == 0) ? 3 : (round == 1) ? 32 + 5 : (round == 2) ? 2 * 32 + 1 : -1,
+                             (round < 3) ? -1 : 7 * (round - 3));
     for (int offset = -48; offset < 160; offset += 6)
       pixel_reset_in_switch(offset + main_range(0, 5), offset % 12 == 0);
     for (int step = 0; step < 8 * (crossing + 3); step++)
@@ -2339,6 +2621,10 @@ module fcs_tb;
     void'($value$plusargs("show=%d", show));
     main_state = xorshift(32'h9E37_79B9 ^ 32'(seed));
     pix_state = xorshift(32'h7F4A_7C15 ^ (32'(seed) << 8));
+
+    // The resets run keeps out_ready low through both resets
+    if (test_name == "resets")
+      ox_stop = 1'b1;
     $display("fcs_tb: test %s, seed %0d, pix_clk %0.3f ns, cases %s, %0d directions",
              test_name, seed, pix_period_ns, cases_dir, directions);
     shadow_reset();

@@ -302,12 +302,13 @@ class Case:
                                                     value.raw, value.y, value.cb, value.cr))
         self.frames += 1
 
-    def stray(self, image, count):
+    def stray(self, image, count, edge_noise=None):
         """Pixels outside a frame, with eol where a column count would put it."""
         width = len(image[0])
         for index in range(count):
             value = image[index // width][index % width]
-            self.pixels.append(model.InputPixel(0, int(index % width == width - 1), 0,
+            flags = 0 if edge_noise is None else edge_noise.randrange(4)
+            self.pixels.append(model.InputPixel(0, int(index % width == width - 1), flags,
                                                 value.raw, value.y, value.cb, value.cr))
 
     def scene_frame(self, scene, seed, noise=12, **options):
@@ -550,6 +551,90 @@ def frame_ends(case):
         case.send(render(false_colour(64, seed), 64, 8, case.cfa_phase, seed), lines=lines, pixels=pixels)
 
 
+# Every setting differs between these sets, so a stage group that copies
+# for the wrong frame changes the output.
+COMMIT_SETTINGS = (
+    dict(BASE, control=ctrl(mode=0, cfa_phase=0)),
+    dict(control=ctrl(mode=2, cfa_phase=1), chroma_gain=100, select_ratio=20, disparity_floor=16,
+         variance_floor=12, dir_gain=(110, 20, 90, 30, 70, 40, 50, 60),
+         curve=spaced_curve((20, 60, 120, 200, 300, 420, 560, 720, 900, 1100, 1350, 1650, 2000, 2400, 2850, 3400),
+                            (32, 30, 28, 26, 24, 22, 20, 18, 16, 14, 12, 10, 8, 6, 4, 2))),
+    dict(control=ctrl(mode=1, cfa_phase=3), chroma_gain=24, select_ratio=60, disparity_floor=90,
+         variance_floor=70, dir_gain=(30, 150, 20, 80, 40, 60, 50, 70), curve=BASE_CURVE),
+    dict(control=ctrl(mode=3, cfa_phase=2), chroma_gain=70, select_ratio=33, disparity_floor=5,
+         variance_floor=100, dir_gain=(60, 90, 30, 50, 20, 80, 40, 10),
+         curve=spaced_curve((10, 40, 90, 160, 250, 360, 490, 640, 810, 1000, 1210, 1440, 1690, 1960, 2250, 2560),
+                            (0, 4, 8, 12, 16, 20, 24, 28, 32, 32, 30, 26, 22, 18, 14, 10))),
+)
+
+
+def commit_timing(case):
+    # The bench commits frame 1's settings while frame 0 is under way, and
+    # frame 3's while frame 2 is. Frame 0 starts from an idle pipeline, so
+    # nothing is left to copy for it, while frame 2 follows frame 1 at the
+    # same width, so its groups copy only as its first output pixel passes.
+    for index, width in enumerate((1024, 960, 960, 1024)):
+        case.configure(full_settings(width, 5, **COMMIT_SETTINGS[index]), repeat=True)
+        seed = 1800 + index
+        case.scene_frame(false_colour(width, seed), seed=seed)
+
+
+def early_wide(case):
+    # A sof after j pixels of line L, at full width, for j = 1, W/2 - 1, W/2
+    # and W - 1 among others
+    case.configure(full_settings(1024, 5, **BASE))
+    cuts = [(2, 1), (3, 511), (2, 512), (4, 1023), (3, 2), (1, 512), (2, 513)]
+    for index, (lines, pixels) in enumerate(cuts):
+        seed = 1900 + index
+        frame = render(false_colour(1024, seed), 1024, 5, case.cfa_phase, seed)
+        case.send(frame, lines=lines, pixels=pixels)
+    case.scene_frame(false_colour(1024, 1910), seed=1910)
+
+
+def early_narrow(case):
+    # Every cut point of a line at widths 10 and 8
+    for width, base in ((10, 1920), (8, 1940)):
+        case.configure(full_settings(width, 5, **BASE))
+        for pixels in range(1, width):
+            seed = base + pixels
+            frame = render(false_colour(width, seed), width, 5, case.cfa_phase, seed)
+            case.send(frame, lines=1 + pixels % 4, pixels=pixels)
+        case.scene_frame(false_colour(width, base), seed=base)
+
+
+def line_edges(rng, count, history):
+    """Edge flags for count lines, each unlike the two lines before it."""
+    values = []
+    for _ in range(count):
+        recent = (history + values)[-2:]
+        values.append(rng.choice([value for value in range(4) if value not in recent]))
+    history.extend(values)
+    return values
+
+
+def edge_frames(case, rng, width, cuts, seed, strays=()):
+    history = []
+    for index, (lines, pixels) in enumerate(cuts):
+        frame = render(false_colour(width, seed + index), width, case.height, case.cfa_phase, seed + index)
+        edges = line_edges(rng, lines + (1 if pixels else 0), history)
+        case.send(frame, lines=lines, pixels=pixels, edges=edges, edge_noise=rng)
+        if index in strays:
+            case.stray(frame, 2 * width + 3, edge_noise=rng)
+
+
+def edge_narrow(case):
+    rng = random.Random(2000)
+    case.configure(full_settings(8, 6, **BASE))
+    edge_frames(case, rng, 8, [(6, 0), (6, 0), (3, 0), (6, 0), (2, 5), (1, 3), (6, 0), (6, 0), (1, 0), (6, 0)],
+                2000, strays=(3,))
+
+
+def edge_wide(case):
+    rng = random.Random(2020)
+    case.configure(full_settings(1024, 5, **BASE))
+    edge_frames(case, rng, 1024, [(5, 0), (3, 700), (5, 0)], 2020)
+
+
 def eol_mismatch(case):
     case.configure(full_settings(16, 6, **BASE))
     case.scene_frame(false_colour(16, 1100), seed=1100, eol_errors={(1, 15), (3, 7), (4, 0), (4, 15)})
@@ -667,6 +752,11 @@ CASE_LIST = [
     ("switch", switch_case(0)),
     ("switch_tail", switch_case(1)),
     ("frame_ends", frame_ends),
+    ("commit_timing", commit_timing),
+    ("early_wide", early_wide),
+    ("early_narrow", early_narrow),
+    ("edge_narrow", edge_narrow),
+    ("edge_wide", edge_wide),
 ]
 
 
