@@ -35,7 +35,7 @@ run = mkdir -p $(REPORTS) $(LOGS); /usr/bin/time -f 'STAGE $(1) elapsed %e s, pe
 COMMON := flow/common.tcl flow/macros.tcl
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn scan place stitch detail report check early ci clean FORCE
+.PHONY: all synth floorplan pdn scan place stitch detail cts grt route final gds views signoff report check early ci clean FORCE
 all: report
 
 # SYNTHESIS
@@ -93,6 +93,69 @@ $(BUILD)/7_dpl.hash: $(BUILD)/6_stitch.odb FORCE
 $(BUILD)/7_dpl.odb: $(BUILD)/7_dpl.hash
 	@$(call run,7_dpl,$(OPENROAD) flow/detail.tcl)
 
+# CLOCK TREE AND TIMING REPAIR
+cts: $(BUILD)/8_cts.odb
+$(BUILD)/8_cts.hash: $(BUILD)/7_dpl.odb FORCE
+	@$(call digest,$< $(COMMON) flow/cts.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+$(BUILD)/8_cts.odb: $(BUILD)/8_cts.hash
+	@$(call run,8_cts,$(OPENROAD) flow/cts.tcl)
+
+# GLOBAL ROUTING AND REPAIR
+grt: $(BUILD)/9_grt.odb
+$(BUILD)/9_grt.hash: $(BUILD)/8_cts.odb FORCE
+	@$(call digest,$< $(COMMON) flow/grt.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+$(BUILD)/9_grt.odb: $(BUILD)/9_grt.hash
+	@$(call run,9_grt,$(OPENROAD) flow/grt.tcl)
+
+# DETAILED ROUTING AND FILL
+route: $(BUILD)/10_drt.odb
+$(BUILD)/10_drt.hash: $(BUILD)/9_grt.odb FORCE
+	@$(call digest,$< $(COMMON) flow/drt.tcl,$(THREADS),openroad -version)
+$(BUILD)/10_drt.odb: $(BUILD)/10_drt.hash
+	@$(call run,10_drt,$(OPENROAD) flow/drt.tcl)
+
+# EXTRACTION, NETLIST AND DEF
+final: $(BUILD)/final.odb
+$(BUILD)/final.hash: $(BUILD)/10_drt.odb FORCE
+	@$(call digest,$< $(COMMON) flow/final.tcl $(SDC_FUNC),,openroad -version)
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	@$(call run,11_final,$(OPENROAD) flow/final.tcl)
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and merges the cell
+# GDS. The SRAM abstracts have no GDS and stay empty cells. The technology
+# file is made at run time, with LEF paths relative to the DEF's folder.
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
+	@$(call run,12_gds,env GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds.tmp \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	mv $(BUILD)/final.gds.tmp $(BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# GDS, LEF, a Liberty view for each corner, netlist, SPEF and the SDC of both
+# modes, gathered under views/.
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/fcs.gds $(VIEWS)/fcs_slow.lib $(VIEWS)/fcs_fast.lib
+$(VIEWS)/fcs_views.sdc: $(SDC_FUNC) $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
+$(VIEWS)/fcs_%.lib: $(BUILD)/final.odb $(VIEWS)/fcs_views.sdc flow/views.tcl
+	@$(call run,13_views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+$(VIEWS)/fcs.gds: $(BUILD)/final.gds $(VIEWS)/fcs_slow.lib
+	cp $(BUILD)/final.gds $(VIEWS)/fcs.gds
+	cp $(BUILD)/final.v $(VIEWS)/fcs.v
+	cp $(BUILD)/final.spef $(VIEWS)/fcs.spef
+	cp $(SDC_FUNC) $(VIEWS)/fcs_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS)/fcs_shift.sdc
+
 # PLACED TIMING AND PICTURE
 report: $(REPORTS)/7_timing.txt
 $(REPORTS)/7_timing.hash: $(BUILD)/7_dpl.odb FORCE
@@ -108,8 +171,17 @@ check: $(BUILD)/7_dpl.odb
 early: $(BUILD)/7_dpl.odb
 	signoff run signoff/fcs.toml -j $(THREADS) --early $(BUILD)/7_dpl.odb --out $(BUILD)/early
 
+# SIGN-OFF
+# Everything from the RTL to the views, then the signoff command in both modes
+# and the project's own checks.
+signoff: views
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh
+
 # TESTBENCH
 include tb/bench.mk
+
+# OWN CHECKS
+include scripts/checks.mk
 
 # LANDING CHECKS
 ci:

@@ -6,19 +6,30 @@ set threads $::env(THREADS)
 set_thread_count $threads
 
 # LIBRARIES
-# Slow corner only. LVT is the default flavor and SLVT is there for repair.
+# The slow corner alone up to placement. From the clock tree on, a stage sets
+# ::corners to {slow fast} before sourcing this file, so that hold is repaired
+# at the fast corner. LVT is the default flavor and SLVT is there for repair.
 # RVT is loaded for the port drivers and for the clock gate cell that the RTL
-# instantiates, and is barred from repair.
-set liberty {}
-foreach flavor {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz]
-  }
-  lappend liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+# instantiates, and is barred from repair. The SRAM has one typical view,
+# which serves both corners.
+if {![info exists ::corners]} {
+  set ::corners {slow}
 }
-lappend liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-lappend liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-lappend liberty $platform/lib/NLDM/fakeram_256x128.lib
+proc library_files {corner} {
+  global platform
+  set pvt [dict get {slow SS fast FF} $corner]
+  set files {}
+  foreach flavor {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${pvt}_nldm_*.lib.gz]
+    }
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${pvt}_nldm_220123.lib
+  }
+  lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_*.lib.gz]
+  lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${pvt}_nldm_220123.lib
+  lappend files $platform/lib/NLDM/fakeram_256x128.lib
+  return $files
+}
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -26,8 +37,17 @@ set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/fakeram_256x128.lef]
 
 suppress_message STA 1212
-foreach lib $liberty {
-  read_liberty $lib
+if {[llength $::corners] == 1} {
+  foreach lib [library_files [lindex $::corners 0]] {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib [library_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 # The platform bars the x1p and xp sizes, and DFFHQx4 has no scan twin.

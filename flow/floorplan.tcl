@@ -113,7 +113,8 @@ cut_rows -endcap_master $tap_master -halo_width_x $halo -halo_width_y $halo
 
 # PINS
 # Pixel input west, pixel output east, AHB north above the register block,
-# and clocks, resets and scan south, east of the macros.
+# with the fabric reset, and clocks, the pixel reset and scan south, east of
+# the macros.
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 proc port_names {patterns} {
@@ -133,8 +134,8 @@ proc port_names {patterns} {
 }
 set west [port_names {in_*}]
 set east [port_names {out_*}]
-set north [port_names {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq}]
-set south [port_names {pix_clk hclk pix_rst_n hresetn scan_en test_mode scan_in* scan_out*}]
+set north [port_names {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq hresetn}]
+set south [port_names {pix_clk hclk pix_rst_n scan_en test_mode scan_in* scan_out*}]
 set sides [llength [concat $west $east $north $south]]
 if {$sides != [llength [$block getBTerms]]} {
   error "$sides ports have a side, the block has [llength [$block getBTerms]]"

@@ -7,7 +7,6 @@ namespace eval slices {
     window   {*u_window.window_q*}
     operand  {*u_window.operand_q*}
     detector {*u_detector*.operand_q*}
-    replace  {*u_replace.*}
   }
   variable fill 0.55         ;# registers over register places in a fence
   variable clearance 3.0     ;# um east of the macro halo, and between fences

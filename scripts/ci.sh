@@ -23,6 +23,8 @@ step() {
 step model python3 -m unittest model.test_model
 step cases python3 tests/cases/gen.py --check
 step signoff signoff run signoff/fcs.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step reset-x make reset-x
+step reset-x-broken make reset-x-broken
 step flow make report THREADS=8
 step floorplan make check THREADS=8
 step early make early THREADS=8

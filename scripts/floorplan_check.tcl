@@ -162,6 +162,21 @@ if {$fenced != [expr {[llength $slices::groups] / 2}]} {
   pass "every slice register inside its fence"
 }
 
+# SLVT SHARE
+# At most a quarter of the standard cells, taps and fill aside, may be SLVT.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+set text [format "SLVT cells %d of %d (%.1f%%), at most 25%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+if {$slvt > 0.25 * $cells} { fail $text } else { pass $text }
+
 # LOCAL DENSITY
 # Cell area over the free row area of each region of the floorplan.
 set regions [dict create \
@@ -188,8 +203,8 @@ if {[dict get $density datapath] > $datapath_limit} { fail $text } else { pass $
 set sides {
   left   M4 {in_*}
   right  M4 {out_*}
-  top    M5 {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq}
-  bottom M5 {pix_clk hclk pix_rst_n hresetn scan_en test_mode scan_in* scan_out*}
+  top    M5 {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq hresetn}
+  bottom M5 {pix_clk hclk pix_rst_n scan_en test_mode scan_in* scan_out*}
 }
 set misplaced 0
 foreach bterm [$block getBTerms] {

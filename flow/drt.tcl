@@ -1,0 +1,36 @@
+set ::corners {slow fast}
+source flow/common.tcl
+load_checkpoint 9_grt.odb
+set block [ord::get_db_block]
+
+# DETAILED ROUTING
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
+detailed_route -output_drc $reports/10_drc.rpt -bottom_routing_layer $signal_bottom_layer \
+  -top_routing_layer $signal_top_layer -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+
+# FILL
+# Decap first where it fits, then fillers close every gap in the rows.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# RECORD
+set violations 0
+if {[file exists $reports/10_drc.rpt]} {
+  set handle [open $reports/10_drc.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+set handle [open $reports/10_drt.txt w]
+puts $handle "routing violations after detailed routing: $violations"
+close $handle
+
+global_connect
+save_checkpoint 10_drt.odb
