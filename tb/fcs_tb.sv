@@ -39,7 +39,7 @@ module fcs_tb;
 
   // PORTS
   logic        pix_clk = 1'b0;
-  logic        pix_rst_n = 1'b0;
+  logic        pix_rst_n = 1'b1;
   logic        in_valid = 1'b0;
   logic        in_ready;
   logic [11:0] in_raw = '0;
@@ -449,6 +449,8 @@ module fcs_tb;
   int ox_unexpected = 0;
   bit ox_fresh = 1'b1;
   bit ox_was_held = 1'b0;
+  bit ox_stalled = 1'b0;        // out_ready was low during the pass
+  realtime ox_done_time = 0;    // the pass's last output pixel was seen taken
   logic [39:0] ox_held_word = '0;
   int pix_resets = 0;
   int ox_held_resets = 0;
@@ -596,6 +598,9 @@ module fcs_tb;
       out_ready = 1'b1;
     end
 
+    if (ox_run && !out_ready)
+      ox_stalled = 1'b1;
+
     got = {out_sof, out_eol, out_edge, out_y, out_cb, out_cr};
     if (monitors_on && pix_rst_n && !px_abort) begin
       if (ox_was_held && ox_held_resets == pix_resets) begin
@@ -630,6 +635,8 @@ module fcs_tb;
               ox_col++;
             end
             ox_idx++;
+            if (ox_idx == ox_end)
+              ox_done_time = $realtime;
             progress_time = $realtime;
           end
         end else begin
@@ -990,6 +997,18 @@ module fcs_tb;
       error($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, addr, data, value));
   endtask
 
+  // A read whose address phase is in the first cycle of the batch, such as
+  // the first cycle after hresetn rises
+  task automatic read_at_once(input logic [7:0] addr, input logic [31:0] value, input string what);
+    t_clear();
+    t_add(addr, 1'b0, 32'h0, 0);
+    ahb_batch();
+    if (t_resp[0])
+      error($sformatf("%s: read of 0x%02h got ERROR", what, addr));
+    else if (t_rdata[0] !== value)
+      error($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, addr, t_rdata[0], value));
+  endtask
+
   task automatic read_value(input logic [7:0] addr, output logic [31:0] data);
     logic resp;
     ahb_read(addr, data, resp);
@@ -1199,6 +1218,7 @@ module fcs_tb;
     ox_stall_events = 0;
     ox_stall_delay = 0;
     ox_stall_left = 0;
+    ox_stalled = ox_stop;
     probe_open = 1'b0;
     mismatches = 0;
     px_ready_frames = NO_LIMIT;
@@ -1254,6 +1274,7 @@ module fcs_tb;
   endtask
 
   task automatic do_report(input string label);
+    check_column_one();
     $display("%s: %s, %0d pixels in, %0d out, %0d mismatches", label, pass_names,
              px_idx - px_start, ox_idx - ox_start, mismatches);
     if (mismatches > 0)
@@ -1525,6 +1546,49 @@ module fcs_tb;
       error($sformatf("%s: %0d partial lines measured, %0d expected", pass_names, count, expected_count));
   endtask
 
+  // COLUMN 1 OF A FRAME
+  // A phantom flush line holds back the sof that meets it, never the pixels
+  // after it. So where the frame before ended at a line boundary, at the
+  // same width and with ENABLE set, column 1 offered right after the sof
+  // is taken at once while the output is not stalled. PAD_SLACK allows for
+  // the registered in_ready.
+  function automatic bit frame_enabled(input int frame);
+    bit enabled;
+    int latest;
+    enabled = 1'b1;
+    latest = -1;
+    for (int i = 0; i < pass_reg_count; i++)
+      if (reg_mem[i][47:40] == ADDR_CTRL && int'(reg_mem[i][63:48]) <= frame
+          && int'(reg_mem[i][63:48]) >= latest) begin
+        latest = int'(reg_mem[i][63:48]);
+        enabled = reg_mem[i][0];
+      end
+    return enabled;
+  endfunction
+
+  task automatic check_column_one();
+    int start;
+    int width;
+    int pixels;
+    int waited;
+    if (ox_stalled)
+      return;
+    for (int f = 1; f < pass_sofs && f < 256; f++) begin
+      start = frame_in_start[f];
+      width = frame_widths[f - 1];
+      pixels = start - frame_in_start[f - 1];
+      if (start + 1 >= px_idx || in_is_sof(start + 1) || frame_widths[f] != width || frame_repeat[f]
+          || !frame_enabled(f) || (pixels % width != 0 && pixels < frame_heights[f - 1] * width))
+        continue;
+      if (in_offer_cycle[start + 1] != in_accept_cycle[start] + 1)
+        continue;
+      waited = in_accept_cycle[start + 1] - in_offer_cycle[start + 1];
+      if (waited > PAD_SLACK)
+        error($sformatf("%s: column 1 of frame %0d waited %0d cycles after its sof was taken", pass_names, f,
+                        waited));
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     int pixels;
@@ -1722,6 +1786,38 @@ module fcs_tb;
       run_pass($sformatf("commit_timing, commits at pixels %0d and %0d", commit_at[1], commit_at[3]),
                GAP_FULL, OUT_ALWAYS, 1'b0);
     end
+
+    // Frame 1 of switch_short ends after two lines, and the input pauses
+    // before frame 2's sof until the pipeline is empty. No row of frame 0
+    // is owed by then, so the copy that frame 1's sof started is finished
+    // at once, and frame 2's settings, committed during frame 1 or during
+    // the pause, are taken at frame 2's sof.
+    for (int round = 0; round < 2; round++)
+      commit_after_short_frame(round == 1);
+  endtask
+
+  task automatic commit_after_short_frame(input bit in_pause);
+    logic [31:0] data;
+    pass_clear();
+    pass_append("switch_short");
+    px_stop_index = frame_in_start[2];
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0);
+    pass_commit(1);
+    if (!in_pause)
+      pass_commit(2);
+    while ((px_idx < px_stop_index || ox_idx < frame_out_start[1]) && px_run)
+      wait_pix(1);
+    wait_pix(100);
+    progress_time = $realtime;
+    if (in_pause)
+      pass_commit(2);
+    read_value(ADDR_COMMIT, data);
+    if (!data[0])
+      error($sformatf("%s: PENDING clear while frame 1 is still in progress", pass_names));
+    px_stop_index = NO_LIMIT;
+    pass_wait_done();
+    pass_check_status();
+    pass_report($sformatf("switch_short, frame 2 committed %s", in_pause ? "in the pause" : "during frame 1"));
   endtask
 
   task automatic test_edge();
@@ -2026,8 +2122,14 @@ module fcs_tb;
   // RESETS
   localparam int RESET_MIN_HCLK = 7;     // minimum of either reset in func, in cycles of the slower clock
 
-  // Pixel reset: asserted at a random point of the cycle, held for at
-  // least the 40 ns minimum, released at a random point.
+  realtime fabric_release_time = 0;      // last rise of hresetn
+
+  function automatic real reset_min_ns();
+    return RESET_MIN_HCLK * 2.0 * hclk_half_ns;
+  endfunction
+
+  // Pixel reset: asserted at a random point of the cycle, held for the
+  // given length, released at a random point.
   task automatic pixel_reset(input real length_ns);
     px_abort = 1'b1;
     pix_resets++;
@@ -2036,6 +2138,10 @@ module fcs_tb;
     #(length_ns);
     pix_rst_n = 1'b1;
     pixel_reset_end();
+  endtask
+
+  task automatic pixel_reset_min();
+    pixel_reset(reset_min_ns());
   endtask
 
   task automatic pixel_reset_end();
@@ -2049,6 +2155,14 @@ module fcs_tb;
   task automatic fabric_reset_start();
     @(negedge hclk);
     hresetn = 1'b0;
+  endtask
+
+  // Fabric reset for exactly the minimum, from the next falling edge
+  task automatic fabric_reset_min();
+    fabric_reset_start();
+    wait_hclk(RESET_MIN_HCLK);
+    hresetn = 1'b1;
+    fabric_release_time = $realtime;
   endtask
 
   // Starts the reset frame on the settings the pixel side already holds,
@@ -2094,10 +2208,7 @@ module fcs_tb;
     while (px_sofs < 2 && px_run)
       wait_hclk(1);
     wait_hclk(delay);
-    fabric_reset_start();
-    wait_hclk(15);
-    @(negedge hclk);
-    hresetn = 1'b1;
+    fabric_reset_min();
 
     // Back-to-back writes of new values across the end of the copy, each
     // followed by a read of COMMIT and a read of the written register
@@ -2188,7 +2299,7 @@ module fcs_tb;
       px_ready_frames = 2;
     while (px_idx < start + offset && px_run)
       wait_pix(1);
-    pixel_reset(40.0);
+    pixel_reset_min();
     switch_after_reset($sformatf("after a pixel reset %0d cycles from a sof", offset));
   endtask
 
@@ -2210,7 +2321,7 @@ module fcs_tb;
     pix_resets++;
     #(delay_ns);
     pix_rst_n = 1'b0;
-    #(40.0);
+    #(reset_min_ns());
     pix_rst_n = 1'b1;
     pixel_reset_end();
     switch_after_reset($sformatf("after a pixel reset %0.2f ns after a COMMIT", delay_ns));
@@ -2253,10 +2364,7 @@ module fcs_tb;
     progress_time = $realtime;
 
     // Minimum fabric reset, then every register from the first cycle after it
-    fabric_reset_start();
-    wait_hclk(RESET_MIN_HCLK - 1);
-    @(negedge hclk);
-    hresetn = 1'b1;
+    fabric_reset_min();
     shadow_reset();
     t_clear();
     for (int i = 0; i < 64; i++)
@@ -2336,7 +2444,7 @@ module fcs_tb;
       error($sformatf("pipeline not full and stalled after out_ready fell (%0d pixels taken, out_valid %0d)",
                       px_idx - taken, out_valid));
     progress_time = $realtime;
-    pixel_reset(RESET_MIN_HCLK * 2.0 * hclk_half_ns);
+    pixel_reset_min();
     stalled_restart($sformatf("reset_frame after a pixel reset in a stall at pixel %0d", stall_at));
   endtask
 
@@ -2354,21 +2462,133 @@ module fcs_tb;
     ox_stop = 1'b0;
   endtask
 
+  // No frame was done since the pass before the reset read STATUS, so the
+  // frame count is still known without reading it again.
   task automatic stalled_restart(input string label);
-    wait_pix(120);
-    restart_reset_frame(1, OUT_ALWAYS, 1'b1);
+    restart_reset_frame(1, OUT_ALWAYS);
     release_first_output(label);
     finish_reset_frame(label, 1'b1);
+  endtask
+
+  // Both resets for the minimum in mid-traffic, the fabric reset starting
+  // offset hclk cycles after the pixel reset, or before it if negative.
+  // Each side gets an access in the first cycle after its reset: the
+  // reset frame is offered at once, and ID and COMMIT are read. The pixel
+  // side's first copy gets the settings from before or the reset values,
+  // and reset_frame's are written again once PENDING allows, so its frame
+  // runs on reset_frame's settings either way.
+  task automatic both_resets(input int offset);
+    logic [31:0] identity;
+    pass_clear();
+    for (int i = 0; i < 3; i++)
+      pass_append("reset_frame");
+    pass_start(GAP_RANDOM, OUT_RANDOM, 1'b0, 1'b0);
+    wait_accepted(main_range(0, 250));
+    @(negedge hclk);
+    fork
+      begin
+        wait_hclk((offset > 0) ? offset : 0);
+        fabric_reset_min();
+        t_clear();
+        t_add(ADDR_ID, 1'b0, 32'h0, 0);
+        t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
+        ahb_batch();
+        identity = t_rdata[0];
+        if (t_resp[0] || t_resp[1] || identity != id_value())
+          error($sformatf("first reads after both resets, offset %0d: ID 0x%08h", offset, identity));
+      end
+      begin
+        wait_hclk((offset < 0) ? 1 - offset : 1);
+        pixel_reset_min();
+        restart_reset_frame(1, OUT_ALWAYS);
+      end
+    join
+    shadow_reset();
+    wait_pending_clear();
+    check_settings($sformatf("reset values after both resets, offset %0d", offset));
+    settings_batch(0, 0, pass_reg_count);
+    commit_and_check(0, 1'b0);
+    finish_reset_frame($sformatf("reset_frame after both resets, fabric %0d hclk cycles after pixel", offset), 1'b0);
+  endtask
+
+  // A reset for the minimum, started step pixel cycles after a reset_frame
+  // has 30 output pixels left, so that its start and its end pass every
+  // cycle of the frame-done event on its way to the hclk domain. The frame
+  // counts once at most. After a fabric reset it must count if its last
+  // pixel was taken after hresetn rose, and a pixel reset before that
+  // pixel loses the frame. A frame whose last pixel left just before a
+  // pixel reset can go uncounted, because its event is lost with the
+  // reset, so both counts are accepted there. The next frame counts
+  // exactly once, so no event is left over. An extra frame on odd steps
+  // makes the pixel reset meet the event toggle at both levels.
+  task automatic reset_in_frame_done(input bit fabric, input int step);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    int          count;
+    int          base;
+    int          left;
+    bit          lost;
+    string       label;
+    label = $sformatf("%s reset %0d cycles from the end of a frame", fabric ? "fabric" : "pixel", step - 30);
+    if (!fabric && step[0])
+      run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
+    restart_reset_frame(1, OUT_ALWAYS, 1'b1);
+    base = status_base;
+    while (ox_idx < ox_end - 30 && px_run)
+      wait_pix(1);
+    wait_pix(step);
+    if (fabric) begin
+      fabric_reset_min();
+      t_clear();
+      t_add(ADDR_STATUS, 1'b0, 32'h0, 0);
+      t_add(ADDR_IRQ_STATUS, 1'b0, 32'h0, 0);
+      ahb_batch();
+      if (t_resp[0] || t_resp[1] || t_rdata[0][15:0] > 1 || (t_rdata[0] & STICKY_MASK) != 0)
+        error($sformatf("%s: STATUS 0x%08h in the first cycle after it", label, t_rdata[0]));
+      pass_wait_done();
+      wait_hclk(40);
+      read_value(ADDR_STATUS, status);
+      read_value(ADDR_IRQ_STATUS, irq_status);
+      count = int'(status[15:0]);
+      if (count > 1 || (count == 0 && ox_done_time > fabric_release_time)
+          || irq_status != 32'(count) || (status & STICKY_MASK) != 0)
+        error($sformatf("%s: STATUS 0x%08h, IRQ_STATUS 0x%08h, last pixel %0.1f ns after hresetn rose", label,
+                        status, irq_status, ox_done_time - fabric_release_time));
+      $display("%s: frame counted %0d times, last pixel %0.1f ns after hresetn rose", label, count,
+               ox_done_time - fabric_release_time);
+      restart_reset_frame(1, OUT_ALWAYS, 1'b1);
+      finish_reset_frame({"reset_frame after a ", label}, 1'b1);
+    end else begin
+      lost = ox_idx < ox_end - 2;
+      pixel_reset_min();
+      lost = lost || ox_idx < ox_end - 2;
+      left = ox_end - ox_idx;
+      restart_reset_frame(1, OUT_ALWAYS);
+      wait_hclk(20);
+      read_value(ADDR_STATUS, status);
+      read_value(ADDR_IRQ_STATUS, irq_status);
+      if (ox_idx >= ox_end)
+        error($sformatf("%s: the frame after it was done before STATUS was read", label));
+      count = int'(16'(status[15:0] - 16'(base)));
+      if (count > 1 || (lost && count != 0) || irq_status != 32'(count) || (status & STICKY_MASK) != 0)
+        error($sformatf("%s: STATUS 0x%08h, IRQ_STATUS 0x%08h, %0d pixels of the frame left", label, status,
+                        irq_status, left));
+      $display("%s: frame counted %0d times, %0d pixels of it left", label, count, left);
+      finish_reset_frame({"reset_frame after a ", label}, 1'b0);
+      wait_hclk(40);
+      read_expect(ADDR_STATUS, 32'(16'(int'(status[15:0]) + 1)), {"STATUS after the frame after a ", label});
+    end
   endtask
 
   task automatic test_resets();
     logic [31:0] data;
     logic        resp;
     int          crossing;
-    int          length;
 
-    // out_ready has been low since power-up, through both resets
+    // out_ready has been low since power-up, through both resets. A pixel
+    // has been offered since the pixel reset ended, with ENABLE clear.
     wait_pix(120);
+    px_probe = 1'b0;
     pass_clear();
     pass_append("reset_frame");
     pass_start(GAP_FULL, OUT_ALWAYS, 1'b0);
@@ -2384,8 +2604,7 @@ module fcs_tb;
         pass_append("reset_frame");
       pass_start(GAP_RANDOM, OUT_RANDOM, 1'b0, 1'b0);
       wait_accepted(main_range(1, 300));
-      pixel_reset(round == 0 ? 40.0 : 40.0 + real'(main_range(0, 100)));
-      pixel_reset_end();
+      pixel_reset_min();
       restart_reset_frame(1, round[0] ? OUT_RANDOM : OUT_ALWAYS);
       @(negedge hclk);
       t_clear();
@@ -2411,8 +2630,7 @@ module fcs_tb;
       wait_accepted(main_range(1, 250));
       fabric_reset_start();
       ahb_active = 1'b1;
-      length = (round == 0) ? 16 : main_range(16, 30);
-      for (int cycle = 0; cycle < length - 1; cycle++) begin
+      for (int cycle = 0; cycle < RESET_MIN_HCLK - 1; cycle++) begin
         if (cycle == 3) begin
           hsel = 1'b1;
           htrans = 2'b10;
@@ -2449,41 +2667,24 @@ module fcs_tb;
       run_case("reset_frame", "reset_frame after fabric reset", GAP_FULL, OUT_ALWAYS);
     end
 
-    // Both resets at their minimum length from a random point of traffic
-    for (int round = 0; round < 3; round++) begin
-      pass_clear();
-      for (int i = 0; i < 3; i++)
-        pass_append("reset_frame");
-      pass_start(GAP_RANDOM, OUT_RANDOM, 1'b0, 1'b0);
-      wait_accepted(main_range(0, 250));
-      fork
-        pixel_reset(40.0);
-        begin
-          wait_hclk(main_range(0, 3));
-          fabric_reset_start();
-          wait_hclk(16);
-          hresetn = 1'b1;
-        end
-      join
-      pixel_reset_end();
-      shadow_reset();
-      wait_pending_clear();
-      check_settings("reset values after both resets");
-      run_case("reset_frame", $sformatf("after both resets %0d", round), GAP_FULL,
-               round[0] ? OUT_RANDOM : OUT_ALWAYS);
-    end
+    // Both resets together, the fabric reset from 7 cycles before the
+    // pixel reset to 24 after it, across the whole reload crossing
+    for (int offset = -RESET_MIN_HCLK; offset <= 24; offset++)
+      both_resets(offset);
 
     // Pixel reset while settings are being written. First the same values
     // again, so the copy the pixel side asks for is known whatever the
-    // mix, then another case's settings, whose refused writes must have
-    // changed nothing.
+    // mix and the frame can be offered at once, then another case's
+    // settings, whose refused writes must have changed nothing.
     for (int round = 0; round < 4; round++) begin
       pass_clear();
       pass_append(round < 2 ? "reset_frame" : "edge");
       fork
         begin
           wait_hclk(main_range(2, 30));
-          pixel_reset(40.0);
+          pixel_reset_min();
+          if (round < 2)
+            restart_reset_frame(1, OUT_ALWAYS);
         end
         begin
           t_clear();
@@ -2493,25 +2694,31 @@ module fcs_tb;
           ahb_batch();
         end
       join
-      pixel_reset_end();
       for (int i = 0; i < t_count; i++)
         if (!t_resp[i])
           shadow[t_addr[i] >> 2] = stored_value(t_addr[i], t_wdata[i]);
       wait_pending_clear();
       check_settings("settings written across a pixel reset");
       if (round < 2) begin
-        restart_reset_frame(1, OUT_ALWAYS, 1'b1);
-        finish_reset_frame($sformatf("reset_frame after pixel reset during writes %0d", round), 1'b1);
+        finish_reset_frame($sformatf("reset_frame after pixel reset during writes %0d", round), 1'b0);
       end else begin
         run_case("edge", "edge after pixel reset during writes", GAP_FULL, OUT_ALWAYS);
       end
     end
     run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
 
+    // Frame-done event crossing, under each reset
+    for (int step = 0; step < 56; step++)
+      reset_in_frame_done(1'b0, step);
+    for (int step = 0; step < 60; step++)
+      reset_in_frame_done(1'b1, step);
+    run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
+
     // Fabric reset in each cycle of a commit crossing. The commit carries
     // the values the pixel side already holds, so a cancelled and a
     // completed commit give the same frame, and a stale request would copy
-    // reset values.
+    // reset values. From the first cycle after the reset, PENDING reads 0
+    // and the settings read their reset values.
     t_clear();
     t_add(ADDR_COMMIT, 1'b1, 32'h1, 1);
     for (int i = 0; i < 40; i++)
@@ -2536,11 +2743,11 @@ module fcs_tb;
       for (int i = 0; i < t_count - 1; i++)
         if (t_resp[i])
           error($sformatf("write to 0x%02h before the crossing test got ERROR", t_addr[i]));
-      while (hclk_cycle < t_reset_cycle + 16)
+      while (hclk_cycle < t_reset_cycle + RESET_MIN_HCLK)
         @(negedge hclk);
       hresetn = 1'b1;
       shadow_reset();
-      wait_pending_clear();
+      read_at_once(ADDR_COMMIT, 32'h0, $sformatf("PENDING right after a fabric reset %0d cycles into a commit", delay));
       check_settings($sformatf("reset values after fabric reset %0d cycles into a commit", delay));
       restart_reset_frame(1, OUT_ALWAYS);
       finish_reset_frame($sformatf("reset_frame after fabric reset %0d cycles into a commit", delay), 1'b0);
@@ -2565,12 +2772,12 @@ module fcs_tb;
         else if (is_setting(t_addr[i]))
           shadow[t_addr[i] >> 2] = stored_value(t_addr[i], t_wdata[i]);
       wait_hclk(delay);
-      pixel_reset(40.0);
+      pixel_reset_min();
+      pass_start(GAP_FULL, OUT_ALWAYS, 1'b0, 1'b0, 1'b0);
       wait_pending_clear();
       check_settings($sformatf("settings after a pixel reset %0d cycles into a commit", delay));
-      pass_start(GAP_FULL, OUT_ALWAYS, 1'b0, 1'b0, 1'b1);
       pass_wait_done();
-      pass_check_status();
+      pass_check_status(1'b0);
       pass_report($sformatf("%s after a pixel reset %0d cycles into a commit", pass_names, delay));
     end
     run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
@@ -2589,13 +2796,11 @@ module fcs_tb;
     wait_accepted(40);
     write_expect(ADDR_COMMIT, 32'h1, 1'b0, "COMMIT during a frame");
     wait_hclk(main_range(0, 12));
-    hresetn = 1'b0;
-    wait_hclk(16);
-    hresetn = 1'b1;
+    fabric_reset_min();
+    shadow_reset();
+    read_at_once(ADDR_COMMIT, 32'h0, "PENDING right after a fabric reset during a frame");
     pass_wait_done();
     pass_report("frames across a fabric reset during a commit");
-    shadow_reset();
-    wait_pending_clear();
     check_settings("reset values after fabric reset during a frame");
     for (int delay = 0; delay < 12; delay++)
       fabric_reset_in_copy(delay);
@@ -2629,14 +2834,45 @@ module fcs_tb;
              test_name, seed, pix_period_ns, cases_dir, directions);
     shadow_reset();
 
-    // Both resets from time 0, well past their minimum
+    // Both resets from time 0, well past their minimum. In the resets run
+    // both last exactly the minimum, from the random state of power-up,
+    // with the pixel reset starting up to 6 ns after the fabric reset, and
+    // each side is accessed in the first cycle after its reset.
     bus_idle();
-    wait_hclk(4);
-    monitors_on = 1'b1;
-    wait_hclk(16);
-    hresetn = 1'b1;
-    #(real'(main_range(100, 2000)) / 1000.0);
-    pix_rst_n = 1'b1;
+    if (test_name == "resets") begin
+      in_mem[0] = 64'(1) << 51;
+      fork
+        begin
+          wait_hclk(RESET_MIN_HCLK);
+          hresetn = 1'b1;
+          t_clear();
+          t_add(ADDR_ID, 1'b0, 32'h0, 0);
+          t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
+          ahb_batch();
+          if (t_resp[0] || t_resp[1] || t_rdata[0] != id_value())
+            error($sformatf("first reads after power-up: ID 0x%08h", t_rdata[0]));
+        end
+        begin
+          #(real'(main_range(0, 6000)) / 1000.0);
+          pix_rst_n = 1'b0;
+          #(reset_min_ns());
+          pix_rst_n = 1'b1;
+          px_probe = 1'b1;
+        end
+        begin
+          wait_hclk(4);
+          monitors_on = 1'b1;
+        end
+      join
+    end else begin
+      pix_rst_n = 1'b0;
+      wait_hclk(4);
+      monitors_on = 1'b1;
+      wait_hclk(16);
+      hresetn = 1'b1;
+      #(real'(main_range(100, 2000)) / 1000.0);
+      pix_rst_n = 1'b1;
+    end
     wait_hclk(4);
     progress_time = $realtime;
 

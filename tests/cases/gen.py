@@ -539,6 +539,16 @@ def switch_case(first):
     return build
 
 
+def switch_short(case):
+    # Frame 1 ends after two lines, so its own rows wait for frame 2's lines
+    # while the rows of frame 0 are done with its line 1
+    for index, lines in enumerate((6, 2, 6)):
+        case.configure(full_settings(32, 6, **SWITCH_SETTINGS[index]), repeat=True)
+        seed = 1530 + index
+        frame = render(false_colour(32, seed), 32, 6, case.cfa_phase, seed)
+        case.send(frame, lines=lines)
+
+
 def frame_ends(case):
     # New settings come only after a frame of eight lines, which leaves time
     # to commit them before it ends. Frames of one to three lines end early.
@@ -751,6 +761,7 @@ CASE_LIST = [
     ("gains", gains),
     ("switch", switch_case(0)),
     ("switch_tail", switch_case(1)),
+    ("switch_short", switch_short),
     ("frame_ends", frame_ends),
     ("commit_timing", commit_timing),
     ("early_wide", early_wide),
