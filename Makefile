@@ -35,7 +35,7 @@ run = mkdir -p $(REPORTS) $(LOGS); /usr/bin/time -f 'STAGE $(1) elapsed %e s, pe
 COMMON := flow/common.tcl flow/macros.tcl
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn scan place stitch detail cts grt route final gds views signoff report check early ci clean FORCE
+.PHONY: all synth floorplan pdn scan place stitch detail cts grt route eco final gds views signoff report check early ci clean FORCE
 all: report
 
 # SYNTHESIS
@@ -114,9 +114,19 @@ $(BUILD)/10_drt.hash: $(BUILD)/9_grt.odb FORCE
 $(BUILD)/10_drt.odb: $(BUILD)/10_drt.hash
 	@$(call run,10_drt,$(OPENROAD) flow/drt.tcl)
 
+# ECO ON THE ROUTED DATABASE
+# Repairs what extraction shows, moving only new and resized cells, and
+# routes the touched nets again. With nothing to repair it saves the database
+# as it is.
+eco: $(BUILD)/10_eco.odb
+$(BUILD)/10_eco.hash: $(BUILD)/10_drt.odb FORCE
+	@$(call digest,$< $(COMMON) flow/eco.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
+	@$(call run,10_eco,$(OPENROAD) flow/eco.tcl)
+
 # EXTRACTION, NETLIST AND DEF
 final: $(BUILD)/final.odb
-$(BUILD)/final.hash: $(BUILD)/10_drt.odb FORCE
+$(BUILD)/final.hash: $(BUILD)/10_eco.odb FORCE
 	@$(call digest,$< $(COMMON) flow/final.tcl $(SDC_FUNC),,openroad -version)
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	@$(call run,11_final,$(OPENROAD) flow/final.tcl)

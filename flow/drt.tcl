@@ -5,8 +5,7 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTING
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
-detailed_route -output_drc $reports/10_drc.rpt -bottom_routing_layer $signal_bottom_layer \
-  -top_routing_layer $signal_top_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/10_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "nets left unrouted"
 }

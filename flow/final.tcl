@@ -1,6 +1,6 @@
 set ::corners {slow fast}
 source flow/common.tcl
-load_checkpoint 10_drt.odb
+load_checkpoint 10_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set block [ord::get_db_block]

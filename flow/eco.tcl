@@ -1,0 +1,99 @@
+set ::corners {slow fast}
+source flow/common.tcl
+load_checkpoint 10_drt.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/10_eco_before.spef
+foreach corner $::corners {
+  read_spef -corner $corner $build/10_eco_before.spef
+}
+
+proc record {title} {
+  set handle [open $::reports/10_eco.txt a]
+  puts $handle $title
+  foreach corner $::corners {
+    puts $handle [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  close $handle
+}
+file delete $reports/10_eco.txt
+record "ROUTED"
+
+# REPAIR
+# Only the cells that repair adds or resizes move. The others are locked
+# around legalization, and the nets whose pins moved lose their wires.
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup < 0 || $hold < 0} {
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend fixed [$inst getName]
+    }
+  }
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+  }
+  repair_timing -hold -hold_margin 2
+  foreach name $fixed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  check_placement -verbose
+  set handle [open $reports/10_eco.txt a]
+  puts $handle "cells added or changed: $changed"
+  close $handle
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/10_eco_after.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $build/10_eco_after.spef
+  }
+  record "AFTER ECO"
+}
+
+global_connect
+save_checkpoint 10_eco.odb
