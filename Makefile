@@ -35,7 +35,7 @@ run = mkdir -p $(REPORTS) $(LOGS); /usr/bin/time -f 'STAGE $(1) elapsed %e s, pe
 COMMON := flow/common.tcl flow/macros.tcl
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn scan place stitch detail cts grt route eco final gds views signoff report check early ci clean FORCE
+.PHONY: all synth floorplan pdn scan place stitch detail cts grt route eco final gds pictures views signoff report check early ci clean FORCE
 all: report
 
 # SYNTHESIS
@@ -120,16 +120,19 @@ $(BUILD)/10_drt.odb: $(BUILD)/10_drt.hash
 # as it is.
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.hash: $(BUILD)/10_drt.odb FORCE
-	@$(call digest,$< $(COMMON) flow/eco.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+	@$(call digest,$< $(COMMON) flow/extract.tcl flow/eco.tcl $(SDC_FUNC),$(THREADS),openroad -version)
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
+	@$(call run,10_extract,env EXTRACT_DB=10_drt.odb EXTRACT_SPEF=10_drt.spef $(OPENROAD) flow/extract.tcl)
 	@$(call run,10_eco,$(OPENROAD) flow/eco.tcl)
 
 # EXTRACTION, NETLIST AND DEF
 final: $(BUILD)/final.odb
 $(BUILD)/final.hash: $(BUILD)/10_eco.odb FORCE
-	@$(call digest,$< $(COMMON) flow/final.tcl $(SDC_FUNC),,openroad -version)
+	@$(call digest,$< $(COMMON) flow/extract.tcl flow/final.tcl flow/final_timing.tcl $(SDC_FUNC),,openroad -version)
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	@$(call run,11_final,$(OPENROAD) flow/final.tcl)
+	@$(call run,11_extract,env EXTRACT_DB=final.odb EXTRACT_SPEF=final.spef $(OPENROAD) flow/extract.tcl)
+	@$(call run,11_timing,$(OPENROAD) flow/final_timing.tcl)
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cell
@@ -149,11 +152,21 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	mv $(BUILD)/final.gds.tmp $(BUILD)/final.gds
 
+# ROUTED PICTURES
+# The routed layout and the routed wire density, drawn from the GDS into runs/.
+pictures: $(RUNS)/fcs_routed.png
+$(RUNS)/fcs_routed.png: $(BUILD)/final.gds flow/routed_image.py flow/density_image.py
+	klayout -zz -r flow/routed_image.py -rd gds=$(BUILD)/final.gds \
+	  -rd properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@
+	klayout -zz -r flow/density_image.py -rd gds=$(BUILD)/final.gds -rd image=$(RUNS)/fcs_density.png \
+	  -rd summary=$(REPORTS)/12_density.txt
+	cat $(REPORTS)/12_density.txt
+
 # HAND-OFF VIEWS
 # GDS, LEF, a Liberty view for each corner, netlist, SPEF and the SDC of both
 # modes, gathered under views/.
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/fcs.gds $(VIEWS)/fcs_slow.lib $(VIEWS)/fcs_fast.lib
+views: $(VIEWS)/fcs.gds $(VIEWS)/fcs_slow.lib $(VIEWS)/fcs_fast.lib $(RUNS)/fcs_routed.png
 $(VIEWS)/fcs_views.sdc: $(SDC_FUNC) $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $@

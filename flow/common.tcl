@@ -58,6 +58,8 @@ set signal_bottom_layer M2
 set signal_top_layer M7
 set clock_bottom_layer M4
 
+set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set macro_master fakeram_256x128
 set tap_master TAPCELL_ASAP7_75t_L
 set row_height 0.27

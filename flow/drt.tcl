@@ -3,18 +3,18 @@ source flow/common.tcl
 load_checkpoint 9_grt.odb
 set block [ord::get_db_block]
 
+# FILL
+# Decap first where it fits, then fillers close every gap in the rows. They go
+# in before detailed routing, which then keeps its wires clear of them.
+filler_placement $fill_masters
+check_placement -verbose
+
 # DETAILED ROUTING
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
 detailed_route -output_drc $reports/10_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
-
-# FILL
-# Decap first where it fits, then fillers close every gap in the rows.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
 
 # RECORD
 set violations 0

@@ -9,10 +9,8 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_eco_before.spef
 foreach corner $::corners {
-  read_spef -corner $corner $build/10_eco_before.spef
+  read_spef -corner $corner $build/10_drt.spef
 }
 
 proc record {title} {
@@ -79,21 +77,17 @@ if {$setup < 0 || $hold < 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement $fill_masters
   check_placement -verbose
+  detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
   set handle [open $reports/10_eco.txt a]
   puts $handle "cells added or changed: $changed"
   close $handle
-
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/10_eco_after.spef
-  foreach corner $::corners {
-    read_spef -corner $corner $build/10_eco_after.spef
-  }
-  record "AFTER ECO"
+  global_connect
+  save_checkpoint 10_eco.odb
+} else {
+  set handle [open $reports/10_eco.txt a]
+  puts $handle "nothing to repair"
+  close $handle
+  file copy -force $build/10_drt.odb $build/10_eco.odb
 }
-
-global_connect
-save_checkpoint 10_eco.odb

@@ -1,35 +1,8 @@
-set ::corners {slow fast}
 source flow/common.tcl
 load_checkpoint 10_eco.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set block [ord::get_db_block]
-
-# EXTRACTION
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner $::corners {
-  read_spef -corner $corner $build/final.spef
-}
-
-# TIMING
-set handle [open $reports/11_final.txt w]
-puts $handle "Functional mode, extracted parasitics"
-foreach corner $::corners {
-  puts $handle [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-}
-close $handle
-sta::redirect_file_begin $reports/11_paths.txt
-report_checks -path_delay max -group_path_count 5 -corner slow -fields {slew cap fanout}
-report_checks -path_delay min -group_path_count 5 -corner fast -fields {slew cap fanout}
-report_clock_skew -setup
-report_clock_skew -hold
-sta::redirect_file_end
 
 # OUTPUTS
+# Written before any extraction, which would drop the router's patches.
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v
 write_def $build/final.def
 save_checkpoint final.odb

@@ -134,15 +134,20 @@ proc port_names {patterns} {
 }
 set west [port_names {in_*}]
 set east [port_names {out_*}]
-set north [port_names {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq hresetn}]
+set north [port_names {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* irq}]
+set response [port_names {hreadyout hresetn hresp}]
 set south [port_names {pix_clk hclk pix_rst_n scan_en test_mode scan_in* scan_out*}]
-set sides [llength [concat $west $east $north $south]]
+set sides [llength [concat $west $east $north $response $south]]
 if {$sides != [llength [$block getBTerms]]} {
   error "$sides ports have a side, the block has [llength [$block getBTerms]]"
 }
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $north -region top:[format %.2f $margin]-[format %.2f [expr {$core_x + $row_width}]]
+# hresetn gates hreadyout and hresp in logic, a path from input to output
+# ports inside one hclk period, so the three pins stand side by side.
+set_io_pin_constraint -pin_names $response -region top:[format %.2f $margin]-[format %.2f [expr {$core_x + $row_width}]] \
+  -group -order
 set_io_pin_constraint -pin_names $south -region bottom:[format %.2f [expr {$macro_east + $halo + 4}]]-[format %.2f [expr {$die_width - 4}]]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
 
