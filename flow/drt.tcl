@@ -5,8 +5,15 @@ set block [ord::get_db_block]
 
 # FILL
 # Decap first where it fits, then fillers close every gap in the rows. They go
-# in before detailed routing, which then keeps its wires clear of them.
-filler_placement $fill_masters
+# in before detailed routing, which then keeps its wires clear of them. A gap
+# takes fill of its neighbours' implant, so every flavor is offered.
+set fill_all {}
+foreach flavor {L SL R} {
+  foreach master $fill_masters {
+    lappend fill_all [regsub {_L$} $master _$flavor]
+  }
+}
+filler_placement $fill_all
 check_placement -verbose
 
 # DETAILED ROUTING

@@ -77,7 +77,13 @@ if {$setup < 0 || $hold < 0} {
     }
   }
   global_route -end_incremental
-  filler_placement $fill_masters
+  set fill_all {}
+  foreach flavor {L SL R} {
+    foreach master $fill_masters {
+      lappend fill_all [regsub {_L$} $master _$flavor]
+    }
+  }
+  filler_placement $fill_all
   check_placement -verbose
   detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
   set handle [open $reports/10_eco.txt a]
