@@ -419,6 +419,9 @@ offset name            access fields                                            
   value.
 - CURVE[n] resets to position ``1024*n``, alpha ``min(32, 3*n)`` and ramp shift 10.
 - FRAME_COUNT counts frames whose last output pixel has been taken, and wraps.
+  A pixel reset drops the events still on their way to the ``hclk`` domain, so
+  a frame whose last pixel was taken in the 8 pixel cycles before ``pix_rst_n``
+  is asserted may go uncounted.
   BUSY is high from a frame's ``sof`` until its last output pixel is taken. It
   is read through a synchronizer from the pixel side, so after a fabric reset
   alone it reads 1 again within three ``hclk`` cycles while a frame is in
@@ -492,7 +495,8 @@ Every flop but the reset synchronizer's has a synchronous reset or none.
   toggle restarts from the synchronized value of the other side's, so no stale
   request survives. Until then PENDING reads 1 and setting writes get ERROR.
   After a reset of the minimum length below, this happens at the first ``hclk``
-  edge with ``hresetn`` high.
+  edge with ``hresetn`` high, and a transfer whose address phase is taken at
+  that edge gets the answer it would get in any later cycle.
 - The pixel side keeps running on its settings bank and the groups' copies
   through a fabric reset.
 - No port accepts a transfer while the logic behind it is in reset: ``in_ready``
@@ -539,11 +543,29 @@ Floorplan and power grid
 ------------------------
 
 The plan's first estimate was 6,600 um2 of standard cells and a core of about
-207 x 104 um. The first synthesis at two directions gives 7,325 um2, and the
-SDFH swap of its 8,413 flops adds 613 um2, so 7,938 um2 must be placed. The six
-macros with 1 um halos take 6 x 18.72 x 85 = 9,547 um2. At 56% of the free
-area the core is 7,938 / 0.56 + 9,547 = 23,722 um2, which at 2:1 and rounded to
-rows and sites is 217.51 x 109.08 um. The outline is fixed at RTL freeze.
+207 x 104 um. The synthesis of the frozen RTL at two directions gives
+7,540 um2, and the SDFH swap of its 8,898 flops adds 649 um2, so 8,189 um2 must
+be placed. The six macros with 1 um halos take 6 x 18.72 x 85 = 9,547 um2. At
+56% of the free area the core is 8,189 / 0.56 + 9,547 = 24,171 um2, which at
+2:1 and rounded to rows and sites is 219.46 x 110.16 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that adds this section. The outline is then
+fixed:
+
+======================== ========== =========== ============
+                         width (um) height (um) area (um2)
+======================== ========== =========== ============
+die                      223.776    114.480     25,618
+core                     219.456    110.160     24,175
+======================== ========== =========== ============
+
+The starting utilization, measured by the floorplan check on the scan netlist
+before placement, is 56.0% of the core area that macros and halos leave free.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, given in its commit.
 
 - The six macros stand in one row, flush with the south core edge. The two banks
   of one macro column face a channel of about 8 um: the bank-0 macro is mirrored

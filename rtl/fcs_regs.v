@@ -179,6 +179,11 @@ module fcs_regs #(
   wire word_frozen = word_setting | (word == WORD_COMMIT);
 
   wire pending = request_q ^ acknowledge_sync;
+
+  // The settings and the request stay as they are after a fabric reset
+  // until the pixel side shows no copy in progress for two cycles. By then
+  // the acknowledge, launched with the rise of copying, has arrived too.
+  wire restart = hold_q & hresetn & ~copying_sync & ~copying_last_q;
   wire write_landing = write_q & hresetn;
   wire commit_landing = write_landing & (addr_q == WORD_COMMIT) & hwdata[0];
 
@@ -187,8 +192,9 @@ module fcs_regs #(
   wire answer = reload_sync & ~pending & ~pending_last_q;
 
   // A setting write whose address phase meets the data phase of a COMMIT
-  // is refused as well
-  wire refused = hwrite & word_frozen & (pending | hold_q | commit_landing);
+  // is refused as well. One that meets the restart after a fabric reset is
+  // taken, since its data phase comes after the reset values are loaded.
+  wire refused = hwrite & word_frozen & (((pending | hold_q) & ~restart) | commit_landing);
   wire error = (hsize != 3'b010) | (haddr[1:0] != 2'b00) | ~word_mapped | refused;
 
   always @(posedge hclk) begin
@@ -216,11 +222,6 @@ module fcs_regs #(
   assign hresp = (error_first_q | error_second_q) & hresetn;
 
   // FABRIC RESET HOLD
-  // The settings and the request stay as they are after a fabric reset
-  // until the pixel side shows no copy in progress for two cycles. By then
-  // the acknowledge, launched with the rise of copying, has arrived too.
-  wire restart = hold_q & hresetn & ~copying_sync & ~copying_last_q;
-
   always @(posedge hclk) begin
     if (!hresetn) begin
       hold_q <= 1'b1;

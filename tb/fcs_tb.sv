@@ -459,6 +459,37 @@ module fcs_tb;
 
   always @(posedge pix_clk) rst_low_at_edge <= !pix_rst_n;
 
+  // OUTPUT PIXELS TAKEN
+  // Counted at the rising edge itself, so that the pixels taken while the
+  // monitor below stands still for a pixel reset are counted too.
+  int      taken_count = 0;
+  realtime taken_time = 0;          // edge of the last pixel taken
+  int      reset_taken_count = 0;   // taken_count where pix_rst_n fell
+  realtime reset_taken_time = 0;
+  realtime reset_fall_time = 0;
+
+  always @(posedge pix_clk) begin
+    if (out_valid && out_ready) begin
+      taken_count++;
+      taken_time = $realtime;
+    end
+  end
+
+  always @(negedge pix_rst_n) begin
+    reset_fall_time = $realtime;
+    reset_taken_count = taken_count;
+    reset_taken_time = taken_time;
+  end
+
+  // A frame whose last pixel was taken in the last COUNT_WINDOW pixel
+  // cycles before pix_rst_n fell may go uncounted. Two picoseconds of
+  // margin cover a reset that falls right on an edge.
+  localparam int COUNT_WINDOW = 8;
+
+  function automatic bit last_in_count_window();
+    return reset_fall_time - reset_taken_time < real'(COUNT_WINDOW) * pix_period_ns + 0.002;
+  endfunction
+
   function automatic string pixel_text(input logic [39:0] word);
     return $sformatf("y %0d cb %0d cr %0d sof %0d eol %0d edge %0d",
                      word[35:24], $signed(word[23:12]), $signed(word[11:0]),
@@ -742,6 +773,7 @@ module fcs_tb;
   logic        t_resp [T_MAX];
   logic [31:0] t_rdata [T_MAX];
   bit          t_release_reset = 1'b0;  // raise hresetn with the first address phase
+  realtime     fabric_release_time = 0; // last rise of hresetn
   int          t_reset_index = -1;      // lower hresetn t_reset_delay cycles into this data phase
   int          t_reset_delay = 0;
   int          t_reset_cycle = 0;
@@ -843,8 +875,10 @@ module fcs_tb;
 
         if (seen_ready) begin
           if (next < t_count && idle == 0) begin
-            if (t_release_reset)
+            if (t_release_reset) begin
               hresetn = 1'b1;
+              fabric_release_time = $realtime;
+            end
             t_release_reset = 1'b0;
             hsel = t_sel[next];
             htrans = t_trans[next];
@@ -997,18 +1031,6 @@ module fcs_tb;
       error($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, addr, data, value));
   endtask
 
-  // A read whose address phase is in the first cycle of the batch, such as
-  // the first cycle after hresetn rises
-  task automatic read_at_once(input logic [7:0] addr, input logic [31:0] value, input string what);
-    t_clear();
-    t_add(addr, 1'b0, 32'h0, 0);
-    ahb_batch();
-    if (t_resp[0])
-      error($sformatf("%s: read of 0x%02h got ERROR", what, addr));
-    else if (t_rdata[0] !== value)
-      error($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, addr, t_rdata[0], value));
-  endtask
-
   task automatic read_value(input logic [7:0] addr, output logic [31:0] data);
     logic resp;
     ahb_read(addr, data, resp);
@@ -1040,6 +1062,90 @@ module fcs_tb;
   task automatic check_settings(input string what);
     for (int i = 0; i < NUM_SETTINGS; i++)
       read_expect(setting_addr(i), shadow[setting_addr(i) >> 2], what);
+  endtask
+
+  // FIRST ACCESS AFTER A FABRIC RESET
+  // After every fabric reset of the minimum length the AHB engine raises
+  // hresetn together with the first address phase of a batch, so that
+  // this transfer is taken at the first hclk edge with hresetn high. It is
+  // a setting write or a COMMIT write and must be taken like any other.
+  localparam int RESET_MIN_HCLK = 7;     // minimum of either reset in func, in cycles of the slower clock
+
+  int          fabric_low_cycle = 0;     // hclk_cycle where hresetn last fell
+  int          first_count = 0;
+  logic [7:0]  first_addr = ADDR_CHROMA_GAIN;
+  logic [31:0] first_data = '0;
+  int          first_pending_index = 0;  // read of COMMIT
+  int          first_value_index = 0;    // read of the written setting
+
+  task automatic fabric_reset_start();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    fabric_low_cycle = hclk_cycle;
+  endtask
+
+  // A new CHROMA_GAIN for each first write, never the reset value 64
+  function automatic logic [31:0] first_gain();
+    first_count++;
+    return 32'h80 + 32'(first_count % 64);
+  endfunction
+
+  // Starts a batch with the first transfer, a write of data to addr, or a
+  // COMMIT write where addr is ADDR_COMMIT
+  task automatic first_access_open(input logic [7:0] addr, input logic [31:0] data);
+    first_addr = addr;
+    first_data = (addr == ADDR_COMMIT) ? 32'h1 : data;
+    t_clear();
+    t_add(addr, 1'b1, first_data, 0);
+  endtask
+
+  task automatic first_access_reads();
+    first_pending_index = t_count;
+    t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
+    first_value_index = t_count;
+    t_add((first_addr == ADDR_COMMIT) ? ADDR_CHROMA_GAIN : first_addr, 1'b0, 32'h0, 0);
+  endtask
+
+  // Runs the batch, with hresetn low for exactly the minimum since it fell
+  // in cycle low_cycle
+  task automatic first_access_run(input int low_cycle);
+    do
+      @(negedge hclk);
+    while (hclk_cycle < low_cycle + RESET_MIN_HCLK - 1);
+    if (hclk_cycle != low_cycle + RESET_MIN_HCLK - 1)
+      error($sformatf("fabric reset held %0d cycles, more than the minimum", hclk_cycle + 1 - low_cycle));
+    t_release_reset = 1'b1;
+    ahb_batch();
+  endtask
+
+  task automatic fabric_reset_first();
+    fabric_reset_start();
+    first_access_run(fabric_low_cycle);
+  endtask
+
+  // Checks the first transfer and the reads behind it, with shadow holding
+  // the reset values. A COMMIT must set PENDING and complete. After a
+  // setting write PENDING must read 0 where quiet, that is where no pixel
+  // reset can have asked for the settings.
+  task automatic first_access_check(input bit quiet, input string what);
+    logic [7:0] addr;
+    string      kind;
+    kind = (first_addr == ADDR_COMMIT) ? "COMMIT" : $sformatf("write of 0x%08h to 0x%02h", first_data, first_addr);
+    addr = t_addr[first_value_index];
+    if (t_resp[0])
+      error($sformatf("%s: %s in the first cycle after hresetn rose got ERROR", what, kind));
+    else if (first_addr != ADDR_COMMIT)
+      shadow[first_addr >> 2] = stored_value(first_addr, first_data);
+    if (t_resp[first_pending_index] || t_resp[first_value_index])
+      error($sformatf("%s: reads after the first transfer got ERROR", what));
+    else if (t_rdata[first_pending_index][0] != (first_addr == ADDR_COMMIT) && (quiet || first_addr == ADDR_COMMIT))
+      error($sformatf("%s: PENDING reads %0d after a %s in the first cycle after hresetn rose", what,
+                      t_rdata[first_pending_index][0], kind));
+    else if (t_rdata[first_value_index] != shadow[addr >> 2])
+      error($sformatf("%s: 0x%02h reads 0x%08h after a %s in the first cycle after hresetn rose, expected 0x%08h",
+                      what, addr, t_rdata[first_value_index], kind, shadow[addr >> 2]));
+    if (first_addr == ADDR_COMMIT && !t_resp[0])
+      wait_pending_clear();
   endtask
 
   // COMMITS
@@ -1996,49 +2102,68 @@ module fcs_tb;
     wait_pending_clear(2000);
     check_settings("after a commit");
 
-    // First transfers after a fabric reset
-    for (int round = 0; round < 2; round++) begin
-      @(negedge hclk);
-      hresetn = 1'b0;
-      wait_hclk(15);
-      shadow_reset();
-      t_clear();
-      if (round == 0) begin
-        // raised hresetn and the first address phase share one edge
-        t_release_reset = 1'b1;
-        t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h5A, 0);
-        t_add(ADDR_IRQ_ENABLE, 1'b0, 32'h0, 0);
-        t_add(ADDR_IRQ_ENABLE, 1'b1, 32'h2, 0);
-        t_add(ADDR_ID, 1'b0, 32'h0, 0);
+    // First transfers after a fabric reset of the minimum length, with the
+    // pixel side idle and ENABLE committed. In rounds 2 and 3 a COMMIT is
+    // still crossing when hresetn falls. Rounds 1 and 3 open with a COMMIT
+    // of the reset values, after which ENABLE is clear in the pixel domain
+    // and in_ready low.
+    for (int round = 0; round < 4; round++) begin
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
+      write_expect(ADDR_COMMIT, 32'h1, 1'b0, "COMMIT of ENABLE");
+      wait_pending_clear(2000);
+      wait_pix(8);
+      if (!in_ready)
+        error("in_ready low with the pixel side idle and ENABLE set");
+      if (round < 2) begin
+        fabric_reset_start();
       end else begin
-        @(negedge hclk);
-        hresetn = 1'b1;
-        t_add(ADDR_ID, 1'b0, 32'h0, 0);
-        t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h5A, 0);
-        t_add(ADDR_IRQ_ENABLE, 1'b1, 32'h2, 0);
-        t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 0);
+        write_expect(ADDR_CHROMA_GAIN, 32'h77, 1'b0, "CHROMA_GAIN");
+        t_clear();
+        t_add(ADDR_COMMIT, 1'b1, 32'h1, 0);
+        t_reset_index = 0;
+        t_reset_delay = 2 * round - 3;
+        ahb_batch();
+        if (t_resp[0])
+          error($sformatf("COMMIT before fabric reset round %0d got ERROR", round));
+        fabric_low_cycle = t_reset_cycle;
       end
-      ahb_batch();
-
-      // An address phase on the edge where hresetn is first high is more
-      // than AHB-Lite allows a master, so there the outcome is only held
-      // to be consistent: taken, or refused and without effect.
-      if (round == 1) begin
-        for (int i = 0; i < 4; i++)
-          if (t_resp[i])
-            error($sformatf("transfer %0d to 0x%02h in the first cycle after hresetn got ERROR", i, t_addr[i]));
-        if (t_rdata[0] != id_value() || t_rdata[3] != 32'h5A)
-          error($sformatf("first reads after hresetn: ID 0x%08h, CHROMA_GAIN 0x%08h", t_rdata[0], t_rdata[3]));
-      end
-      if (round == 0)
-        $display("registers: address phase on the edge where hresetn rises: write %0s, read %0s",
-                 t_resp[0] ? "refused" : "taken", t_resp[1] ? "refused" : "taken");
-      if (!t_resp[0])
-        shadow[ADDR_CHROMA_GAIN >> 2] = 32'h5A;
-      read_expect(ADDR_CHROMA_GAIN, shadow[ADDR_CHROMA_GAIN >> 2], "setting written right after hresetn");
-      read_expect(ADDR_IRQ_ENABLE, t_resp[2] ? 32'h0 : 32'h2, "IRQ_ENABLE written right after hresetn");
+      shadow_reset();
+      first_access_open(round[0] ? ADDR_COMMIT : ADDR_CHROMA_GAIN, 32'h5A);
+      first_access_reads();
+      t_add(ADDR_IRQ_ENABLE, 1'b0, 32'h0, 0);
+      t_add(ADDR_IRQ_ENABLE, 1'b1, 32'h2, 0);
+      t_add(ADDR_ID, 1'b0, 32'h0, 0);
+      first_access_run(fabric_low_cycle);
+      first_access_check(1'b1, $sformatf("registers round %0d", round));
+      if (t_resp[3] || t_resp[4] || t_resp[5] || t_rdata[3] != 32'h0 || t_rdata[5] != id_value())
+        error($sformatf("transfers after the first one after hresetn: IRQ_ENABLE 0x%08h, ID 0x%08h",
+                        t_rdata[3], t_rdata[5]));
+      read_expect(ADDR_IRQ_ENABLE, 32'h2, "IRQ_ENABLE written right after hresetn");
       write_expect(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+      check_settings($sformatf("settings after fabric reset round %0d", round));
+      wait_pix(8);
+      if (in_ready == round[0])
+        error($sformatf("in_ready %0d after fabric reset round %0d", in_ready, round));
     end
+
+    // A read first, after a fabric reset longer than the minimum
+    fabric_reset_start();
+    shadow_reset();
+    t_clear();
+    t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 0);
+    t_add(ADDR_ID, 1'b0, 32'h0, 0);
+    t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h5B, 0);
+    t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 1);
+    wait_hclk(RESET_MIN_HCLK + 2);
+    t_release_reset = 1'b1;
+    ahb_batch();
+    if (t_resp[0] || t_resp[1] || t_resp[2] || t_resp[3])
+      error("transfer after a longer fabric reset got ERROR");
+    if (t_rdata[0] != reset_value(ADDR_CHROMA_GAIN) || t_rdata[1] != id_value() || t_rdata[3] != 32'h5B)
+      error($sformatf("first reads after a longer fabric reset: CHROMA_GAIN 0x%08h, ID 0x%08h, then 0x%08h",
+                      t_rdata[0], t_rdata[1], t_rdata[3]));
+    shadow[ADDR_CHROMA_GAIN >> 2] = 32'h5B;
+    check_settings("settings after a longer fabric reset");
 
     // Sticky bits, interrupt and BUSY with pixel traffic
     pass_clear();
@@ -2120,10 +2245,6 @@ module fcs_tb;
   endtask
 
   // RESETS
-  localparam int RESET_MIN_HCLK = 7;     // minimum of either reset in func, in cycles of the slower clock
-
-  realtime fabric_release_time = 0;      // last rise of hresetn
-
   function automatic real reset_min_ns();
     return RESET_MIN_HCLK * 2.0 * hclk_half_ns;
   endfunction
@@ -2150,19 +2271,6 @@ module fcs_tb;
     px_offering = 1'b0;
     in_valid = 1'b0;
     px_abort = 1'b0;
-  endtask
-
-  task automatic fabric_reset_start();
-    @(negedge hclk);
-    hresetn = 1'b0;
-  endtask
-
-  // Fabric reset for exactly the minimum, from the next falling edge
-  task automatic fabric_reset_min();
-    fabric_reset_start();
-    wait_hclk(RESET_MIN_HCLK);
-    hresetn = 1'b1;
-    fabric_release_time = $realtime;
   endtask
 
   // Starts the reset frame on the settings the pixel side already holds,
@@ -2192,10 +2300,10 @@ module fcs_tb;
   // every write is taken. The frames run on the pixel side's copy
   // throughout.
   task automatic fabric_reset_in_copy(input int delay);
-    localparam int STEPS = (T_MAX - 1) / 3;
-    logic [31:0] committed;
-    logic [31:0] data;
-    int          taken;
+    localparam int STEPS = 6;
+    int    index;
+    string label;
+    label = $sformatf("fabric reset %0d cycles into a copy", delay);
     pass_clear();
     pass_append("blanking");
     pass_start(GAP_FULL, OUT_ALWAYS, 1'b0);
@@ -2203,59 +2311,39 @@ module fcs_tb;
     wait_accepted(100);
     settings_batch(0, 0, pass_reg_count);
     commit_and_check(1, 1'b0);
-    committed = shadow[ADDR_CHROMA_GAIN >> 2];
     px_ready_frames = NO_LIMIT;
     while (px_sofs < 2 && px_run)
       wait_hclk(1);
     wait_hclk(delay);
-    fabric_reset_min();
 
-    // Back-to-back writes of new values across the end of the copy, each
-    // followed by a read of COMMIT and a read of the written register
-    t_clear();
-    t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 0);
+    // Back-to-back writes of new values from the first cycle after the
+    // reset, each followed by a read of COMMIT and of the written register
+    shadow_reset();
+    first_access_open(ADDR_CHROMA_GAIN, first_gain());
+    first_access_reads();
+    t_add(ADDR_SELECT_RATIO, 1'b0, 32'h0, 0);
     for (int i = 0; i < STEPS; i++) begin
-      t_add(ADDR_CHROMA_GAIN, 1'b1, 32'h80 + i, 0);
+      t_add(ADDR_CHROMA_GAIN, 1'b1, 32'hC0 + i, 0);
       t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
       t_add(ADDR_CHROMA_GAIN, 1'b0, 32'h0, 0);
     end
-    ahb_batch();
-    if (t_resp[0] || t_rdata[0] != reset_value(ADDR_CHROMA_GAIN))
-      error($sformatf("CHROMA_GAIN reads 0x%08h right after a fabric reset during a copy, reset value 0x%08h",
-                      t_rdata[0], reset_value(ADDR_CHROMA_GAIN)));
-    if (t_resp[1] || t_resp[2] || t_rdata[2][0])
-      error($sformatf("right after a fabric reset during a copy: setting write got %s, PENDING reads %0d",
-                      t_resp[1] ? "ERROR" : "OKAY", t_rdata[2][0]));
-    taken = -1;
+    fabric_reset_first();
+    first_access_check(1'b1, label);
+    if (t_resp[3] || t_rdata[3] != reset_value(ADDR_SELECT_RATIO))
+      error($sformatf("%s: SELECT_RATIO reads 0x%08h right after it", label, t_rdata[3]));
     for (int i = 0; i < STEPS; i++) begin
-      if (t_resp[3 * i + 2] || t_resp[3 * i + 3])
-        error("read after a fabric reset got ERROR");
-      if (!t_resp[3 * i + 1] && taken < 0)
-        taken = i;
-      if (taken >= 0 && t_rdata[3 * i + 2][0])
-        error($sformatf("PENDING reads 1 after write %0d of CHROMA_GAIN was taken, following a fabric reset", taken));
-      if (i > 0 && !t_rdata[3 * i - 1][0] && t_resp[3 * i + 1])
-        error($sformatf("write %0d of CHROMA_GAIN got ERROR after PENDING read 0", i));
-      if (taken >= 0 && t_rdata[3 * i + 3] != 32'h80 + i)
-        error($sformatf("CHROMA_GAIN reads 0x%08h after write %0d of 0x%08h was taken, following a fabric reset",
-                        t_rdata[3 * i + 3], i, 32'h80 + i));
-      if (taken < 0 && t_rdata[3 * i + 3] != committed && t_rdata[3 * i + 3] != reset_value(ADDR_CHROMA_GAIN))
-        error($sformatf("CHROMA_GAIN reads 0x%08h during the hold of a fabric reset", t_rdata[3 * i + 3]));
+      index = 4 + 3 * i;
+      if (t_resp[index] || t_resp[index + 1] || t_resp[index + 2])
+        error($sformatf("%s: write %0d of CHROMA_GAIN or a read behind it got ERROR", label, i));
+      else if (t_rdata[index + 1][0] || t_rdata[index + 2] != 32'hC0 + i)
+        error($sformatf("%s: PENDING reads %0d and CHROMA_GAIN 0x%08h after write %0d of 0x%08h", label,
+                        t_rdata[index + 1][0], t_rdata[index + 2], i, 32'hC0 + i));
     end
-    if (taken < 0) begin
-      wait_pending_clear();
-      read_value(ADDR_CHROMA_GAIN, data);
-      if (data != reset_value(ADDR_CHROMA_GAIN))
-        error($sformatf("CHROMA_GAIN reads 0x%08h after a fabric reset during a copy", data));
-    end
-    $display("fabric reset %0d cycles into a copy: first write taken at transfer %0d after hresetn rose",
-             delay, 3 * taken + 1);
-    shadow_reset();
-    shadow[ADDR_CHROMA_GAIN >> 2] = (taken < 0) ? reset_value(ADDR_CHROMA_GAIN) : 32'h80 + STEPS - 1;
-    check_settings("settings after a fabric reset during a copy");
+    shadow[ADDR_CHROMA_GAIN >> 2] = 32'hC0 + STEPS - 1;
+    check_settings({"settings after a ", label});
     pass_wait_done();
     pass_check_status(1'b0);
-    pass_report($sformatf("blanking across a fabric reset %0d cycles into a copy", delay));
+    pass_report({"blanking across a ", label});
   endtask
 
   // After a pixel reset during a commit the pixel side must hold the
@@ -2332,10 +2420,11 @@ module fcs_tb;
   // group: the input stops at pause_at pixels into it, or out_ready falls
   // stall_after pixels past the one that completes its first output window.
   // Then hresetn alone for exactly the minimum. From the first cycle after
-  // it, every register reads its reset value and takes writes, and frame
-  // 2's settings, written and committed at once, must reach frame 2 while
-  // frame 1 leaves on its own.
+  // it, which writes one of frame 2's settings, every register reads its
+  // reset value and takes writes, and frame 2's settings, written and
+  // committed at once, must reach frame 2 while frame 1 leaves on its own.
   task automatic fabric_reset_in_flight(input int pause_at, input int stall_after);
+    int first_setting;
     int first_write;
     int commit_write;
     int frame_one;
@@ -2364,9 +2453,12 @@ module fcs_tb;
     progress_time = $realtime;
 
     // Minimum fabric reset, then every register from the first cycle after it
-    fabric_reset_min();
     shadow_reset();
-    t_clear();
+    for (int i = pass_reg_count - 1; i >= 0; i--)
+      if (int'(reg_mem[i][63:48]) == 2)
+        first_setting = i;
+    first_access_open(reg_mem[first_setting][47:40], reg_mem[first_setting][31:0]);
+    first_access_reads();
     for (int i = 0; i < 64; i++)
       if (is_mapped(8'(4 * i)))
         t_add(8'(4 * i), 1'b0, 32'h0, 0);
@@ -2377,13 +2469,14 @@ module fcs_tb;
     commit_write = t_count;
     t_add(ADDR_COMMIT, 1'b1, 32'h1, 0);
     t_add(ADDR_COMMIT, 1'b0, 32'h0, 1);
-    ahb_batch();
+    fabric_reset_first();
+    first_access_check(1'b1, $sformatf("%s, fabric reset with frame 1 in flight", pass_names));
 
     // BUSY is left out, since frame 1 is still in progress
     wrong = 0;
     examples = "";
-    for (int i = 0; i < first_write; i++) begin
-      expected = reset_value(t_addr[i]);
+    for (int i = first_value_index + 1; i < first_write; i++) begin
+      expected = is_setting(t_addr[i]) ? shadow[t_addr[i] >> 2] : reset_value(t_addr[i]);
       if (t_resp[i] || (t_addr[i] == ADDR_STATUS ? t_rdata[i] & ~32'h0001_0000 : t_rdata[i]) != expected) begin
         wrong++;
         if (wrong <= 4)
@@ -2393,8 +2486,8 @@ module fcs_tb;
     end
     if (wrong > 0)
       error($sformatf("%s: %0d of %0d registers off their reset value after a fabric reset with frame 1 in flight:%s",
-                      pass_names, wrong, first_write, examples));
-    refused = 1'b0;
+                      pass_names, wrong, first_write - first_value_index - 1, examples));
+    refused = t_resp[0];
     for (int i = first_write; i <= commit_write; i++)
       if (t_resp[i])
         refused = 1'b1;
@@ -2473,12 +2566,14 @@ module fcs_tb;
   // Both resets for the minimum in mid-traffic, the fabric reset starting
   // offset hclk cycles after the pixel reset, or before it if negative.
   // Each side gets an access in the first cycle after its reset: the
-  // reset frame is offered at once, and ID and COMMIT are read. The pixel
-  // side's first copy gets the settings from before or the reset values,
-  // and reset_frame's are written again once PENDING allows, so its frame
-  // runs on reset_frame's settings either way.
+  // reset frame is offered at once, and a setting write, or on odd offsets
+  // a COMMIT, opens the AHB traffic. The pixel side's first copy gets
+  // reset_frame's settings from before, or the reset values with ENABLE
+  // clear. reset_frame's settings are written and committed again once
+  // PENDING allows, so its frame runs on them either way.
   task automatic both_resets(input int offset);
-    logic [31:0] identity;
+    string label;
+    label = $sformatf("both resets, fabric %0d hclk cycles after pixel", offset);
     pass_clear();
     for (int i = 0; i < 3; i++)
       pass_append("reset_frame");
@@ -2488,14 +2583,12 @@ module fcs_tb;
     fork
       begin
         wait_hclk((offset > 0) ? offset : 0);
-        fabric_reset_min();
-        t_clear();
+        first_access_open(offset[0] ? ADDR_COMMIT : ADDR_CHROMA_GAIN, first_gain());
         t_add(ADDR_ID, 1'b0, 32'h0, 0);
-        t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
-        ahb_batch();
-        identity = t_rdata[0];
-        if (t_resp[0] || t_resp[1] || identity != id_value())
-          error($sformatf("first reads after both resets, offset %0d: ID 0x%08h", offset, identity));
+        first_access_reads();
+        fabric_reset_first();
+        if (t_resp[1] || t_rdata[1] != id_value())
+          error($sformatf("%s: ID reads 0x%08h right after hresetn", label, t_rdata[1]));
       end
       begin
         wait_hclk((offset < 0) ? 1 - offset : 1);
@@ -2504,47 +2597,59 @@ module fcs_tb;
       end
     join
     shadow_reset();
+    first_access_check(1'b0, label);
     wait_pending_clear();
-    check_settings($sformatf("reset values after both resets, offset %0d", offset));
+    check_settings({"settings after ", label});
     settings_batch(0, 0, pass_reg_count);
     commit_and_check(0, 1'b0);
-    finish_reset_frame($sformatf("reset_frame after both resets, fabric %0d hclk cycles after pixel", offset), 1'b0);
+    finish_reset_frame({"reset_frame after ", label}, 1'b0);
   endtask
 
   // A reset for the minimum, started step pixel cycles after a reset_frame
   // has 30 output pixels left, so that its start and its end pass every
   // cycle of the frame-done event on its way to the hclk domain. The frame
   // counts once at most. After a fabric reset it must count if its last
-  // pixel was taken after hresetn rose, and a pixel reset before that
-  // pixel loses the frame. A frame whose last pixel left just before a
-  // pixel reset can go uncounted, because its event is lost with the
-  // reset, so both counts are accepted there. The next frame counts
-  // exactly once, so no event is left over. An extra frame on odd steps
-  // makes the pixel reset meet the event toggle at both levels.
+  // pixel was taken after hresetn rose. A pixel reset before that pixel
+  // loses the frame. A frame whose last pixel was taken in the last
+  // COUNT_WINDOW pixel cycles before pix_rst_n fell can go uncounted,
+  // because its event is lost with the reset, so both counts are accepted
+  // there, and any earlier frame must count. The next frame counts exactly
+  // once, so no event is left over. An extra frame on odd steps makes the
+  // pixel reset meet the event toggle at both levels. On odd steps the
+  // fabric reset is followed by a COMMIT, so reset_frame's settings are
+  // committed again before it runs on them.
   task automatic reset_in_frame_done(input bit fabric, input int step);
     logic [31:0] status;
     logic [31:0] irq_status;
     int          count;
     int          base;
-    int          left;
-    bit          lost;
+    int          first;
+    int          taken;
+    int          pixels;
+    bit          done;
+    bit          must;
+    real         before_ns;
     string       label;
     label = $sformatf("%s reset %0d cycles from the end of a frame", fabric ? "fabric" : "pixel", step - 30);
     if (!fabric && step[0])
       run_case("reset_frame", "reset_frame", GAP_FULL, OUT_ALWAYS);
     restart_reset_frame(1, OUT_ALWAYS, 1'b1);
     base = status_base;
+    first = taken_count;
+    pixels = ox_end - ox_start;
     while (ox_idx < ox_end - 30 && px_run)
       wait_pix(1);
     wait_pix(step);
     if (fabric) begin
-      fabric_reset_min();
-      t_clear();
+      first_access_open(step[0] ? ADDR_COMMIT : ADDR_CHROMA_GAIN, first_gain());
       t_add(ADDR_STATUS, 1'b0, 32'h0, 0);
       t_add(ADDR_IRQ_STATUS, 1'b0, 32'h0, 0);
-      ahb_batch();
-      if (t_resp[0] || t_resp[1] || t_rdata[0][15:0] > 1 || (t_rdata[0] & STICKY_MASK) != 0)
-        error($sformatf("%s: STATUS 0x%08h in the first cycle after it", label, t_rdata[0]));
+      first_access_reads();
+      fabric_reset_first();
+      if (t_resp[1] || t_resp[2] || t_rdata[1][15:0] > 1 || (t_rdata[1] & STICKY_MASK) != 0)
+        error($sformatf("%s: STATUS 0x%08h right after it", label, t_rdata[1]));
+      shadow_reset();
+      first_access_check(1'b1, label);
       pass_wait_done();
       wait_hclk(40);
       read_value(ADDR_STATUS, status);
@@ -2556,13 +2661,21 @@ module fcs_tb;
                         status, irq_status, ox_done_time - fabric_release_time));
       $display("%s: frame counted %0d times, last pixel %0.1f ns after hresetn rose", label, count,
                ox_done_time - fabric_release_time);
+      if (step[0]) begin
+        settings_batch(0, 0, pass_reg_count);
+        commit_and_check(0, 1'b0);
+        wait_pending_clear();
+      end
       restart_reset_frame(1, OUT_ALWAYS, 1'b1);
       finish_reset_frame({"reset_frame after a ", label}, 1'b1);
     end else begin
-      lost = ox_idx < ox_end - 2;
       pixel_reset_min();
-      lost = lost || ox_idx < ox_end - 2;
-      left = ox_end - ox_idx;
+      taken = reset_taken_count - first;
+      done = taken >= pixels;
+      before_ns = reset_fall_time - reset_taken_time;
+      must = done && !last_in_count_window();
+      if (taken > pixels)
+        error($sformatf("%s: %0d output pixels taken of a frame of %0d", label, taken, pixels));
       restart_reset_frame(1, OUT_ALWAYS);
       wait_hclk(20);
       read_value(ADDR_STATUS, status);
@@ -2570,10 +2683,15 @@ module fcs_tb;
       if (ox_idx >= ox_end)
         error($sformatf("%s: the frame after it was done before STATUS was read", label));
       count = int'(16'(status[15:0] - 16'(base)));
-      if (count > 1 || (lost && count != 0) || irq_status != 32'(count) || (status & STICKY_MASK) != 0)
-        error($sformatf("%s: STATUS 0x%08h, IRQ_STATUS 0x%08h, %0d pixels of the frame left", label, status,
-                        irq_status, left));
-      $display("%s: frame counted %0d times, %0d pixels of it left", label, count, left);
+      if (count > 1 || (!done && count != 0) || (must && count != 1) || irq_status != 32'(count)
+          || (status & STICKY_MASK) != 0)
+        error($sformatf("%s: STATUS 0x%08h, IRQ_STATUS 0x%08h, %0d pixels of the frame taken, the last %0.3f ns before pix_rst_n fell",
+                        label, status, irq_status, taken, before_ns));
+      if (done)
+        $display("%s: frame counted %0d times, its last pixel taken %0.3f ns before pix_rst_n fell", label, count,
+                 before_ns);
+      else
+        $display("%s: frame counted %0d times, %0d pixels of it left", label, count, pixels - taken);
       finish_reset_frame({"reset_frame after a ", label}, 1'b0);
       wait_hclk(40);
       read_expect(ADDR_STATUS, 32'(16'(int'(status[15:0]) + 1)), {"STATUS after the frame after a ", label});
@@ -2584,6 +2702,11 @@ module fcs_tb;
     logic [31:0] data;
     logic        resp;
     int          crossing;
+    int          first;
+    int          pixels;
+    int          done;
+    bit          recent;
+    int          count;
 
     // out_ready has been low since power-up, through both resets. A pixel
     // has been offered since the pixel reset ended, with ENABLE clear.
@@ -2597,14 +2720,20 @@ module fcs_tb;
     pass_check_status();
     pass_report("reset_frame from power-up with out_ready low");
 
-    // Pixel reset alone in mid-traffic, then the frame again at once
+    // Pixel reset alone in mid-traffic, then the frame again at once. The
+    // frames done before the reset count, but for one that ended in the
+    // count window.
     for (int round = 0; round < 4; round++) begin
       pass_clear();
       for (int i = 0; i < 4; i++)
         pass_append("reset_frame");
       pass_start(GAP_RANDOM, OUT_RANDOM, 1'b0, 1'b0);
+      first = taken_count;
+      pixels = (ox_end - ox_start) / 4;
       wait_accepted(main_range(1, 300));
       pixel_reset_min();
+      done = (reset_taken_count - first) / pixels;
+      recent = done > 0 && (reset_taken_count - first) % pixels == 0 && last_in_count_window();
       restart_reset_frame(1, round[0] ? OUT_RANDOM : OUT_ALWAYS);
       @(negedge hclk);
       t_clear();
@@ -2614,6 +2743,11 @@ module fcs_tb;
       if (t_resp[0] || t_rdata[0] != id_value())
         error($sformatf("ID read right after a pixel reset: 0x%08h", t_rdata[0]));
       finish_reset_frame($sformatf("after pixel reset %0d", round), 1'b0);
+      read_value(ADDR_STATUS, data);
+      count = int'(16'(data[15:0] - 16'(status_base)));
+      if (count > done + 1 || count < done + 1 - int'(recent))
+        error($sformatf("pixel reset %0d in mid-traffic: FRAME_COUNT up by %0d, %0d frames done before it%s", round,
+                        count, done, recent ? ", the last in the count window" : ""));
     end
 
     // Pixel reset with the output stalled and the pipeline full
@@ -2630,7 +2764,7 @@ module fcs_tb;
       wait_accepted(main_range(1, 250));
       fabric_reset_start();
       ahb_active = 1'b1;
-      for (int cycle = 0; cycle < RESET_MIN_HCLK - 1; cycle++) begin
+      for (int cycle = 0; cycle < RESET_MIN_HCLK - 2; cycle++) begin
         if (cycle == 3) begin
           hsel = 1'b1;
           htrans = 2'b10;
@@ -2646,17 +2780,16 @@ module fcs_tb;
       end
       ahb_active = 1'b0;
       shadow_reset();
-      t_clear();
-      t_release_reset = 1'b0;
-      @(negedge hclk);
-      hresetn = 1'b1;
+      first_access_open(ADDR_CHROMA_GAIN, first_gain());
       t_add(ADDR_IRQ_ENABLE, 1'b0, 32'h0, 0);
       t_add(ADDR_IRQ_ENABLE, 1'b1, 32'h1, 0);
       t_add(ADDR_ID, 1'b0, 32'h0, 0);
-      ahb_batch();
-      if (t_resp[0] || t_rdata[0] != 32'h0)
-        error($sformatf("IRQ_ENABLE after fabric reset reads 0x%08h (written during the reset)", t_rdata[0]));
-      if (t_resp[1] || t_resp[2] || t_rdata[2] != id_value())
+      first_access_reads();
+      first_access_run(fabric_low_cycle);
+      first_access_check(1'b1, $sformatf("fabric reset %0d in mid-traffic", round));
+      if (t_resp[1] || t_rdata[1] != 32'h0)
+        error($sformatf("IRQ_ENABLE after fabric reset reads 0x%08h (written during the reset)", t_rdata[1]));
+      if (t_resp[2] || t_resp[3] || t_rdata[3] != id_value())
         error("transfers right after fabric reset failed");
       read_expect(ADDR_IRQ_ENABLE, 32'h1, "IRQ_ENABLE written right after fabric reset");
       write_expect(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
@@ -2717,8 +2850,10 @@ module fcs_tb;
     // Fabric reset in each cycle of a commit crossing. The commit carries
     // the values the pixel side already holds, so a cancelled and a
     // completed commit give the same frame, and a stale request would copy
-    // reset values. From the first cycle after the reset, PENDING reads 0
-    // and the settings read their reset values.
+    // reset values. From the first cycle after the reset the settings read
+    // their reset values and take writes. On odd delays that first
+    // transfer is a COMMIT of the reset values, so reset_frame's settings
+    // are committed again before its frame.
     t_clear();
     t_add(ADDR_COMMIT, 1'b1, 32'h1, 1);
     for (int i = 0; i < 40; i++)
@@ -2743,12 +2878,17 @@ module fcs_tb;
       for (int i = 0; i < t_count - 1; i++)
         if (t_resp[i])
           error($sformatf("write to 0x%02h before the crossing test got ERROR", t_addr[i]));
-      while (hclk_cycle < t_reset_cycle + RESET_MIN_HCLK)
-        @(negedge hclk);
-      hresetn = 1'b1;
       shadow_reset();
-      read_at_once(ADDR_COMMIT, 32'h0, $sformatf("PENDING right after a fabric reset %0d cycles into a commit", delay));
-      check_settings($sformatf("reset values after fabric reset %0d cycles into a commit", delay));
+      first_access_open(delay[0] ? ADDR_COMMIT : ADDR_CHROMA_GAIN, first_gain());
+      first_access_reads();
+      first_access_run(t_reset_cycle);
+      first_access_check(1'b1, $sformatf("fabric reset %0d cycles into a commit", delay));
+      check_settings($sformatf("settings after fabric reset %0d cycles into a commit", delay));
+      if (delay[0]) begin
+        settings_batch(0, 0, pass_reg_count);
+        commit_and_check(0, 1'b0);
+        wait_pending_clear();
+      end
       restart_reset_frame(1, OUT_ALWAYS);
       finish_reset_frame($sformatf("reset_frame after fabric reset %0d cycles into a commit", delay), 1'b0);
     end
@@ -2796,12 +2936,14 @@ module fcs_tb;
     wait_accepted(40);
     write_expect(ADDR_COMMIT, 32'h1, 1'b0, "COMMIT during a frame");
     wait_hclk(main_range(0, 12));
-    fabric_reset_min();
     shadow_reset();
-    read_at_once(ADDR_COMMIT, 32'h0, "PENDING right after a fabric reset during a frame");
+    first_access_open(ADDR_CHROMA_GAIN, first_gain());
+    first_access_reads();
+    fabric_reset_first();
+    first_access_check(1'b1, "fabric reset during a frame with a COMMIT waiting for its sof");
     pass_wait_done();
     pass_report("frames across a fabric reset during a commit");
-    check_settings("reset values after fabric reset during a frame");
+    check_settings("settings after fabric reset during a frame");
     for (int delay = 0; delay < 12; delay++)
       fabric_reset_in_copy(delay);
     // The switch case is 32 pixels wide: pauses in lines 0 and 1 and just
@@ -2837,20 +2979,20 @@ module fcs_tb;
     // Both resets from time 0, well past their minimum. In the resets run
     // both last exactly the minimum, from the random state of power-up,
     // with the pixel reset starting up to 6 ns after the fabric reset, and
-    // each side is accessed in the first cycle after its reset.
+    // each side is accessed in the first cycle after its reset, the fabric
+    // side with a setting write.
     bus_idle();
     if (test_name == "resets") begin
       in_mem[0] = 64'(1) << 51;
       fork
         begin
-          wait_hclk(RESET_MIN_HCLK);
-          hresetn = 1'b1;
-          t_clear();
+          first_access_open(ADDR_CHROMA_GAIN, first_gain());
           t_add(ADDR_ID, 1'b0, 32'h0, 0);
-          t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
-          ahb_batch();
-          if (t_resp[0] || t_resp[1] || t_rdata[0] != id_value())
-            error($sformatf("first reads after power-up: ID 0x%08h", t_rdata[0]));
+          first_access_reads();
+          first_access_run(0);
+          if (t_resp[1] || t_rdata[1] != id_value())
+            error($sformatf("first reads after power-up: ID 0x%08h", t_rdata[1]));
+          first_access_check(1'b0, "power-up");
         end
         begin
           #(real'(main_range(0, 6000)) / 1000.0);
