@@ -48,18 +48,47 @@ if {$setup < 0 || $hold < 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100
   }
   repair_timing -hold -hold_margin 2
-  foreach name $fixed {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus LOCKED
+
+  proc legalize {fixed} {
+    set block [ord::get_db_block]
+    foreach name $fixed {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
+  legalize $fixed
+
+  # Hold repair can stop short of a few endpoints (RSZ-0064). Each of those
+  # gets a buffer right before its pin, for at most three rounds. The buffer
+  # is legalized at once, which needs the placer set up by the pass above.
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      lappend pins [get_full_name [$path pin]]
+    }
+    if {![llength $pins]} break
+    foreach name [lsort -unique $pins] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      incr added
     }
   }
+  set handle [open $reports/10_eco.txt a]
+  puts $handle "hold buffers added by pin: $added"
+  close $handle
+  legalize $fixed
+
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -1,0 +1,32 @@
+Own checks seen to fail
+=======================
+
+The scan shift and reset checks passed on a netlist written from the placed
+database of 59600a8: 16 chains, lengths from the netlist equal to the lengths
+measured in simulation, 1,155 to 1,431 bits checked per chain, no X after the
+flush; no control output unknown in 540 samples after both resets. The
+four-state run holds ``in_valid`` low and never enables the block, so it does
+not see the block take pixels.
+
+Each check of our own was then run once on a bad input, and failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - bad input
+     - result
+   * - scan shift (``make scan-shift-broken``)
+     - the same netlist with the SI nets of
+       ``u_linebuf.gen_column[1].buffer1_q[56]`` and ``u_window.window_q[666]``
+       swapped
+     - chains 2 and 5 traced from the wrong ``scan_in``, 272 mismatches on
+       each, ``SCAN SHIFT FAIL: 2 of 16 chains``
+   * - four-state reset (``make reset-x-broken``)
+     - ``fcs_output.v`` without the reset of ``output_valid_q``
+     - ``first unknown: out_valid at 47.170 ns``, ``RESET X FAIL``
+   * - SLVT share (floorplan check)
+     - the placed database of 2039ba2 with every third LVT cell swapped to
+       its SLVT twin
+     - ``FAIL SLVT cells 18578 of 55435 (33.5%), at most 25%``
