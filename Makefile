@@ -148,9 +148,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
 	@$(call run,12_gds,env GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=$(TOP) \
-	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds.tmp \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.tmp.gds \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
-	mv $(BUILD)/final.gds.tmp $(BUILD)/final.gds
+	mv $(BUILD)/final.tmp.gds $(BUILD)/final.gds
 
 # ROUTED PICTURES
 # The routed layout and the routed wire density, drawn from the GDS into runs/.

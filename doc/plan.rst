@@ -544,28 +544,10 @@ Floorplan and power grid
 
 The plan's first estimate was 6,600 um2 of standard cells and a core of about
 207 x 104 um. The synthesis of the frozen RTL at two directions gives
-7,540 um2, and the SDFH swap of its 8,898 flops adds 649 um2, so 8,189 um2 must
+7,544 um2, and the SDFH swap of its 8,898 flops adds 649 um2, so 8,193 um2 must
 be placed. The six macros with 1 um halos take 6 x 18.72 x 85 = 9,547 um2. At
-56% of the free area the core is 8,189 / 0.56 + 9,547 = 24,171 um2, which at
-2:1 and rounded to rows and sites is 219.46 x 110.16 um.
-
-RTL freeze
-~~~~~~~~~~
-
-The RTL is frozen from the commit that adds this section. The outline is then
-fixed:
-
-======================== ========== =========== ============
-                         width (um) height (um) area (um2)
-======================== ========== =========== ============
-die                      223.776    114.480     25,618
-core                     219.456    110.160     24,175
-======================== ========== =========== ============
-
-The starting utilization, measured by the floorplan check on the scan netlist
-before placement, is 56.0% of the core area that macros and halos leave free.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test, given in its commit.
+56% of the free area the core is 8,193 / 0.56 + 9,547 = 24,178 um2, which at
+2:1 and rounded to rows and sites is 219.67 x 110.16 um.
 
 - The six macros stand in one row, flush with the south core edge. The two banks
   of one macro column face a channel of about 8 um: the bank-0 macro is mirrored
@@ -596,3 +578,21 @@ failing test, given in its commit.
 - Static IR drop is at most 3% per rail. Each SRAM counts at 3 mW, which is what
   its Liberty gives with its clock running (1.345 pJ per edge at 1.125 GHz); the
   SRAM clocks are behind no gate, so this holds in every workload.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that adds this section. The outline is then
+fixed:
+
+======================== ========== =========== ============
+                         width (um) height (um) area (um2)
+======================== ========== =========== ============
+die                      223.992    114.480     25,643
+core                     219.672    110.160     24,199
+======================== ========== =========== ============
+
+The starting utilization, measured by the floorplan check on the scan netlist
+before placement, is 55.9% of the core area that macros and halos leave free.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, given in its commit.

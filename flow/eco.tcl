@@ -4,6 +4,7 @@ load_checkpoint 10_drt.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports {scan_en test_mode}]
+setup_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
 set block [ord::get_db_block]
@@ -32,12 +33,6 @@ record "ROUTED"
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 if {$setup < 0 || $hold < 0} {
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend fixed [$inst getName]
-    }
-  }
   remove_fillers
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -49,22 +44,24 @@ if {$setup < 0 || $hold < 0} {
   }
   repair_timing -hold -hold_margin 2
 
-  proc legalize {fixed} {
-    set block [ord::get_db_block]
-    foreach name $fixed {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} {
+  # Cells whose master has not changed are locked, so that only new and
+  # resized cells move.
+  proc legalize {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+          [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     }
     detailed_placement
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-      }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
     }
   }
-  legalize $fixed
+  legalize $before
 
   # Hold repair can stop short of a few endpoints (RSZ-0064). Each of those
   # gets a buffer right before its pin, for at most three rounds. The buffer
@@ -87,7 +84,7 @@ if {$setup < 0 || $hold < 0} {
   set handle [open $reports/10_eco.txt a]
   puts $handle "hold buffers added by pin: $added"
   close $handle
-  legalize $fixed
+  legalize $before
 
   set changed 0
   foreach inst [$block getInsts] {

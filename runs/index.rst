@@ -1,17 +1,26 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at SS (0.63 V, 100 C) in
-mode ``func``, with scan flops, clock gates, 5% derates (10% on the SRAMs),
-setup uncertainty, ideal clocks and placement parasitics. Area is standard-cell
-area, macros not counted. Overflow and DRC counts need routing, which no run
-has reached yet.
+One row per run that decided something. Timing is in mode ``func`` with scan
+flops, clock gates, 5% derates (10% on the SRAMs) and uncertainty: at SS for
+setup and FF for hold. Placed rows use ideal clocks and placement
+parasitics, routed rows a propagated clock tree and extracted parasitics.
+Area is standard-cell area, macros, fill and taps not counted.
 
-================ ========== ========= ========= ========= ======== ========= ===== =========
-record           stage      WNS pix   TNS pix   WNS hclk  hold     overflow  DRC   area
-                            (ps)      (ps)      (ps)      (ps)                     (um2)
-================ ========== ========= ========= ========= ======== ========= ===== =========
-synth_size       synthesis                                                         7,316 (N 2)
-placement_first  detailed   -9.5      -46.4     +4.3      +10.6    not run   not   8,254
-                 placement                                                 run
-================ ========== ========= ========= ========= ======== ========= ===== =========
+================= ============ ======== ========= ========= ======== ========== ===== ==========
+record            stage        WNS pix  TNS pix   WNS hclk  hold     overflow   DRC   area
+                               (ps)     (ps)      (ps)      (ps)                      (um2)
+================= ============ ======== ========= ========= ======== ========== ===== ==========
+synth_size        synthesis                                                           7,316 (N 2)
+placement_first   detailed     -9.5     -46.4     +4.3      +10.6    not run    not   8,254
+                  placement                                                     run
+congestion_first  global       not      not       not       not      71         not   not
+                  route        read     read      read      read     (failed)   run   read
+fill_flavors      detailed                                           0          lost  not
+                  route                                                               read
+route_first       routed,      -2.2     -9.4      +11.1     +2.2     0          0     8,961
+                  sign-off
+================= ============ ======== ========= ========= ======== ========== ===== ==========
+
+``signoff.csv`` holds the figures of each full sign-off run, written by
+``signoff run --record``.

@@ -178,7 +178,8 @@ set text [format "SLVT cells %d of %d (%.1f%%), at most 25%%" $slvt $cells [expr
 if {$slvt > 0.25 * $cells} { fail $text } else { pass $text }
 
 # LOCAL DENSITY
-# Cell area over the free row area of each region of the floorplan.
+# Cell area over the free row area of each region of the floorplan, fill and
+# decap aside.
 set regions [dict create \
   datapath [list [expr {$macro_east + [dbu $halo]}] [$core yMin] [$core xMax] [$core yMax]] \
   north [list [$core xMin] [expr {$macro_top + [dbu $halo]}] [expr {$macro_east + [dbu $halo]}] [$core yMax]]]
@@ -190,7 +191,7 @@ dict for {name rect} $regions {
   }
   set used 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
     set used [expr {$used + [overlap [corners [$inst getBBox]] $rect]}]
   }
   dict set density $name [expr {$used / $rows}]
