@@ -53,12 +53,20 @@ the clock-pin slew of the register leaves that carry the SRAM clocks, and
 pin slew. Every other check passes, among them gatesim, equiv, rtl,
 crossings, drc, lvs, routing, power and ir. Our own four-state reset check
 passes on the RTL and fails on the final netlist, where `in_ready` stays
-unknown after both resets; this is listed below and not yet explained.
+unknown after both resets; this is listed below and not settled.
 
 Known weaknesses:
 - The own four-state check of the final netlist sees `in_ready` unknown after
-  reset, while the RTL check is clean. Gate-level X pessimism has not been
-  told apart from a real fault.
+  reset, while the RTL check is clean. A trace of the unknowns finds a loop of
+  pixel-side handshake registers (`u_regs.u_pixel.armed_q`, `switching_q`,
+  `acknowledge_q`, `u_frame.armed_q`, `armed_mask_q`, `copy_all_q`,
+  `configured_q`, `enable_q`, `u_output.commit_done_q`) that are cleared by
+  the reset but unknown again after it, with no register outside the loop
+  feeding them an unknown at the sample time. The request toggle
+  `u_regs.request_q` has no reset and is loaded at the first `hclk` edge
+  after `hresetn`, so it may let an unknown in at release that the RTL
+  simulation resolves optimistically. Whether this is gate-level pessimism
+  or a real fault is not settled.
 - The SRAM clock pins hang on register leaves with up to 23 um of wire, which
   slows those leaves' edges. A buffer beside each SRAM pin would take the
   load off; the clock-tree stage does not place one yet.
