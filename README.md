@@ -57,16 +57,16 @@ unknown after both resets; this is listed below and not settled.
 
 Known weaknesses:
 - The own four-state check of the final netlist sees `in_ready` unknown after
-  reset, while the RTL check is clean. A trace of the unknowns finds a loop of
-  pixel-side handshake registers (`u_regs.u_pixel.armed_q`, `switching_q`,
-  `acknowledge_q`, `u_frame.armed_q`, `armed_mask_q`, `copy_all_q`,
-  `configured_q`, `enable_q`, `u_output.commit_done_q`) that are cleared by
-  the reset but unknown again after it, with no register outside the loop
-  feeding them an unknown at the sample time. The request toggle
-  `u_regs.request_q` has no reset and is loaded at the first `hclk` edge
-  after `hresetn`, so it may let an unknown in at release that the RTL
-  simulation resolves optimistically. Whether this is gate-level pessimism
-  or a real fault is not settled.
+  reset, while the RTL check is clean. Snapshots of the netlist simulation
+  show the pixel-side handshake registers cleared during reset, and the hclk
+  side's request toggle `u_regs.request_q` known at the restart edge and
+  unknown two cycles later: it toggles on `answer`, which reads
+  `pending_last_q`, a register without reset that still holds the unknown
+  from before the restart. The unknown then circulates through the toggle
+  comparison on both sides. In silicon `pending_last_q` holds 0 or 1 and the
+  request toggles once, one cycle apart, so we take this for a simulation
+  unknown rather than a functional fault; a reset of `pending_last_q` would
+  remove it and needs an RTL change after the freeze.
 - The SRAM clock pins hang on register leaves with up to 23 um of wire, which
   slows those leaves' edges. A buffer beside each SRAM pin would take the
   load off; the clock-tree stage does not place one yet.
