@@ -47,9 +47,10 @@ Own checks on this layout: the scan shift simulation of the final netlist
 passes on all 16 chains (594 or 595, and 285 or 286 flops), the floorplan
 check passes (datapath density 59.5% without fill, SLVT 1.3%), and the
 four-state reset check fails on the final netlist with ``in_ready`` unknown
-in 523 of 540 samples after both resets, while it passes on the RTL. That
-difference is not explained yet.
+in 523 of 540 samples after both resets, while it passes on the RTL. The
+unknown comes in through ``u_regs.pending_last_q``, which has no reset (see
+the README's known weaknesses).
 
 Not done in this run: the clock-pin slew and removal fixes, which need a
 buffer beside each SRAM clock pin and a delay on the pixel reset's path to
-the synchronizer; and an analysis of the gate-level unknown on ``in_ready``.
+the synchronizer; and the reset of ``pending_last_q``.
