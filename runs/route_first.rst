@@ -8,7 +8,10 @@ and GDS, then ``make views`` and ``scripts/signoff.sh``. Run times: placement
 it in the incremental detailed route), sign-off 19.
 
 Global routing had no overflow (20.3% of the resources used), and detailed
-routing converged to 0 violations in 7 iterations. Timing by stage, func mode,
+routing converged to 0 violations in 7 iterations. The routed wire density
+per 2 um tile (``runs/fcs_density.png``) has a median of 26%, a 90th
+percentile of 47% and a maximum of 81%, over the operand and detector fences
+and just east of them. Timing by stage, func mode,
 flow parasitics:
 
 =================== =========== =========== ========== ==========

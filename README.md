@@ -75,8 +75,9 @@ Known weaknesses:
 - Setup at SS is within a few ps of zero on the chroma Laplacians and on the
   `out_ready` input path. The datapath uses 15 of the 30 stages the latency
   bound allows.
-- The routed wire density peaks at the east edge of the detector fence
-  (`runs/fcs_density.png`).
+- The routed wire density peaks at x = 158 to 173 um, over the operand and
+  detector fences and just east of them: 81% in the fullest 2 um tile,
+  against a median of 26% (`runs/fcs_density.png`).
 - `rtl` rests on random runs for 281 of 27,713 compare points (detector
   squares), not on proof.
 - Two control mutants survive (103, 108); both are unreachable with resets of
