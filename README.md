@@ -19,9 +19,9 @@ behaviour [doc/interface.rst](doc/interface.rst), and the reviews of the plan
 ## Targets and results
 
 Measured on the routed layout of the RTL frozen at 2039ba2, by the full
-`signoff run` recorded in `runs/route_first.rst` (flow of the commit that adds
-that record). Timing is from sign-off's own extraction, in both modes at SS,
-TT and FF. Figures that rest on the SRAM's typical-only Liberty are estimates.
+`signoff run` recorded in `runs/route_first.rst`, with the flow of 2ff649e.
+Timing is from sign-off's own extraction, in both modes at SS, TT and FF.
+Figures that rest on the SRAM's typical-only Liberty are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
