@@ -41,7 +41,9 @@ list had nothing under them; the misses were:
    fail slew/func/TT: 129.07 ps (at most 60), u_linebuf.capture_buffer_q/CLK; 52 of 8900 pins over
    fail slew/func/SS: 194 pins over; worst u_window.row_select_q[24]/D 0.4817 ns (at most 0.32)
 
-They stand in ``signoff/pending``. An earlier sign-off run on the database
+They stand in ``signoff/pending``, and a second full run on the same layout
+with that list ended ``SIGNOFF OPEN fcs (not signed off): 25 passed; open:
+slack, clocks, electrical``. An earlier sign-off run on the database
 before the ECO also found that the power and IR checks could not read the
 parasitics of the ``scan_out[N]_gate`` instances, named with plain brackets by
 the stitch stage; the final stage renames them.

@@ -47,7 +47,7 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
 ## Status
 
 The design is **not signed off**. The full `signoff run` of the routed
-layout ends SIGNOFF OPEN once `signoff/pending` lists its misses: setup at SS
+layout ends SIGNOFF OPEN, with these misses in `signoff/pending`: setup at SS
 by 2.2 ps, the removal check of the pixel reset synchronizer in shift mode,
 the clock-pin slew of the register leaves that carry the SRAM clocks, and
 pin slew. Every other check passes, among them gatesim, equiv, rtl,
