@@ -77,3 +77,7 @@ min = 1.0
 figure = "latency_beyond_two_lines_cycles"
 value = "bench_latency_cycles - 2 * bench_line_cycles"
 max = 36
+
+[[goal]]
+figure = "die_area_um2"
+max = 25643
