@@ -54,6 +54,11 @@ module fcs_output (
   wire [ENTRY_BITS-1:0] next_entry = skid_any ? skid_head_q : pipe_entry;
   wire                  next_valid = skid_any | arrival;
 
+  // out_ready only picks between two prepared head enables. The tail is
+  // written on every arrival into a busy buffer, since it is read only at a
+  // count of two, and no pixel arrives at a count of two.
+  wire head_load = out_ready ? skid_any : (output_valid_q ? arrival & ~skid_any : skid_any);
+
   wire [2:0] occupancy = {2'd0, output_valid_q} + {1'd0, skid_count_q} + {2'd0, arrival};
   wire       advance_d = (occupancy <= 3'd2);
 
@@ -85,11 +90,9 @@ module fcs_output (
   always @(posedge clk) begin
     if (take)
       output_data_q <= next_entry[35:0];
-    if (take & skid_any)
+    if (head_load)
       skid_head_q <= (skid_count_q == 2'd2) ? skid_tail_q : pipe_entry;
-    else if (~take & arrival & ~skid_any)
-      skid_head_q <= pipe_entry;
-    if (~take & arrival & skid_any)
+    if (arrival & skid_any)
       skid_tail_q <= pipe_entry;
   end
 

@@ -154,6 +154,8 @@ module fcs_regs #(
   reg        write_setting_q;        // the same, to a setting or COMMIT
   reg        error_first_q;
   reg        error_second_q;
+  reg        hreadyout_q;
+  reg        hresp_q;
   reg  [5:0] addr_q;
   reg        hold_q;
   reg        pending_last_q;
@@ -203,11 +205,15 @@ module fcs_regs #(
       write_setting_q <= 1'b0;
       error_first_q   <= 1'b0;
       error_second_q  <= 1'b0;
+      hreadyout_q     <= 1'b1;
+      hresp_q         <= 1'b0;
     end else begin
       write_q         <= transfer & hwrite & ~error;
       write_setting_q <= transfer & hwrite & ~error & word_frozen;
       error_first_q   <= transfer & error;
       error_second_q  <= error_first_q;
+      hreadyout_q     <= ~(transfer & error);
+      hresp_q         <= (transfer & error) | error_first_q;
     end
   end
 
@@ -217,9 +223,10 @@ module fcs_regs #(
     end
   end
 
-  // Two-cycle ERROR response, and OKAY while hresetn is low
-  assign hreadyout = ~error_first_q | ~hresetn;
-  assign hresp = (error_first_q | error_second_q) & hresetn;
+  // Two-cycle ERROR response from registers, so that no bus input reaches
+  // hreadyout or hresp through logic. Both reset to OKAY.
+  assign hreadyout = hreadyout_q;
+  assign hresp = hresp_q;
 
   // FABRIC RESET HOLD
   always @(posedge hclk) begin
@@ -230,8 +237,17 @@ module fcs_regs #(
     end
   end
 
+  // pending_last_q starts high, so no reload is answered before the restart
+  // has loaded the request
   always @(posedge hclk) begin
-    pending_last_q <= pending;
+    if (!hresetn) begin
+      pending_last_q <= 1'b1;
+    end else begin
+      pending_last_q <= pending;
+    end
+  end
+
+  always @(posedge hclk) begin
     copying_last_q <= copying_sync;
   end
 

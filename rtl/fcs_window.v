@@ -86,6 +86,19 @@ module fcs_window (
     end
   endfunction
 
+  // Positions that some clamp reaches at this offset
+  function [4:0] reachable;
+    input integer offset;
+    integer up;
+    integer down;
+    begin
+      reachable = 5'd0;
+      for (up = 0; up < 4; up = up + 1)
+        for (down = 0; down < 4; down = down + 1)
+          reachable = reachable | reach(offset, up[1:0], down[1:0]);
+    end
+  endfunction
+
   // WINDOW
   // Column 0 is the newest. Only real, padded, flush and phantom shifts
   // move it, so it ignores the bubbles of the input.
@@ -112,8 +125,11 @@ module fcs_window (
     .gated_clk   (stage_clk)
   );
 
-  reg [24:0] row_select_q;                   // five positions for each operand row
-  reg [24:0] column_select_q;                // five positions for each operand column
+  // One copy of each select for every 48-bit group that it steers, so a
+  // select bit drives 48 gates and not 240. keep stops synthesis from
+  // merging the copies again.
+  (* keep *) reg [124:0] row_select_q;       // five sources for each row, per position
+  (* keep *) reg [124:0] column_select_q;    // five sources for each column, per row
   reg        select_valid_q;
   reg        select_switch_q;
   reg        select_sof_q;
@@ -136,9 +152,10 @@ module fcs_window (
   end
 
   always @(posedge stage_clk) begin
-    for (i = 0; i < 5; i = i + 1) begin
-      row_select_q[5*i +: 5]    <= result_near ? 5'b00010 : reach(i - 2, result_top, result_bottom);
-      column_select_q[5*i +: 5] <= reach(i - 2, result_left, result_right);
+    for (i = 0; i < 25; i = i + 1) begin
+      row_select_q[5*i +: 5]    <= (result_near ? 5'b00010 : reach(i % 5 - 2, result_top, result_bottom))
+                                   & (reachable(i % 5 - 2) | 5'b00010);
+      column_select_q[5*i +: 5] <= reach(i % 5 - 2, result_left, result_right) & reachable(i % 5 - 2);
     end
     select_sof_q        <= result_sof;
     select_eol_q        <= result_eol;
@@ -162,7 +179,7 @@ module fcs_window (
         row_pick[240*row + 48*position +: 48] = 48'd0;
         for (source = 0; source < 5; source = source + 1)
           row_pick[240*row + 48*position +: 48] = row_pick[240*row + 48*position +: 48] |
-            ({48{row_select_q[5*row + source]}} & window_q[240*position + 48*source +: 48]);
+            ({48{row_select_q[25*position + 5*row + source]}} & window_q[240*position + 48*source +: 48]);
       end
     end
     for (row = 0; row < 5; row = row + 1) begin
@@ -170,7 +187,7 @@ module fcs_window (
         operand_d[240*row + 48*position +: 48] = 48'd0;
         for (source = 0; source < 5; source = source + 1)
           operand_d[240*row + 48*position +: 48] = operand_d[240*row + 48*position +: 48] |
-            ({48{column_select_q[5*position + source]}} & row_pick[240*row + 48*source +: 48]);
+            ({48{column_select_q[25*row + 5*position + source]}} & row_pick[240*row + 48*source +: 48]);
       end
     end
   end
