@@ -30,17 +30,27 @@ record "ROUTED"
 # REPAIR
 # Only the cells that repair adds or resizes move. The others are locked
 # around legalization, and the nets whose pins moved lose their wires.
+# Setup is repaired with a 3 ps margin, since sign-off's extraction read up
+# to 2 ps worse than this one.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < 0 || $hold < 0} {
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+set handle [open $reports/10_eco.txt a]
+puts $handle "slew violations: $slews, capacitance violations: $capacitances"
+close $handle
+if {$setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0} {
   remove_fillers
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+  if {$slews > 0 || $capacitances > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {$setup < 3} {
+    repair_timing -setup -setup_margin 3 -repair_tns 100
   }
   repair_timing -hold -hold_margin 2
 

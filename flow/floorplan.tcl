@@ -144,8 +144,7 @@ if {$sides != [llength [$block getBTerms]]} {
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $north -region top:[format %.2f $margin]-[format %.2f [expr {$core_x + $row_width}]]
-# hresetn gates hreadyout and hresp in logic, a path from input to output
-# ports inside one hclk period, so the three pins stand side by side.
+# hreadyout, hresp and hresetn stand side by side, next to the bus pins.
 set_io_pin_constraint -pin_names $response -region top:[format %.2f $margin]-[format %.2f [expr {$core_x + $row_width}]] \
   -group -order
 set_io_pin_constraint -pin_names $south -region bottom:[format %.2f [expr {$macro_east + $halo + 4}]]-[format %.2f [expr {$die_width - 4}]]

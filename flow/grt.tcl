@@ -22,7 +22,7 @@ global_route -congestion_report_file $reports/9_congestion.rpt -congestion_itera
 # Each repair is followed by legalization and an incremental route of the
 # nets that moved.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_design.rpt
@@ -44,6 +44,11 @@ foreach corner $::corners {
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
 close $handle
+sta::redirect_file_begin $reports/9_paths.txt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -corner slow
+report_checks -path_delay max -corner slow -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
 report_design_area
 
 global_connect

@@ -32,13 +32,15 @@ global_placement -timing_driven -density $density
 # BIT SLICES
 # The slice registers are gathered into their fences in their placed order,
 # the other cells leave the fences, and a second pass places around them.
+# It is timing-driven too. Without that, the chroma Laplacians settled 40 um
+# east of the operand registers that feed them.
 source flow/slices.tcl
 set handle [open $reports/5_slices.txt w]
 slices::report [slices::create] $handle
 slices::gather
 puts $handle "Cells moved out of the fences: [slices::evict]"
 close $handle
-global_placement -skip_initial_place -density $density
+global_placement -skip_initial_place -timing_driven -density $density
 
 # REPAIR
 estimate_parasitics -placement

@@ -47,7 +47,20 @@ hierarchy -check -top $top
 # COARSE AND FINE
 # The stock adder map (FAx1, HAxp5) is left out, and the carry chains take the
 # Kogge-Stone map, because the full adders are slow at 889 ps.
-synth -top $top -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -run :coarse
+yosys proc
+opt_expr
+opt_clean
+opt_dff -nodffe -nosdff
+
+# SELECT COPIES
+# The window keeps one copy of each select register for every 48-bit group
+# it steers, which opt_merge would fold back into one register with 240
+# loads. The copies are kept once their constant bits are gone.
+foreach register {row_select_q column_select_q} {
+  setattr -set keep 1 w:$register %ci1 t:\$dff %i
+}
+synth -top $top -run coarse: -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # REGISTER NAMES
 # Flops are named after the register they drive before opt -purge drops
