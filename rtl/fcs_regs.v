@@ -237,10 +237,10 @@ module fcs_regs #(
     end
   end
 
-  // pending_last_q starts high, so no reload is answered before the restart
-  // has loaded the request
+  // pending_last_q stays high until the restart has loaded the request, so
+  // no reload is answered from a request that is not known yet
   always @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn | hold_q) begin
       pending_last_q <= 1'b1;
     end else begin
       pending_last_q <= pending;

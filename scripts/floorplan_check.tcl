@@ -162,6 +162,31 @@ if {$fenced != [expr {[llength $slices::groups] / 2}]} {
   pass "every slice register inside its fence"
 }
 
+# SLICE COUNTS
+# Every register that a slice group's pattern matches, fenced or not, is
+# counted against the region of its group.
+foreach {name pattern} $slices::groups {
+  set region [$block findRegion slice_$name]
+  if {$region eq "NULL"} {
+    fail "slice group $name has no region"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set total 0
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    incr total
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+        [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      incr inside
+    }
+  }
+  set text [format "slice group %-8s %5d of %5d registers inside slice_%s" $name $inside $total $name]
+  if {$total == 0 || $inside != $total} { fail $text } else { pass $text }
+}
+
 # SLVT SHARE
 # At most a quarter of the standard cells, taps and fill aside, may be SLVT.
 set cells 0
