@@ -205,6 +205,7 @@ include tb/bench.mk
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/views.mk
 
 # LANDING CHECKS
 ci:

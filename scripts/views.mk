@@ -1,0 +1,56 @@
+# HAND-OFF VIEWS, READ BACK
+BUILD ?= build/fcs
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+VIEWS ?= $(BUILD)/views
+VIEWS_CHECK ?= $(BUILD)/views_check
+VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+
+# The constant outputs and unread inputs that signoff/fcs.toml allows, and
+# scan_out, which is forced low in func, have no timing arc in the Liberty.
+VIEWS_UNTIMED := $(shell python3 -c 'import tomllib; print(" ".join(name for allow in tomllib.load(open("signoff/fcs.toml", "rb")).get("allow", []) if allow["what"] in ("constant_output", "unread_input") for name in allow["names"]))') scan_out*
+
+# Runs every part of the read-back: $(1) views folder, $(2) report folder.
+# Each part runs, and any of them can fail the check.
+views_check_run = mkdir -p $(2); \
+  status=0; \
+  for corner in slow fast; do \
+    env VIEWS=$(1) VIEW_CORNER=$$corner CHECK_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) \
+      VIEWS_UNTIMED='$(VIEWS_UNTIMED)' $(VIEWS_OPENROAD) scripts/views_check.tcl > $(2)/timing_$$corner.log 2>&1 \
+      || status=1; \
+    grep -v '^\[INFO' $(2)/timing_$$corner.log; \
+    grep -qx "VIEWS TIMING PASS ($$corner)" $(2)/timing_$$corner.log || status=1; \
+  done; \
+  $(PYTHON_EXE) scripts/views_check.py --lef $(1)/fcs.lef --gds $(1)/fcs.gds \
+    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+    > $(2)/layout.log 2>&1 || status=1; \
+  cat $(2)/layout.log; \
+  grep -qx 'VIEWS LAYOUT PASS' $(2)/layout.log || status=1; \
+  echo "views-check on $(1): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+  exit $$status
+
+.PHONY: views-check views-check-broken
+
+views-check:
+	@$(call views_check_run,$(VIEWS),$(VIEWS_CHECK))
+
+# A LEF copy with out_eol renamed to out_eop must fail the pin comparison
+# against the Liberty and the labels of the GDS, on exactly that pin.
+views-check-broken:
+	@folder=$(VIEWS_CHECK)/broken; \
+	rm -rf $$folder; \
+	mkdir -p $$folder/views; \
+	for view in fcs.gds fcs_slow.lib fcs_fast.lib; do ln -s $(abspath $(VIEWS))/$$view $$folder/views/$$view; done; \
+	sed -e 's/^  PIN out_eol$$/  PIN out_eop/' -e 's/^  END out_eol$$/  END out_eop/' $(VIEWS)/fcs.lef > $$folder/views/fcs.lef; \
+	[ $$(grep -c 'out_eop$$' $$folder/views/fcs.lef) -eq 2 ] || { echo "views-check-broken: no pin out_eol to rename"; exit 1; }; \
+	if ( $(call views_check_run,$$folder/views,$$folder/run) ) > $$folder/run.log 2>&1; then \
+	  cat $$folder/run.log; echo "views-check-broken: the broken LEF passed"; exit 1; \
+	fi; \
+	grep '^FAIL' $$folder/run.log; \
+	for line in 'FAIL LEF pin out_eop (output) has no Liberty pin' 'FAIL Liberty pin out_eol (output) has no LEF pin' \
+	    'FAIL LEF pin out_eop has no label in the GDS' 'FAIL GDS label out_eol is no pin of the LEF'; do \
+	  [ $$(grep -cxF "$$line" $$folder/run.log) -ge 1 ] || { echo "views-check-broken: missing '$$line'"; exit 1; }; \
+	done; \
+	echo "views-check-broken: failed as expected on out_eol"
+
