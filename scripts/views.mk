@@ -30,7 +30,7 @@ views_check_run = mkdir -p $(2); \
   echo "views-check on $(1): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
   exit $$status
 
-.PHONY: views-check views-check-broken
+.PHONY: views-check views-check-broken floorplan-picture
 
 views-check:
 	@$(call views_check_run,$(VIEWS),$(VIEWS_CHECK))
@@ -54,3 +54,9 @@ views-check-broken:
 	done; \
 	echo "views-check-broken: failed as expected on out_eol"
 
+# FLOORPLAN PICTURE
+FLOORPLAN_DEF ?= $(BUILD)/final.def
+floorplan-picture:
+	$(PYTHON_EXE) flow/floorplan_image.py --def $(FLOORPLAN_DEF) --image $(RUNS)/fcs_floorplan.png \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
