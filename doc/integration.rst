@@ -1,0 +1,317 @@
+fcs integration notes
+=====================
+
+``fcs`` is handed to chip integration as a hard macro for one camera pipe of
+the ISP. The chip carries two instances. Each takes the 48-bit pixel stream
+from demosaic on its west edge and passes the 36-bit corrected stream east
+to the tone stage, at one pixel per cycle of ``pix_clk`` (1.125 GHz). An
+output pixel leaves two lines and 21 cycles after its input, within the
+bound of two lines and 36 cycles. The settings are written over an AHB-Lite
+slave on ``hclk`` (400 MHz). What the ports do is specified in
+``doc/interface.rst``, and the design in ``doc/plan.rst``.
+
+The figures below come from the routed layout of the RTL frozen at 2039ba2
+(flow of 2ff649e), recorded in ``runs/route_first.rst``, and from the
+read-back of its views in ``runs/views_readback.rst``. Where a later layout
+will change a figure, the run it comes from is named with it.
+
+Views
+-----
+
+``make views`` writes the views under ``build/fcs/views/``, and ``make
+views-check`` reads them back.
+
+=================== ======================================= ==============================
+view                file                                    made by
+=================== ======================================= ==============================
+layout              ``fcs.gds``                             the GDS step, from the final DEF
+abstract            ``fcs.lef``                             ``write_abstract_lef``
+timing, SS and FF   ``fcs_slow.lib``, ``fcs_fast.lib``      ``write_timing_model``, func mode
+netlist             ``fcs.v``                               the final stage
+parasitics          ``fcs.spef``                            OpenRCX on the final database
+constraints         ``fcs_func.sdc``, ``fcs_shift.sdc``     copies of ``constraints/``
+slice placement     ``flow/slices.tcl``                     this repository
+=================== ======================================= ==============================
+
+- The Liberty views hold func-mode arcs only. The scan ports, ``scan_en``
+  and ``test_mode`` have no arcs, and shift mode must be timed from the
+  netlist and SPEF.
+- The supplies are ``pg_pin`` groups in the Liberty.
+- The Liberty views carry no on-chip-variation derate. At the ports they
+  read 10 to 60 ps more slack at SS than the block's own timing, so the top
+  must keep that margin or time the ports flat.
+- The GDS holds its own copies of the ASAP7 standard cells of the kit's
+  220121a release, so a chip GDS that holds the same cells must use that
+  release. The six SRAMs are empty cells, because the kit has no layout for
+  ``fakeram_256x128``.
+- The GDS of the 2039ba2 layout also holds the three bit-slice fences on
+  layer 31/0, which the kit does not use. The read-back fails on it.
+
+Outline and pins
+----------------
+
+The macro is 223.992 x 114.480 um (25,643 um2) with its origin at the
+lower left corner. The core sits 2.16 um inside the outline. The outline is
+fixed at the RTL freeze and does not grow.
+
+Signal pins are 0.024 x 0.084 um on the routing tracks, on M4 at the west
+and east edges and on M5 at the north and south edges. The sides are fixed.
+The positions along each edge come from the pin placer and can move with
+every layout, so the spans below are those of the 2039ba2 layout.
+
+====== ===== ===== ======================================================== ========================
+edge   layer pins  ports                                                    span (2039ba2 layout)
+====== ===== ===== ======================================================== ========================
+west   M4    54    ``in_*``, ``in_ready``                                   y 54.720 to 59.832 um
+east   M4    42    ``out_*``, ``out_ready``                                 y 55.296 to 59.256 um
+north  M5    84    ``h*`` (AHB-Lite and ``hresetn``), ``irq``                x 108.384 to 136.440 um
+south  M5    37    ``pix_clk``, ``hclk``, ``pix_rst_n``, ``scan_en``,       x 141.504 to 144.984 um
+                   ``test_mode``, ``scan_in``, ``scan_out``
+====== ===== ===== ======================================================== ========================
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers over the
+whole outline, so nothing of the top may be routed across the block. M8 and
+M9 carry the block's own power mesh.
+
+Clocks
+------
+
+=========== ====== ============= ============= ================= ================
+clock       edge   period, func  period, shift setup uncertainty hold uncertainty
+=========== ====== ============= ============= ================= ================
+``pix_clk`` south  889 ps        10 ns         27 ps             10 ps
+``hclk``    south  2.5 ns        10 ns         75 ps             10 ps
+=========== ====== ============= ============= ================= ================
+
+The two clocks are asynchronous. Every crossing between them is inside the
+register block, through two-flop synchronizers and settings that are held
+while a request is in flight, so the top needs no timed path between the
+clocks.
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the top must balance its own registers at the ports to that
+arrival. The Liberty gives only the spread of the insertion delay behind each
+clock pin, without the port driver.
+
+=========== ====== ========================= ====================================
+clock       corner insertion delay, Liberty    mean arrival at registers, sign-off
+=========== ====== ========================= ====================================
+``pix_clk`` SS     222 to 339 ps             344 ps
+``pix_clk`` TT     no view                   250 ps
+``pix_clk`` FF     139 to 230 ps             198 ps
+``hclk``    SS     212 to 252 ps             268 ps
+``hclk``    TT     no view                   198 ps
+``hclk``    FF     133 to 156 ps             160 ps
+=========== ====== ========================= ====================================
+
+The mean arrivals are those of the 2039ba2 layout, with the
+``BUFx2_ASAP7_75t_R`` port driver and the 5% derates. The registers at the
+ports sit within 44 ps of the mean for ``pix_clk`` and 13 ps for ``hclk`` at
+SS.
+
+Port budgets
+------------
+
+Every input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and every output
+as loaded with 5 fF. A budget is the time that the outside of the block
+takes, counted from the mean clock arrival above. The minimum delays are 0,
+so an input may change from the mean clock arrival on, and an output holds
+its value until that arrival.
+
+========= ======== ============ ====== ===========================================================
+direction clock    func         shift  ports
+========= ======== ============ ====== ===========================================================
+in        pix_clk  355 ps       3 ns   ``in_valid``, ``in_raw``, ``in_y``, ``in_cb``, ``in_cr``,
+                                       ``in_sof``, ``in_eol``, ``in_edge``
+out       pix_clk  440 ps       3 ns   ``in_ready``
+in        pix_clk  440 ps       3 ns   ``out_ready``
+out       pix_clk  440 ps       3 ns   ``out_valid``, ``out_y``, ``out_cb``, ``out_cr``,
+                                       ``out_sof``, ``out_eol``, ``out_edge``
+in        hclk     1.1 ns       3 ns   ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+                                       ``hsize``, ``hwdata``, ``hready``
+out       hclk     1.1 ns       3 ns   ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+in        pix_clk  267 ps       3 ns   ``scan_in[0]`` to ``scan_in[13]``
+out       pix_clk  267 ps       3 ns   ``scan_out[0]`` to ``scan_out[13]``
+in        hclk     267 ps       3 ns   ``scan_in[14]``, ``scan_in[15]``
+out       hclk     267 ps       3 ns   ``scan_out[14]``, ``scan_out[15]``
+in        pix_clk  held at 0    3 ns   ``scan_en``, ``test_mode``
+in        none     889 ps, max  3 ns   ``pix_rst_n``
+========= ======== ============ ====== ===========================================================
+
+In shift mode every port gets 30% of the 10 ns period on the clock of its
+interface. ``pix_rst_n`` is asserted without a clock, and in func mode only
+its path to the reset synchronizer is bounded, by one pixel period with no
+hold check. In shift mode ``pix_rst_n``, ``scan_en`` and ``test_mode`` are
+timed on ``pix_clk``. From RTL 38fc443 on, ``hreadyout`` and ``hresp`` leave
+registers and ``hrdata`` is selected by the registered address, so no bus
+input reaches a bus output through logic. The 2039ba2 layout still has a
+path through logic from ``hresetn`` to ``hresp``.
+
+Resets
+------
+
+``pix_rst_n`` resets the pixel domain. It is asserted at once and released
+through a two-stage synchronizer on ``pix_clk``. ``hresetn`` resets the
+fabric side and is used as a synchronous reset, since AHB-Lite releases it
+synchronously to ``hclk``. It has the AHB input budget. The first address
+phase after ``hresetn`` rises is taken.
+
+Each reset must be held low for at least 7 cycles of the slower clock in
+func mode (17.5 ns) and 11 in shift mode (110 ns).
+
+- A pixel reset alone clears the pipeline, the line-buffer state, the
+  counters and the pixel side's settings bank. Frames in flight are lost,
+  and ``in_ready`` and ``out_valid`` fall at once. After the release the
+  pixel side asks for the settings again, PENDING reads 1 and setting writes
+  get ERROR until the copy is done, and ``in_ready`` stays low until then.
+  A frame whose last pixel left in the 8 pixel cycles before the reset may
+  go uncounted in FRAME_COUNT.
+- A fabric reset alone clears STATUS, IRQ_ENABLE, IRQ_STATUS and the AHB
+  state at the first ``hclk`` edge. The settings take their reset values once
+  the pixel side has confirmed that it is not copying them. The pixel stream
+  is not disturbed, because the pixel side runs on its own copy of the
+  settings. The ``hclk`` registers then hold reset values, so software
+  writes the settings again before its next COMMIT.
+
+Power grid and IR drop
+----------------------
+
+The supply pins are vertical M9 straps across the core, 1.6 um wide at a
+pitch of 10.8 um for each net: 20 for ``VDD`` (x = 6.96 um + n x 10.8 um)
+and 21 for ``VSS`` (x = 3.36 um + n x 10.8 um). Inside, the grid runs from the
+M1 and M2 rails through vertical M5 straps, horizontal M6 straps that join M5
+to M7, vertical M7 straps and an M8 and M9 mesh. M5 straps over each SRAM
+take its M4 supply bars up.
+
+The grid is joined from above M9. The top feeds every M9 strap through V9
+from its own pad-layer straps or bumps, and draws no M8 or M9 over the
+block, which the abstract obstructs.
+
+The specification allows a static drop of 3% per rail, with each SRAM taken
+at 3 mW, which is what its Liberty gives with its clock running (1.345 pJ
+per edge at 1.125 GHz). The SRAM clocks are behind no clock gate, so this
+holds in every workload. Since the drops of the two levels add, the 3% is
+shared between the block and the top.
+
+==== ========================= =============================
+rail block's drop (2039ba2)    left for the top of the 3%
+==== ========================= =============================
+VDD  1.85% (13.0 mV)           1.15%
+VSS  0.99% (6.95 mV)           2.0%
+==== ========================= =============================
+
+The block's figures take every M9 strap as an ideal supply along its whole
+length, so a top that feeds the straps at a few points adds more drop on M9
+itself.
+
+Power
+-----
+
+In the testbench's sustained workload (one pixel per cycle for 24.3 us),
+the sign-off run of the 2039ba2 layout gives 59.9 mW at TT for one
+instance, so about 120 mW for the two. Activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+===================== ==========
+part                  power (mW)
+===================== ==========
+SRAMs (six)           19.1
+clock tree            7.1
+registers             16.0
+other logic           17.8
+total                 59.9
+===================== ==========
+
+Leakage is 0.9 mW of the total at TT.
+
+Scan and test mode
+------------------
+
+Every flop but the reset synchronizer's is on one of 16 chains. The SRAMs
+are off the chains. ``scan_en`` high shifts every chain by one bit at each
+clock edge, and also enables every clock gate. ``test_mode`` high bypasses
+the pixel reset synchronizer, so that ``pix_rst_n`` acts on the pixel domain
+directly. Both must be held low in functional operation, and ``scan_out`` is
+low while ``scan_en`` is low.
+
+The scan flops (``SDFHx1``) have an inverting output, so a chain of odd
+length delivers its data inverted at ``scan_out``. The chains are stitched
+by location after placement, so their lengths can change with each layout.
+
+======== ================ ========================================= ================
+clock    flops (2039ba2)  chains                                    data at scan_out
+======== ================ ========================================= ================
+pix_clk  594              0, 4, 9                                   as shifted in
+pix_clk  595              1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13       inverted
+hclk     285              14                                        inverted
+hclk     286              15                                        as shifted in
+======== ================ ========================================= ================
+
+The shift simulation of the final netlist passes on all 16 chains. No test
+patterns are made, and capture with ``test_mode`` high is not timed as a mode
+of its own.
+
+Two instances in the ISP
+------------------------
+
+The two instances are the same macro, each with its own clocks, resets, AHB
+slave and ``irq``. They share nothing, and both read the same ID register,
+so software tells them apart by their base addresses. Each instance keeps
+demosaic on its west edge and the tone stage to its east, so it may be
+placed as R0 or MX (north and south edges swapped), but not mirrored about
+its vertical axis. The line buffer is inside each instance, and its six
+SRAMs count in that instance's power and IR figures.
+
+Slice placement script
+----------------------
+
+``flow/slices.tcl`` places the window, operand and detector operand
+registers in bit-slice columns in line with the SRAM data pins. It finds the
+registers by name and the SRAMs by master, so it runs on any database of the
+block. Its procedures are called in order in ``flow/place.tcl``, between the
+first and second global placement passes:
+
+- ``slices::create`` makes one exclusive fence per group, with each box taken
+  from the SRAM pin positions, and returns the table that
+  ``slices::report`` prints,
+- ``slices::gather`` moves the fenced registers into their boxes in their
+  placed order,
+- ``slices::evict`` moves other cells out of the boxes,
+- ``slices::check``, after routing, returns the number of fenced registers
+  outside their box.
+
+On the 2039ba2 layout the fences held 1,056 window, 816 operand and 240
+detector registers. To run the script again, rebuild placement with ``make
+place``, which starts from the scan database (``build/fcs/4_scan.odb``), or
+source it in an OpenROAD session that holds a floorplanned or placed
+database and call the procedures above before a global placement with
+``-skip_initial_place``. The floorplan check in ``make signoff`` runs
+``slices::check`` on the final database.
+
+Not signed off, and estimates
+-----------------------------
+
+The design is not signed off. The full sign-off run of the 2039ba2 layout
+ended SIGNOFF OPEN, and the misses it lists in ``signoff/pending`` are:
+
+- setup at SS, -2.2 ps on the ``out_ready`` input path,
+- removal in shift mode, -12.0 ps at FF on the pixel reset synchronizer,
+- clock-pin slew at TT, 129 ps against 60 ps on the register leaves that
+  also carry an SRAM clock pin,
+- pin slew at SS, 194 pins over 320 ps.
+
+The own four-state reset check also failed on that layout's netlist. These
+are being addressed in the flow and RTL, and a new layout will replace the
+figures of these notes.
+
+Every figure that rests on the SRAM's typical-only Liberty is an estimate:
+
+- the power of the workload and of the SRAMs, and the IR drop,
+- the timing of every path into and out of an SRAM at SS and FF, which uses
+  the typical view with a 10% derate,
+- the Liberty views of the block, where such paths reach a port.
+
+The SRAM layout is not in the GDS, so DRC and LVS cover the block without the
+inside of the SRAMs. The IR figures assume ideal supplies on the M9 straps,
+and the read-back of the views compares them with each other and with the
+block's own timing, not with a chip.
