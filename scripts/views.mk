@@ -9,7 +9,7 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 
 # The constant outputs and unread inputs that signoff/fcs.toml allows, and
 # scan_out, which is forced low in func, have no timing arc in the Liberty.
-VIEWS_UNTIMED := $(shell python3 -c 'import tomllib; print(" ".join(name for allow in tomllib.load(open("signoff/fcs.toml", "rb")).get("allow", []) if allow["what"] in ("constant_output", "unread_input") for name in allow["names"]))') scan_out*
+VIEWS_UNTIMED = $(shell python3 -c 'import tomllib; print(" ".join(name for allow in tomllib.load(open("signoff/fcs.toml", "rb")).get("allow", []) if allow["what"] in ("constant_output", "unread_input") for name in allow["names"]))') scan_out*
 
 # Runs every part of the read-back: $(1) views folder, $(2) report folder.
 # Each part runs, and any of them can fail the check.
