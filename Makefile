@@ -128,11 +128,13 @@ $(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
 # EXTRACTION, NETLIST AND DEF
 final: $(BUILD)/final.odb
 $(BUILD)/final.hash: $(BUILD)/10_eco.odb FORCE
-	@$(call digest,$< $(COMMON) flow/extract.tcl flow/final.tcl flow/final_timing.tcl $(SDC_FUNC),,openroad -version)
+	@$(call digest,$< $(COMMON) flow/extract.tcl flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl $(SDC_FUNC),,openroad -version)
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	@$(call run,11_final,$(OPENROAD) flow/final.tcl)
 	@$(call run,11_extract,env EXTRACT_DB=final.odb EXTRACT_SPEF=final.spef $(OPENROAD) flow/extract.tcl)
 	@$(call run,11_timing,$(OPENROAD) flow/final_timing.tcl)
+	@$(call run,11_clocks_slow,env CORNER=slow $(OPENROAD) flow/clock_report.tcl)
+	@$(call run,11_clocks_fast,env CORNER=fast $(OPENROAD) flow/clock_report.tcl)
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cell
