@@ -778,7 +778,6 @@ module fcs_tb;
   int          t_reset_delay = 0;
   int          t_reset_cycle = 0;
   int          t_count = 0;
-  bit          ahb_active = 1'b0;
 
   task automatic t_clear();
     t_count = 0;
@@ -829,7 +828,6 @@ module fcs_tb;
 
     forever begin
       wait (t_go);
-      ahb_active = 1'b1;
       next = 0;
       phase = -1;
       idle = (t_count > 0) ? t_gap[0] : 0;
@@ -898,18 +896,48 @@ module fcs_tb;
         end
       end
       @(negedge hclk);
-      ahb_active = 1'b0;
       t_go = 1'b0;
     end
   end
 
-  always @(negedge hclk) begin
-    if (monitors_on && !ahb_active) begin
-      if (!hreadyout)
-        error("hreadyout low on an idle bus");
-      if (hresetn && hresp)
-        error("hresp high on an idle bus");
-    end
+  // AHB RESPONSE TIMING
+  // Checked at every hclk edge, outside batches too. Only OKAY may follow
+  // an edge with hresetn low, and at that edge itself a data phase may
+  // already show OKAY.
+  localparam int RESPONSE_OKAY = 0;      // no data phase
+  localparam int RESPONSE_DATA = 1;      // OKAY or the first ERROR cycle
+  localparam int RESPONSE_SECOND = 2;    // second ERROR cycle
+
+  int response_state = -1;               // no edge seen yet
+  bit response_after_reset = 1'b0;
+
+  always @(posedge hclk) begin
+    bit okay;
+    okay = hreadyout && !hresp;
+    case (response_state)
+      RESPONSE_OKAY:
+        if (!okay)
+          error($sformatf("hreadyout %b and hresp %b %s, expected OKAY", hreadyout, hresp,
+                          response_after_reset ? "after an edge with hresetn low" : "with no data phase"));
+      RESPONSE_DATA:
+        if (hreadyout == hresp)
+          error($sformatf("hreadyout %b and hresp %b in a data phase, expected OKAY or the first ERROR cycle",
+                          hreadyout, hresp));
+      RESPONSE_SECOND:
+        if (!(hreadyout && hresp) && !(okay && !hresetn))
+          error($sformatf("hreadyout %b and hresp %b in the second ERROR cycle", hreadyout, hresp));
+      default: ;
+    endcase
+
+    response_after_reset = !hresetn;
+    if (!hresetn)
+      response_state = RESPONSE_OKAY;
+    else if (response_state == RESPONSE_DATA && !hreadyout)
+      response_state = RESPONSE_SECOND;
+    else if (hsel && hready && htrans[1])
+      response_state = RESPONSE_DATA;
+    else
+      response_state = RESPONSE_OKAY;
   end
 
   task automatic ahb_write(input logic [7:0] addr, input logic [31:0] data, output logic resp);
@@ -2070,7 +2098,6 @@ module fcs_tb;
 
     // A transfer is not taken while hready is low
     @(negedge hclk);
-    ahb_active = 1'b1;
     hready_block = 1'b1;
     hsel = 1'b1;
     htrans = 2'b10;
@@ -2082,7 +2109,6 @@ module fcs_tb;
     bus_idle();
     @(negedge hclk);
     hready_block = 1'b0;
-    ahb_active = 1'b0;
     check_settings("after the error tests");
     read_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the error tests");
 
@@ -2164,6 +2190,42 @@ module fcs_tb;
                       t_rdata[0], t_rdata[1], t_rdata[3]));
     shadow[ADDR_CHROMA_GAIN >> 2] = 32'h5B;
     check_settings("settings after a longer fabric reset");
+
+    // Fabric reset with the address phase of a transfer that gets ERROR,
+    // and in each cycle of its response. OKAY must follow the first edge
+    // with hresetn low.
+    for (int low = 0; low < 3; low++) begin
+      logic expected_ready;
+      logic expected_resp;
+      @(negedge hclk);
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = 8'h18;
+      hwrite = 1'b1;
+      hsize = 3'b010;
+      for (int cycle = 0; cycle < 3; cycle++) begin
+        if (cycle == low) begin
+          hresetn = 1'b0;
+          fabric_low_cycle = hclk_cycle;
+        end
+        @(negedge hclk);
+        if (cycle == 0) begin
+          hwdata = 32'hFFFF_FFFF;
+          bus_idle();
+        end
+        expected_ready = (cycle != 0) || (low == 0);
+        expected_resp = (cycle < low) ? 1'b1 : 1'b0;
+        if (hreadyout !== expected_ready || hresp !== expected_resp)
+          error($sformatf("fabric reset in cycle %0d of an ERROR: hreadyout %b and hresp %b in cycle %0d, expected %b and %b",
+                          low, hreadyout, hresp, cycle + 1, expected_ready, expected_resp));
+      end
+      shadow_reset();
+      first_access_open(ADDR_CHROMA_GAIN, first_gain());
+      first_access_reads();
+      first_access_run(fabric_low_cycle);
+      first_access_check(1'b1, $sformatf("fabric reset in cycle %0d of an ERROR", low));
+    end
+    check_settings("settings after fabric resets during ERROR");
 
     // Sticky bits, interrupt and BUSY with pixel traffic
     pass_clear();
@@ -2763,7 +2825,6 @@ module fcs_tb;
       pass_start(round == 2 ? GAP_FULL : GAP_RANDOM, round == 1 ? OUT_RANDOM : OUT_ALWAYS, 1'b0, 1'b0);
       wait_accepted(main_range(1, 250));
       fabric_reset_start();
-      ahb_active = 1'b1;
       for (int cycle = 0; cycle < RESET_MIN_HCLK - 2; cycle++) begin
         if (cycle == 3) begin
           hsel = 1'b1;
@@ -2778,7 +2839,6 @@ module fcs_tb;
         if (!hreadyout)
           error("hreadyout low during fabric reset");
       end
-      ahb_active = 1'b0;
       shadow_reset();
       first_access_open(ADDR_CHROMA_GAIN, first_gain());
       t_add(ADDR_IRQ_ENABLE, 1'b0, 32'h0, 0);
