@@ -86,8 +86,14 @@ AHB-Lite slave
   unmapped word, a write to a setting or to COMMIT while PENDING is high, and a
   setting write whose address phase meets the data phase of a COMMIT write.
 - IDLE and BUSY transfers get OKAY and do nothing.
-- ``hreadyout`` is high during ``hresetn``. The first address phase after
-  ``hresetn`` rises is taken.
+- ``hreadyout`` and ``hresp`` leave registers, and ``hrdata`` is selected from
+  registers by the registered address. No bus input therefore reaches a bus
+  output through logic in ``func``, and the response changes only at ``hclk``
+  edges.
+- From the first ``hclk`` edge at which ``hresetn`` is low, the response is
+  OKAY (``hreadyout`` high, ``hresp`` low). This holds also where the reset
+  cuts an ERROR short, and the response stays OKAY until the first transfer
+  after the reset. The first address phase after ``hresetn`` rises is taken.
 
 The register map, fields, reset values and write rules are in the
 specification, section Registers.
@@ -142,6 +148,16 @@ Resets
   the pixel side runs on its own copy of the settings.
 - Each reset must be held low for at least 7 cycles of the slower clock in
   ``func`` (17.5 ns) and 11 in ``shift`` (110 ns).
+
+Two parts of the reset logic cannot be seen at the ports, so the testbench
+has no test for them. The pixel side's armed level (``u_regs.u_pixel.armed_q``)
+is computed only from registers that the first edge of a pixel reset clears,
+and the reset synchronizer holds the reset for at least two edges, so the level
+is low from the second edge whether it has a reset or not. After a fabric
+reset, PENDING reads 1 and setting and COMMIT writes get ERROR while the hold
+waits for ``copying`` to return low. A reset of the minimum length outlasts
+that wait, so the hold ends at the first edge with ``hresetn`` high and never
+refuses a transfer by itself.
 
 Test ports
 ----------
