@@ -139,7 +139,8 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cell
 # GDS. The SRAM abstracts have no GDS and stay empty cells. The technology
-# file is made at run time, with LEF paths relative to the DEF's folder.
+# file is made at run time, with LEF paths relative to the DEF's folder, and
+# without the slice regions, which are placement data and no layer of the kit.
 KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -149,6 +150,8 @@ gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
+	sed -i 's|<produce-regions>true</produce-regions>|<produce-regions>false</produce-regions>|' $(BUILD)/klayout.lyt
+	grep -q '<produce-regions>false</produce-regions>' $(BUILD)/klayout.lyt
 	@$(call run,12_gds,env GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=$(TOP) \
 	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.tmp.gds \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)

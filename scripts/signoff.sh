@@ -29,6 +29,8 @@ step scan-shift-broken make scan-shift-broken NETLIST="$build/final.v"
 step reset-x make reset-x
 step reset-x-netlist make reset-x-netlist NETLIST="$build/final.v"
 step reset-x-broken make reset-x-broken
+step views-check make views-check BUILD="$build"
+step views-check-broken make views-check-broken BUILD="$build"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
