@@ -477,7 +477,9 @@ Resets
 ``pix_rst_n`` is asserted at once and released through ``fcs_reset_sync``
 (two stages); ``test_mode`` bypasses the synchronizer. ``hresetn`` is used as a
 synchronous reset, because AHB-Lite releases it synchronously to ``hclk``, so the
-first address phase after reset is taken. ``hreadyout`` is high during reset.
+first address phase after reset is taken. ``hreadyout`` and ``hresp`` come
+from registers, which give OKAY from the first ``hclk`` edge with ``hresetn``
+low.
 Every flop but the reset synchronizer's has a synchronous reset or none.
 
 - A pixel reset alone clears the pipeline, the line buffer state, the counters,
@@ -570,7 +572,7 @@ be placed. The six macros with 1 um halos take 6 x 18.72 x 85 = 9,547 um2. At
   horizontal layers there at global routing.
 - Signals use M1 to M7, with pins on M4 at the west and east edges and on M5 at
   the north and south edges. ``hresetn`` stands with the AHB pins on the north
-  edge, since it gates ``hreadyout`` and ``hresp`` in logic; the clocks,
+  edge, next to ``hreadyout`` and ``hresp``; the clocks,
   ``pix_rst_n``, ``scan_en``, ``test_mode`` and the scan ports are on the south
   edge, east of the macros. Power uses M1 and M2 rails, vertical M5 straps
   (also over each macro to its M4 supply pins), horizontal M6 straps that join
