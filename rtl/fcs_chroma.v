@@ -31,22 +31,35 @@ module fcs_chroma (
     .gated_clk   (pipeline_clk)
   );
 
-  // OFFSET-BINARY OPERANDS
-
+  // STAGE 1: OPERANDS
+  // The operand registers stand about 40 um west of this unit, and the wires
+  // from them took 50 ps of the Laplacian stage. The 21 positions read are
+  // registered here first, in a cycle of their own.
   // x + 2048 is x with its sign bit inverted. The Laplacian weights sum to
   // zero, so the offsets cancel and the operands stay unsigned.
+  reg  [11:0] cb_q [0:24];
+  reg  [11:0] cr_q [0:24];
   wire [11:0] cb [0:24];
   wire [11:0] cr [0:24];
 
   genvar position;
   generate
     for (position = 0; position < 25; position = position + 1) begin : gen_operand
-      assign cb[position] = {~operand[48 * position + 23], operand[48 * position + 12 +: 11]};
-      assign cr[position] = {~operand[48 * position + 11], operand[48 * position +: 11]};
+      if (position != 0 && position != 4 && position != 20 && position != 24) begin : gen_read
+        always @(posedge pipeline_clk) begin
+          cb_q[position] <= {~operand[48 * position + 23], operand[48 * position + 12 +: 11]};
+          cr_q[position] <= {~operand[48 * position + 11], operand[48 * position +: 11]};
+        end
+        assign cb[position] = cb_q[position];
+        assign cr[position] = cr_q[position];
+      end else begin : gen_corner
+        assign cb[position] = 12'd0;
+        assign cr[position] = 12'd0;
+      end
     end
   endgenerate
 
-  // STAGE 1: LAPLACIANS
+  // STAGE 2: LAPLACIANS
 
   // Position (i, j) of the window is (i + 2) * 5 + j + 2. |lap| is at most
   // 16,380, so 15 bits hold it signed.
@@ -69,7 +82,7 @@ module fcs_chroma (
     end
   endgenerate
 
-  // STAGE 2: GROUP SUMS
+  // STAGE 3: GROUP SUMS
 
   // |lap| is (lap ^ s) + s with the sign s; the signs enter as carries.
   wire [13:0] flip [0:17];
@@ -93,23 +106,23 @@ module fcs_chroma (
     end
   endgenerate
 
-  // STAGE 3: MEASURE
+  // STAGE 4: MEASURE
 
   /* verilator lint_off UNUSEDSIGNAL */
   wire [18:0] total = {3'd0, group_q[0]} + {3'd0, group_q[1]} + {3'd0, group_q[2]}
                     + {3'd0, group_q[3]} + {3'd0, group_q[4]} + {3'd0, group_q[5]};  // low 4 bits dropped
   /* verilator lint_on UNUSEDSIGNAL */
 
-  reg [14:0] measure_q [3:LAT_SCORE];
+  reg [14:0] measure_q [4:LAT_SCORE];
 
   always @(posedge pipeline_clk)
-    measure_q[3] <= total[18:4];
+    measure_q[4] <= total[18:4];
 
-  // STAGES 4 TO LAT_SCORE: DELAY
+  // STAGES 5 TO LAT_SCORE: DELAY
 
   genvar stage;
   generate
-    for (stage = 4; stage <= LAT_SCORE; stage = stage + 1) begin : gen_delay
+    for (stage = 5; stage <= LAT_SCORE; stage = stage + 1) begin : gen_delay
       always @(posedge pipeline_clk)
         measure_q[stage] <= measure_q[stage - 1];
     end
