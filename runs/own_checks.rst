@@ -30,3 +30,11 @@ Each check of our own was then run once on a bad input, and failed there.
      - the placed database of 2039ba2 with every third LVT cell swapped to
        its SLVT twin
      - ``FAIL SLVT cells 18578 of 55435 (33.5%), at most 25%``
+   * - slice counts (floorplan check)
+     - the placed database of the chroma-stage RTL (4157067) with
+       ``u_window.window_q[0]`` moved to (200, 60) um, outside its fence
+     - ``FAIL slice group window 1055 of 1056 registers inside
+       slice_window``; the operand (816) and detector (240) groups pass
+   * - views read-back (``make views-check-broken``)
+     - a LEF copy with ``out_eol`` renamed to ``out_eop``
+     - both timing sessions fail on that pin (``runs/views_readback.rst``)
