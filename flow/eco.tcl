@@ -121,7 +121,35 @@ if {$setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0} {
   }
   filler_placement $fill_all
   check_placement -verbose
-  detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # A pin left without an access point stops the router with DRT-1231, also
+  # on a net that was not touched. That net loses its wires and the route
+  # runs again, for at most three rounds.
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$round == 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set handle [open $reports/10_eco.txt a]
+      puts $handle "round $round: DRT-1231 on $pin, wires of [$net getName] removed"
+      close $handle
+    }
+  }
   set handle [open $reports/10_eco.txt a]
   puts $handle "cells added or changed: $changed"
   close $handle
