@@ -122,9 +122,12 @@ if {$setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0} {
   filler_placement $fill_all
   check_placement -verbose
 
-  # A pin left without an access point stops the router with DRT-1231, also
-  # on a net that was not touched. That net loses its wires and the route
-  # runs again, for at most three rounds.
+  # The access points of every pin are computed again first, since the
+  # router's own pass in an ECO left pins of rebuffered scan nets without one
+  # (DRT-1231). A pin left without an access point all the same stops the
+  # router. Its net loses its wires and the route runs again, for at most
+  # three rounds.
+  pin_access
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -153,6 +156,15 @@ if {$setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0} {
   set handle [open $reports/10_eco.txt a]
   puts $handle "cells added or changed: $changed"
   close $handle
+
+  # The route must end clean. An earlier ECO ran all 64 iterations at 1,245
+  # violations and saved the database all the same.
+  set handle [open $reports/10_eco_drc.rpt]
+  set violations [regexp -all {violation type:} [read $handle]]
+  close $handle
+  if {$violations > 0} {
+    error "the ECO route ended with $violations violations ($reports/10_eco_drc.rpt)"
+  }
   global_connect
   save_checkpoint 10_eco.odb
 } else {
