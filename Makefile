@@ -116,11 +116,14 @@ $(BUILD)/10_drt.odb: $(BUILD)/10_drt.hash
 
 # ECO ON THE ROUTED DATABASE
 # Repairs what extraction shows, moving only new and resized cells, and
-# routes the touched nets again. With nothing to repair it saves the database
-# as it is.
+# routes the touched nets again. With nothing to repair, or with ECO_REPAIR
+# at 0, it saves the database as it is. The repair is off by default, since
+# its route fails on the current layout (see flow/eco.tcl).
+ECO_REPAIR ?= 0
+export ECO_REPAIR
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.hash: $(BUILD)/10_drt.odb FORCE
-	@$(call digest,$< $(COMMON) flow/extract.tcl flow/eco.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+	@$(call digest,$< $(COMMON) flow/extract.tcl flow/eco.tcl $(SDC_FUNC),$(THREADS) $(ECO_REPAIR),openroad -version)
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
 	@$(call run,10_extract,env EXTRACT_DB=10_drt.odb EXTRACT_SPEF=10_drt.spef $(OPENROAD) flow/extract.tcl)
 	@$(call run,10_eco,$(OPENROAD) flow/eco.tcl)

@@ -39,7 +39,12 @@ set capacitances [sta::max_capacitance_violation_count]
 set handle [open $reports/10_eco.txt a]
 puts $handle "slew violations: $slews, capacitance violations: $capacitances"
 close $handle
-if {$setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0} {
+# ECO_REPAIR=0 keeps the routed database as it is. On the chroma-stage
+# layout every ECO route stopped with DRT-1231 on a scan enable pin that the
+# slew repair had rebuffered, also after pin_access, and one that went on
+# ended with 1,245 violations.
+set repair [expr {$::env(ECO_REPAIR) != 0}]
+if {$repair && ($setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0)} {
   remove_fillers
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -169,7 +174,7 @@ if {$setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0} {
   save_checkpoint 10_eco.odb
 } else {
   set handle [open $reports/10_eco.txt a]
-  puts $handle "nothing to repair"
+  puts $handle [expr {$repair ? "nothing to repair" : "repair off (ECO_REPAIR=0), routed database kept"}]
   close $handle
   file copy -force $build/10_drt.odb $build/10_eco.odb
 }
