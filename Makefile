@@ -117,8 +117,8 @@ $(BUILD)/10_drt.odb: $(BUILD)/10_drt.hash
 # ECO ON THE ROUTED DATABASE
 # Repairs what extraction shows, moving only new and resized cells, and
 # routes the touched nets again. With nothing to repair it saves the database
-# as it is. ECO_REPAIR=0, the default, repairs setup by flavor swaps alone
-# and routes nothing, since the ECO route fails on the current layout (see
+# as it is. ECO_REPAIR=0, the default, keeps the routed database without
+# repair, since the ECO route fails on the current layout (see
 # flow/eco.tcl).
 ECO_REPAIR ?= 0
 export ECO_REPAIR

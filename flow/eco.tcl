@@ -39,10 +39,11 @@ set capacitances [sta::max_capacitance_violation_count]
 set handle [open $reports/10_eco.txt a]
 puts $handle "slew violations: $slews, capacitance violations: $capacitances"
 close $handle
-# ECO_REPAIR=0 repairs setup by flavor swaps alone and keeps the routes. On
-# the chroma-stage layout every ECO route stopped with DRT-1231 on a scan
-# enable pin that the slew repair had rebuffered, also after pin_access, and
-# one that went on ended with 1,245 violations.
+# ECO_REPAIR=0 keeps the routed database as it is. On the chroma-stage
+# layout every ECO route stopped with DRT-1231 on a scan enable pin that the
+# slew repair had rebuffered, also after pin_access, and one that went on
+# ended with 1,245 violations. Flavor swaps alone, without a route, left 9
+# nets open at sign-off.
 set repair [expr {$::env(ECO_REPAIR) != 0}]
 if {$repair && ($setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0)} {
   remove_fillers
@@ -172,41 +173,9 @@ if {$repair && ($setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0)} {
   }
   global_connect
   save_checkpoint 10_eco.odb
-} elseif {!$repair && $setup < 3} {
-  # FLAVOR SWAPS ONLY
-  # The L, SL and R twins of a cell share footprint and pins, so a swap
-  # keeps every route. The incremental router only serves the resizer's
-  # callbacks here and routes nothing.
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getMaster]
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_last_gasp
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      error "the flavor repair added $name"
-    }
-    set old [dict get $before $name]
-    set new [$inst getMaster]
-    if {$old eq $new} continue
-    if {[$old getWidth] != [$new getWidth] ||
-        [regsub {_ASAP7_75t_(L|SL|R)$} [$old getName] {}] ne [regsub {_ASAP7_75t_(L|SL|R)$} [$new getName] {}]} {
-      error "$name changed from [$old getName] to [$new getName], not a flavor twin"
-    }
-    incr swapped
-  }
-  record "AFTER FLAVOR SWAPS, ROUTED PARASITICS"
-  set handle [open $reports/10_eco.txt a]
-  puts $handle "repair by flavor swaps only (ECO_REPAIR=0): $swapped cells swapped, routes kept"
-  close $handle
-  global_connect
-  save_checkpoint 10_eco.odb
 } else {
   set handle [open $reports/10_eco.txt a]
-  puts $handle [expr {$repair ? "nothing to repair" : "nothing to repair by flavor swaps (ECO_REPAIR=0)"}]
+  puts $handle [expr {$repair ? "nothing to repair" : "repair off (ECO_REPAIR=0), routed database kept"}]
   close $handle
   file copy -force $build/10_drt.odb $build/10_eco.odb
 }
