@@ -10,10 +10,11 @@ bound of two lines and 36 cycles. The settings are written over an AHB-Lite
 slave on ``hclk`` (400 MHz). What the ports do is specified in
 ``doc/interface.rst``, and the design in ``doc/plan.rst``.
 
-The figures below come from the routed layout of the RTL frozen at 2039ba2
-(flow of 2ff649e), recorded in ``runs/route_first.rst``, and from the
-read-back of its views in ``runs/views_readback.rst``. Where a later layout
-will change a figure, the run it comes from is named with it.
+The figures below come from the sign-off run of the 4157067 layout (flow
+58f4a6b), recorded in ``runs/closure_first.rst``, from the flow reports of
+that build and from its views. The views of the earlier 2039ba2 layout were
+read back in ``runs/views_readback.rst``, and the figures taken from that
+read-back say so.
 
 Views
 -----
@@ -37,34 +38,37 @@ slice placement     ``flow/slices.tcl``                     this repository
   and ``test_mode`` have no arcs, and shift mode must be timed from the
   netlist and SPEF.
 - The supplies are ``pg_pin`` groups in the Liberty.
-- The Liberty views carry no on-chip-variation derate. At the ports they
-  read 10 to 60 ps more slack at SS than the block's own timing, so the top
-  must keep that margin or time the ports flat.
+- The Liberty views carry no on-chip-variation derate. In the read-back of
+  the 2039ba2 layout's views they gave 10 to 60 ps more slack at the ports at
+  SS than the block's own timing, so the top must keep that margin or time
+  the ports flat.
 - The GDS holds its own copies of the ASAP7 standard cells of the kit's
   220121a release, so a chip GDS that holds the same cells must use that
   release. The six SRAMs are empty cells, because the kit has no layout for
-  ``fakeram_256x128``.
-- The GDS of the 2039ba2 layout also holds the three bit-slice fences on
-  layer 31/0, which the kit does not use. The read-back fails on it.
+  ``fakeram_256x128``. The bit-slice fences are placement data and are not
+  streamed.
 
 Outline and pins
 ----------------
 
-The macro is 223.992 x 114.480 um (25,643 um2) with its origin at the
-lower left corner. The core sits 2.16 um inside the outline. The outline is
-fixed at the RTL freeze and does not grow.
+The macro is 223.560 x 114.480 um (25,593 um2) with its origin at the
+lower left corner. The core sits 2.16 um inside the outline. The floorplan
+sizes the core from the synthesized cell area, so the width can change with
+the RTL, but the die never exceeds the 25,643 um2 of the outline fixed at the
+RTL freeze (223.992 x 114.480 um).
 
 Signal pins are 0.024 x 0.084 um on the routing tracks, on M4 at the west
 and east edges and on M5 at the north and south edges. The sides are fixed.
 The positions along each edge come from the pin placer and can move with
-every layout, so the spans below are those of the 2039ba2 layout.
+every layout, so the spans below are those of the LEF of the 4157067
+layout.
 
 ====== ===== ===== ======================================================== ========================
-edge   layer pins  ports                                                    span (2039ba2 layout)
+edge   layer pins  ports                                                    span (4157067 layout)
 ====== ===== ===== ======================================================== ========================
 west   M4    54    ``in_*``, ``in_ready``                                   y 54.720 to 59.832 um
 east   M4    42    ``out_*``, ``out_ready``                                 y 55.296 to 59.256 um
-north  M5    84    ``h*`` (AHB-Lite and ``hresetn``), ``irq``                x 108.384 to 136.440 um
+north  M5    84    ``h*`` (AHB-Lite and ``hresetn``), ``irq``                x 108.096 to 136.440 um
 south  M5    37    ``pix_clk``, ``hclk``, ``pix_rst_n``, ``scan_en``,       x 141.504 to 144.984 um
                    ``test_mode``, ``scan_in``, ``scan_out``
 ====== ===== ===== ======================================================== ========================
@@ -96,18 +100,22 @@ clock pin, without the port driver.
 =========== ====== ========================= ====================================
 clock       corner insertion delay, Liberty    mean arrival at registers, sign-off
 =========== ====== ========================= ====================================
-``pix_clk`` SS     222 to 339 ps             344 ps
-``pix_clk`` TT     no view                   250 ps
-``pix_clk`` FF     139 to 230 ps             198 ps
-``hclk``    SS     212 to 252 ps             268 ps
-``hclk``    TT     no view                   198 ps
-``hclk``    FF     133 to 156 ps             160 ps
+``pix_clk`` SS     266 to 364 ps             336 ps
+``pix_clk`` TT     no view                   255 ps
+``pix_clk`` FF     168 to 235 ps             209 ps
+``hclk``    SS     212 to 258 ps             257 ps
+``hclk``    TT     no view                   195 ps
+``hclk``    FF     137 to 165 ps             160 ps
 =========== ====== ========================= ====================================
 
-The mean arrivals are those of the 2039ba2 layout, with the
-``BUFx2_ASAP7_75t_R`` port driver and the 5% derates. The registers at the
-ports sit within 44 ps of the mean for ``pix_clk`` and 13 ps for ``hclk`` at
-SS.
+The insertion delays are those of the Liberty views of the 4157067 layout.
+The mean arrivals come from the sign-off run of the 4157067 layout (flow
+58f4a6b), with the ``BUFx2_ASAP7_75t_R`` port driver and the 5% derates. In
+that run the registers at the ports sit within 23 ps of the mean for both
+clocks at SS, against limits of 44.45 ps for ``pix_clk`` and 125 ps for
+``hclk``. The flow's latency report of the same build, which reads every
+clock pin with the clock gates and their subtrees, gives 267 to 401 ps for
+``pix_clk`` and 216 to 291 ps for ``hclk`` at SS.
 
 Port budgets
 ------------
@@ -142,10 +150,9 @@ In shift mode every port gets 30% of the 10 ns period on the clock of its
 interface. ``pix_rst_n`` is asserted without a clock, and in func mode only
 its path to the reset synchronizer is bounded, by one pixel period with no
 hold check. In shift mode ``pix_rst_n``, ``scan_en`` and ``test_mode`` are
-timed on ``pix_clk``. From RTL 38fc443 on, ``hreadyout`` and ``hresp`` leave
-registers and ``hrdata`` is selected by the registered address, so no bus
-input reaches a bus output through logic. The 2039ba2 layout still has a
-path through logic from ``hresetn`` to ``hresp``.
+timed on ``pix_clk``. ``hreadyout`` and ``hresp`` leave registers and
+``hrdata`` is selected by the registered address, so no bus input reaches a
+bus output through logic.
 
 Resets
 ------
@@ -194,32 +201,34 @@ holds in every workload. Since the drops of the two levels add, the 3% is
 shared between the block and the top.
 
 ==== ========================= =============================
-rail block's drop (2039ba2)    left for the top of the 3%
+rail block's drop (4157067)    left for the top of the 3%
 ==== ========================= =============================
-VDD  1.85% (13.0 mV)           1.15%
-VSS  0.99% (6.95 mV)           2.0%
+VDD  2.86% (20.0 mV)           0.14%
+VSS  0.94% (6.61 mV)           2.06%
 ==== ========================= =============================
 
-The block's figures take every M9 strap as an ideal supply along its whole
-length, so a top that feeds the straps at a few points adds more drop on M9
-itself.
+The drops come from the sign-off run of the 4157067 layout (flow 58f4a6b).
+The worst VDD drop is at a cell just north of the SRAM row (x 58.2 um,
+y 87.2 um), and it leaves the top almost none of the VDD budget. The block's
+figures take every M9 strap as an ideal supply along its whole length, so a
+top that feeds the straps at a few points adds more drop on M9 itself.
 
 Power
 -----
 
 In the testbench's sustained workload (one pixel per cycle for 24.3 us),
-the sign-off run of the 2039ba2 layout gives 59.9 mW at TT for one
-instance, so about 120 mW for the two. Activity comes from a simulation
-without cell delays, so glitch power is left out.
+the sign-off run of the 4157067 layout (flow 58f4a6b) gives 60.3 mW at TT
+for one instance, so about 121 mW for the two. Activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 ===================== ==========
 part                  power (mW)
 ===================== ==========
 SRAMs (six)           19.1
-clock tree            7.1
-registers             16.0
-other logic           17.8
-total                 59.9
+clock tree            7.6
+registers             17.0
+other logic           16.6
+total                 60.3
 ===================== ==========
 
 Leakage is 0.9 mW of the total at TT.
@@ -239,17 +248,16 @@ length delivers its data inverted at ``scan_out``. The chains are stitched
 by location after placement, so their lengths can change with each layout.
 
 ======== ================ ========================================= ================
-clock    flops (2039ba2)  chains                                    data at scan_out
+clock    flops (4157067)  chains                                    data at scan_out
 ======== ================ ========================================= ================
-pix_clk  594              0, 4, 9                                   as shifted in
-pix_clk  595              1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13       inverted
-hclk     285              14                                        inverted
-hclk     286              15                                        as shifted in
+pix_clk  636              2, 4, 6, 9, 11, 13                        as shifted in
+pix_clk  635              0, 1, 3, 5, 7, 8, 10, 12                  inverted
+hclk     286              14, 15                                    as shifted in
 ======== ================ ========================================= ================
 
-The shift simulation of the final netlist passes on all 16 chains. No test
-patterns are made, and capture with ``test_mode`` high is not timed as a mode
-of its own.
+The shift simulation of the final netlist of the 4157067 layout passes on
+all 16 chains. No test patterns are made, and capture with ``test_mode`` high
+is not timed as a mode of its own.
 
 Two instances in the ISP
 ------------------------
@@ -280,29 +288,51 @@ first and second global placement passes:
 - ``slices::check``, after routing, returns the number of fenced registers
   outside their box.
 
-On the 2039ba2 layout the fences held 1,056 window, 816 operand and 240
-detector registers. To run the script again, rebuild placement with ``make
-place``, which starts from the scan database (``build/fcs/4_scan.odb``), or
-source it in an OpenROAD session that holds a floorplanned or placed
-database and call the procedures above before a global placement with
-``-skip_initial_place``. The floorplan check in ``make signoff`` runs
-``slices::check`` on the final database.
+On the 4157067 layout the fences hold 1,056 window, 816 operand and 240
+detector registers, and the floorplan check finds every one inside its fence
+on the final database. To run the script again, rebuild placement with
+``make place``, which starts from the scan database
+(``build/fcs/4_scan.odb``), or source it in an OpenROAD session that holds a
+floorplanned or placed database and call the procedures above before a
+global placement with ``-skip_initial_place``. The floorplan check in
+``make signoff`` runs ``slices::check`` on the final database.
 
 Not signed off, and estimates
 -----------------------------
 
-The design is not signed off. The full sign-off run of the 2039ba2 layout
-ended SIGNOFF OPEN, and the misses it lists in ``signoff/pending`` are:
+The design is not signed off. The sign-off run of the 4157067 layout (flow
+58f4a6b) ended SIGNOFF FAIL. Setup passes at every corner (+5.0 ps at SS),
+and so do the removal checks of the pixel reset synchronizer in shift mode.
+The routing, LVS and parasitics checks fail, because 9 signal nets are open
+(``net9885``, ``net8660`` and seven others) and have no or only partial
+parasitics. That layout carries three cells swapped to SLVT after detailed
+routing, and the swaps disturbed the wires of the swapped cells.
 
-- setup at SS, -2.2 ps on the ``out_ready`` input path,
-- removal in shift mode, -12.0 ps at FF on the pixel reset synchronizer,
-- clock-pin slew at TT, 129 ps against 60 ps on the register leaves that
-  also carry an SRAM clock pin,
-- pin slew at SS, 194 pins over 320 ps.
+The misses that ``signoff/pending`` lists, which the run counts as open, are:
 
-The own four-state reset check also failed on that layout's netlist. These
-are being addressed in the flow and RTL, and a new layout will replace the
-figures of these notes.
+- hold in both modes, -8.1 ps at SS and -2.4 ps at TT on the path from
+  ``scan_in[12]`` to its first flop, and -7.4 ps at FF on 5 endpoints. Four
+  of these are scan paths, the worst from ``QN`` to ``SI`` of a neighbouring
+  flop, and the fifth is the chip enable of one SRAM at -0.7 ps, which rests
+  on the typical SRAM view,
+- clock-pin slew at TT, 86.7 ps against 60 ps on 17 of 9,470 clock pins, one
+  leaf of the frame control,
+- pin slew, 55 pins over 320 ps at SS, 28 at TT and 42 at FF, on operand
+  multiplexer inputs (``_91259_/B2`` worst at 369 ps).
+
+Of our own checks, the floorplan check and the scan shift simulation pass on
+that layout. The four-state reset check on its netlist and the read-back of
+its views were not run.
+
+From flow d7d932f on, the routed database goes to the final stage without
+the swaps. The sign-off run of the same routed layout before the three cells
+were swapped to SLVT found no open net and passed routing, LVS and
+parasitics. It missed setup at SS by 2.9 ps on three ``u_confidence``
+endpoints, which d7d932f adds to ``signoff/pending``, and hold by 7.4 ps at
+SS and FF and 4.3 ps at TT on the same paths. Its pin-slew, clock-slew,
+clock-arrival, IR and power figures match those above to the digits given.
+In that run our own four-state reset check passed on the RTL and on the
+final netlist, and so did the read-back of the views.
 
 Every figure that rests on the SRAM's typical-only Liberty is an estimate:
 
