@@ -11,7 +11,7 @@ slave on ``hclk`` (400 MHz). What the ports do is specified in
 ``doc/interface.rst``, and the design in ``doc/plan.rst``.
 
 The figures below come from the sign-off run of the 4157067 layout (flow
-58f4a6b), recorded in ``runs/closure_first.rst``, from the flow reports of
+d7d932f), recorded in ``runs/closure_first.rst``, from the flow reports of
 that build and from its views. The views of the earlier 2039ba2 layout were
 read back in ``runs/views_readback.rst``, and the figures taken from that
 read-back say so.
@@ -110,7 +110,7 @@ clock       corner insertion delay, Liberty    mean arrival at registers, sign-o
 
 The insertion delays are those of the Liberty views of the 4157067 layout.
 The mean arrivals come from the sign-off run of the 4157067 layout (flow
-58f4a6b), with the ``BUFx2_ASAP7_75t_R`` port driver and the 5% derates. In
+d7d932f), with the ``BUFx2_ASAP7_75t_R`` port driver and the 5% derates. In
 that run the registers at the ports sit within 23 ps of the mean for both
 clocks at SS, against limits of 44.45 ps for ``pix_clk`` and 125 ps for
 ``hclk``. The flow's latency report of the same build, which reads every
@@ -207,7 +207,7 @@ VDD  2.86% (20.0 mV)           0.14%
 VSS  0.94% (6.61 mV)           2.06%
 ==== ========================= =============================
 
-The drops come from the sign-off run of the 4157067 layout (flow 58f4a6b).
+The drops come from the sign-off run of the 4157067 layout (flow d7d932f).
 The worst VDD drop is at a cell just north of the SRAM row (x 58.2 um,
 y 87.2 um), and it leaves the top almost none of the VDD budget. The block's
 figures take every M9 strap as an ideal supply along its whole length, so a
@@ -217,7 +217,7 @@ Power
 -----
 
 In the testbench's sustained workload (one pixel per cycle for 24.3 us),
-the sign-off run of the 4157067 layout (flow 58f4a6b) gives 60.3 mW at TT
+the sign-off run of the 4157067 layout (flow d7d932f) gives 60.3 mW at TT
 for one instance, so about 121 mW for the two. Activity comes from a
 simulation without cell delays, so glitch power is left out.
 
@@ -301,16 +301,12 @@ Not signed off, and estimates
 -----------------------------
 
 The design is not signed off. The sign-off run of the 4157067 layout (flow
-58f4a6b) ended SIGNOFF FAIL. Setup passes at every corner (+5.0 ps at SS),
-and so do the removal checks of the pixel reset synchronizer in shift mode.
-The routing, LVS and parasitics checks fail, because 9 signal nets are open
-(``net9885``, ``net8660`` and seven others) and have no or only partial
-parasitics. That layout carries three cells swapped to SLVT after detailed
-routing, and the swaps disturbed the wires of the swapped cells.
+d7d932f, no repair after detailed routing) ended SIGNOFF OPEN. The removal
+checks of the pixel reset synchronizer in shift mode pass. The misses that
+``signoff/pending`` lists are:
 
-The misses that ``signoff/pending`` lists, which the run counts as open, are:
-
-- hold in both modes, -8.1 ps at SS and -2.4 ps at TT on the path from
+- setup at SS, -2.9 ps on three ``u_confidence`` curve endpoints,
+- hold in both modes, -7.4 ps at SS and -4.3 ps at TT on the path from
   ``scan_in[12]`` to its first flop, and -7.4 ps at FF on 5 endpoints. Four
   of these are scan paths, the worst from ``QN`` to ``SI`` of a neighbouring
   flop, and the fifth is the chip enable of one SRAM at -0.7 ps, which rests
@@ -320,19 +316,8 @@ The misses that ``signoff/pending`` lists, which the run counts as open, are:
 - pin slew, 55 pins over 320 ps at SS, 28 at TT and 42 at FF, on operand
   multiplexer inputs (``_91259_/B2`` worst at 369 ps).
 
-Of our own checks, the floorplan check and the scan shift simulation pass on
-that layout. The four-state reset check on its netlist and the read-back of
-its views were not run.
-
-From flow d7d932f on, the routed database goes to the final stage without
-the swaps. The sign-off run of the same routed layout before the three cells
-were swapped to SLVT found no open net and passed routing, LVS and
-parasitics. It missed setup at SS by 2.9 ps on three ``u_confidence``
-endpoints, which d7d932f adds to ``signoff/pending``, and hold by 7.4 ps at
-SS and FF and 4.3 ps at TT on the same paths. Its pin-slew, clock-slew,
-clock-arrival, IR and power figures match those above to the digits given.
-In that run our own four-state reset check passed on the RTL and on the
-final netlist, and so did the read-back of the views.
+The routed ECO would repair these, and four attempts on this layout failed
+(``runs/closure_first.rst``). Our own checks pass on this layout.
 
 Every figure that rests on the SRAM's typical-only Liberty is an estimate:
 

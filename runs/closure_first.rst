@@ -6,9 +6,9 @@ misses that its sign-off left, one class at a time. Every stage ran on 8
 threads from committed files. The RTL changed where a failing check or a
 timing report named the RTL as the cause, and the flow changed everywhere
 else. The layout that was signed off is the detailed route of the flow at
-58f4a6b with ``ECO_REPAIR=0`` (flavor swaps only), from a clean clone with the
-stages up to detailed routing taken from the run's own build folder, whose
-content hashes matched.
+d7d932f with ``ECO_REPAIR=0`` (no repair after detailed routing), run by
+``make signoff`` from a clean clone, with the stages up to detailed routing
+taken from the run's own build folder, whose content hashes matched.
 
 Run times at 8 threads: synthesis 1.6 minutes, placement 6.7, clock tree 3.0,
 global route 10.4, detailed route 44, sign-off and own checks about 25.
@@ -79,17 +79,16 @@ global route, 2039ba2     -55.8 ps      -1,094 ps       -6.1 ps
 global route, 90ca7aa     -52.6 ps      -697 ps         +4.6 ps
 global route, 4157067     -23.4 ps      -23.4 ps        -8.8 ps
 detailed route            -2.9 ps       -5.8 ps         -7.4 ps
-flavor swaps              +3.6 ps                       -7.4 ps
 ========================= ============= =============== ============
 
-The figures come from the flow's own extraction, except the last row, which
-is the trial of the swap on the same database; sign-off's are in the table
-of the README.
+The figures come from the flow's own extraction. Sign-off read the same
+-2.9 ps at SS on three ``u_confidence.curve`` endpoints, whose paths run
+through long chains of LVT AO222 cells.
 
 Routed ECO
 ----------
 
-Three attempts to repair the routed database by the usual ECO failed:
+Four attempts to repair the routed database failed:
 
 - The first stopped 8 minutes into the route with ``DRT-1231 Pin
   u_frame.column_pixel_q[21]/SE does not have access point``, a scan enable
@@ -100,11 +99,15 @@ Three attempts to repair the routed database by the usual ECO failed:
   shorts). The stage saved that database; it now fails on any violation.
 - The third ran ``pin_access`` before the route and stopped with the same
   DRT-1231 on ``column_pixel_q[21]/SE``.
+- The fourth repaired setup by flavor swaps alone (``repair_timing
+  -sequence vt_swap``, three cells to SLVT, +3.6 ps in the flow's timing) and
+  routed nothing. Its full sign-off run (flow 58f4a6b) failed routing, lvs
+  and parasitics: 9 nets of the swapped cells open, ``net9885`` first, so
+  ``swapMaster`` on the routed database disturbed their wires.
 
-The ECO now defaults to ``ECO_REPAIR=0``: setup is repaired by flavor swaps
-alone (``repair_timing -sequence vt_swap``), which keep every footprint and
-every route, and the stage fails if any other change appears. The
-sign-off layout has no hold buffers after detailed routing.
+The ECO now defaults to ``ECO_REPAIR=0``, which keeps the routed database as
+it is; ``ECO_REPAIR=1`` runs the full repair. The sign-off layout has no
+repair after detailed routing.
 
 Removal in shift mode
 ---------------------

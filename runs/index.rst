@@ -20,7 +20,16 @@ fill_flavors      detailed                                           0          
                   route                                                               read
 route_first       routed,      -2.2     -9.4      +11.1     +2.2     0          0     8,961
                   sign-off
+closure_first     global       -52.6    -697      not       +4.6     0          not   not
+                  route,                            read                        run   read
+                  90ca7aa
+closure_first     routed,      -2.9     -5.8      met       -7.4     0          0     8,789
+                  sign-off,
+                  4157067
 ================= ============ ======== ========= ========= ======== ========== ===== ==========
+
+``views_readback.rst`` records the read-back of the hand-off views, and
+``own_checks.rst`` each own check on a bad input.
 
 ``signoff.csv`` holds the figures of each full sign-off run, written by
 ``signoff run --record``.
