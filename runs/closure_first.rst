@@ -11,7 +11,12 @@ d7d932f with ``ECO_REPAIR=0`` (no repair after detailed routing), run by
 taken from the run's own build folder, whose content hashes matched.
 
 Run times at 8 threads: synthesis 1.6 minutes, placement 6.7, clock tree 3.0,
-global route 10.4, detailed route 44, sign-off and own checks about 25.
+global route 10.4, detailed route 44. The final ``make signoff`` took 29
+minutes: the final stage, GDS and views, ``signoff run`` (15 minutes, SIGNOFF
+OPEN, 25 passed; open: slack, clocks, electrical) and the own checks, which
+ended ``9 passed, 0 failed`` (floorplan with the slice counts, scan shift and
+its broken netlist, four-state reset on the RTL, on the final netlist and on
+the broken RTL, views read-back and its broken LEF).
 
 Clock tree
 ----------
