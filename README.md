@@ -29,8 +29,8 @@ are estimates.
 | target | specification | measured | status |
 |---|---|---|---|
 | pixel clock | 889 ps at SS | setup -2.9 ps at SS on 3 endpoints (TNS -5.8 ps, `u_confidence` curve position); +140 ps at TT, +196 ps at FF | open |
-| fabric clock | 2.5 ns at SS | met; `hreadyout` and `hresp` leave registers | met |
-| hold, func | met at every corner | -7.4 ps at SS and FF, -4.3 ps at TT, on 1 to 5 scan endpoints (`scan_in[12]` and `QN` to `SI` paths) | open |
+| fabric clock | 2.5 ns at SS | met (the 3 setup misses are on `pix_clk`); `hreadyout` and `hresp` leave registers | met |
+| hold, func | met at every corner | -7.4 ps at SS and FF, -4.3 ps at TT, on 1 to 5 endpoints (`scan_in[12]` and `QN` to `SI` scan paths, and one SRAM chip enable at -0.7 ps at FF) | open |
 | hold, shift | met at every corner | the same scan endpoints; the removal checks of the reset synchronizer pass | open |
 | clock-pin slew | at most 60 ps at TT | 86.7 ps on 17 of 9,470 clock pins, one frame-control leaf | open |
 | port skew | 44.45 ps for `pix_clk` | 23.0 ps at SS | met |
@@ -49,7 +49,8 @@ are estimates.
 ## Status
 
 The design is **not signed off**. The full `signoff run` of the routed
-layout ends SIGNOFF OPEN (25 passed; open: slack, clocks, electrical), with the misses listed in `signoff/pending`: hold
+layout ends SIGNOFF OPEN (25 passed; open: slack, clocks, electrical), with
+the misses listed in `signoff/pending`: hold
 on a few scan paths by up to 7.4 ps, the clock-pin slew of one frame-control
 leaf, pin slew on 55 operand multiplexer inputs, and setup at SS by 2.9 ps.
 The routed ECO repairs such misses, and on this layout four ECO attempts
@@ -71,8 +72,9 @@ Known weaknesses:
   (-23.4 ps), since the gate's clock comes about 160 ps before the leaves'.
 - IR drop on VDD is 2.86% against the 3% budget, at a cell just north of the
   macro row, and leaves the top little of the budget.
-- The routed wire density peaks over the operand and detector fences
-  (`runs/fcs_density.png`).
+- On the 2039ba2 layout the routed wire density peaked over the operand and
+  detector fences; `runs/fcs_density.png` is redrawn from this layout and was
+  not read again.
 - `rtl` rests on random runs for 280 of 29,543 compare points (detector
   squares), not on proof.
 - Two control mutants survive (103, 108); doc/interface.rst gives why no
