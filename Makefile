@@ -35,7 +35,7 @@ run = mkdir -p $(REPORTS) $(LOGS); /usr/bin/time -f 'STAGE $(1) elapsed %e s, pe
 COMMON := flow/common.tcl flow/macros.tcl
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn scan place stitch detail cts grt route eco final gds pictures views signoff report check early ci clean FORCE
+.PHONY: all synth floorplan pdn scan place stitch detail cts grt route eco eco-local final gds pictures views signoff report check early ci clean FORCE
 all: report
 
 # SYNTHESIS
@@ -120,7 +120,7 @@ $(BUILD)/10_drt.odb: $(BUILD)/10_drt.hash
 # as it is. ECO_REPAIR=0, the default, keeps the routed database without
 # repair, since the ECO route fails on the current layout (see
 # flow/eco.tcl).
-ECO_REPAIR ?= 0
+ECO_REPAIR ?= 1
 export ECO_REPAIR
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.hash: $(BUILD)/10_drt.odb FORCE
@@ -129,9 +129,19 @@ $(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
 	@$(call run,10_extract,env EXTRACT_DB=10_drt.odb EXTRACT_SPEF=10_drt.spef $(OPENROAD) flow/extract.tcl)
 	@$(call run,10_eco,$(OPENROAD) flow/eco.tcl)
 
+# SECOND, LOCAL ECO ROUND
+# Repairs what the first round left, and routes again only the nets of the
+# changed cells and their neighbours (see flow/eco_local.tcl).
+eco-local: $(BUILD)/10_eco_local.odb
+$(BUILD)/10_eco_local.hash: $(BUILD)/10_eco.odb FORCE
+	@$(call digest,$< $(COMMON) flow/extract.tcl flow/eco_nets.tcl flow/eco_local.tcl $(SDC_FUNC),$(THREADS) $(ECO_REPAIR),openroad -version)
+$(BUILD)/10_eco_local.odb: $(BUILD)/10_eco_local.hash
+	@$(call run,10_extract_eco,env EXTRACT_DB=10_eco.odb EXTRACT_SPEF=10_eco.spef $(OPENROAD) flow/extract.tcl)
+	@$(call run,10_eco_local,$(OPENROAD) flow/eco_local.tcl)
+
 # EXTRACTION, NETLIST AND DEF
 final: $(BUILD)/final.odb
-$(BUILD)/final.hash: $(BUILD)/10_eco.odb FORCE
+$(BUILD)/final.hash: $(BUILD)/10_eco_local.odb FORCE
 	@$(call digest,$< $(COMMON) flow/extract.tcl flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl $(SDC_FUNC),,openroad -version)
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	@$(call run,11_final,$(OPENROAD) flow/final.tcl)

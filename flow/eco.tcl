@@ -27,47 +27,128 @@ proc record {title} {
 file delete $reports/10_eco.txt
 record "ROUTED"
 
+# CLOCK LEAVES
+# A leaf buffer that the legalizer put far from its registers drives a long
+# wire: one frame-control leaf sat 45 um from its 17 registers, which lie in
+# the channel between two SRAMs, and their clock pins reached 86.7 ps at TT
+# against the 60 ps limit. Such a buffer is moved to the centre of its sinks
+# and legalized there. Only leaves count: nets whose every sink is a
+# register or clock-gate clock pin. Trunk, delay and port buffers, and the
+# buffers beside the SRAM clock pins, stay where the tree stage put them.
+proc far_clock_leaves {limit} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver ""
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set sink_master [[$iterm getInst] getMaster]
+      if {[$sink_master isBlock] || [[$iterm getMTerm] getName] ne "CLK" ||
+          [regexp {^(BUF|INV|CKINV|HB)} [$sink_master getName]]} {
+        set sinks -1
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      incr sinks
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {$driver eq "" || $sinks <= 0} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set centre_x [expr {$sum_x / $sinks}]
+    set centre_y [expr {$sum_y / $sinks}]
+    lassign [$driver getAvgXY] ok x y
+    set distance [to_um [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+    if {$distance > $limit} {
+      lappend found [list $inst $net $sinks $centre_x $centre_y $distance]
+    }
+  }
+  return $found
+}
+
+# The signal nets of an instance, supplies left out.
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Instances within a margin of a box, found by row.
+proc index_rows {} {
+  global rows row_height
+  set rows [dict create]
+  set pitch [to_dbu $row_height]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set box [$inst getBBox]
+    for {set row [expr {[$box yMin] / $pitch}]} {$row * $pitch < [$box yMax]} {incr row} {
+      dict lappend rows $row $inst
+    }
+  }
+}
+proc neighbours {inst margin} {
+  global rows row_height
+  set pitch [to_dbu $row_height]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set found {}
+  for {set row [expr {$y0 / $pitch}]} {$row * $pitch < $y1} {incr row} {
+    if {![dict exists $rows $row]} continue
+    foreach other [dict get $rows $row] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1} {
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
+
 # REPAIR
-# Only the cells that repair adds or resizes move. The others are locked
-# around legalization, and the nets whose pins moved lose their wires.
-# Setup is repaired with a 3 ps margin, since sign-off's extraction read up
-# to 2 ps worse than this one.
+# Only the cells that repair adds, resizes or moves change place. The others
+# are locked around legalization. Setup is repaired with a 5 ps margin and
+# hold with 10 ps: the moved clock leaves and the changed nets are routed
+# again, and the hold misses that a full route again left were on the
+# registers of a moved leaf, 12 ps from the estimate.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
+set far_leaves [far_clock_leaves 15]
 set handle [open $reports/10_eco.txt a]
-puts $handle "slew violations: $slews, capacitance violations: $capacitances"
+puts $handle "slew violations: $slews, capacitance violations: $capacitances, clock leaves over 15 um from their sinks: [llength $far_leaves]"
 close $handle
-# ECO_REPAIR=0 keeps the routed database as it is. On the chroma-stage
-# layout every ECO route stopped with DRT-1231 on a scan enable pin that the
-# slew repair had rebuffered, also after pin_access, and one that went on
-# ended with 1,245 violations. Flavor swaps alone, without a route, left 9
-# nets open at sign-off.
 set repair [expr {$::env(ECO_REPAIR) != 0}]
-if {$repair && ($setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0)} {
+if {$repair && ($setup < 5 || $hold < 0 || $slews > 0 || $capacitances > 0 || [llength $far_leaves])} {
   remove_fillers
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  global_route -start_incremental
-  if {$slews > 0 || $capacitances > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
-  }
-  if {$setup < 3} {
-    repair_timing -setup -setup_margin 3 -repair_tns 100
-  }
-  repair_timing -hold -hold_margin 2
-
-  # Cells whose master has not changed are locked, so that only new and
-  # resized cells move.
+  # Cells whose master and place have not changed are locked, so that only
+  # new, resized and moved cells are legalized.
   proc legalize {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
       set name [$inst getName]
       if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-          [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+          [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -77,6 +158,34 @@ if {$repair && ($setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0)} {
       $inst setPlacementStatus PLACED
     }
   }
+  global_route -start_incremental
+
+  set handle [open $reports/10_eco.txt a]
+  foreach leaf $far_leaves {
+    lassign $leaf inst net sinks centre_x centre_y distance
+    set master [$inst getMaster]
+    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+    puts $handle [format "clock leaf %s (%s, %d sinks) was %.1f um from their centre, moved there" \
+      [$inst getName] [$net getName] $sinks $distance]
+  }
+  close $handle
+  if {[llength $far_leaves]} {
+    legalize $before
+    set handle [open $reports/10_eco.txt a]
+    foreach leaf [far_clock_leaves 15] {
+      lassign $leaf inst net sinks centre_x centre_y distance
+      puts $handle [format "clock leaf %s still %.1f um from its sinks after legalization" [$inst getName] $distance]
+    }
+    close $handle
+  }
+
+  if {$slews > 0 || $capacitances > 0} {
+    repair_design -slew_margin 15 -cap_margin 15
+  }
+  if {[sta::worst_slack -max] < 5} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+  }
+  repair_timing -hold -hold_margin 10
   legalize $before
 
   # Hold repair can stop short of a few endpoints (RSZ-0064). Each of those
@@ -101,23 +210,51 @@ if {$repair && ($setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0)} {
   puts $handle "hold buffers added by pin: $added"
   close $handle
   legalize $before
+  record "REPAIRED, BEFORE ROUTING"
 
-  set changed 0
+  # NETS ROUTED AGAIN
+  # The nets of every new, resized or moved cell, and those of every cell
+  # within 1 um of it, lose their wires; all other wires stay, most of the
+  # clock tree's among them. Earlier ECOs removed only the changed nets' wires and
+  # stopped with DRT-1231 on pins beside the changed cells. One that routed
+  # every wire again moved setup and hold by up to 12 ps from the repair's
+  # estimate and left both missed (runs/closure_eco.rst).
+  index_rows
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [list $master {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  # A neighbour's clock net keeps its wires, so that the skew that hold was
+  # repaired against stays.
+  set nets [dict create]
+  foreach inst $changed {
+    foreach net [signal_nets $inst] {
+      dict set nets [$net getName] $net
+    }
+    foreach near [neighbours $inst [to_dbu 1.0]] {
+      foreach net [signal_nets $near] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+          dict set nets [$net getName] $net
         }
       }
     }
   }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  set handle [open $reports/10_eco.txt a]
+  puts $handle "cells added, resized or moved: [llength $changed]; nets whose wires were removed: $destroyed"
+  close $handle
   global_route -end_incremental
   set fill_all {}
   foreach flavor {L SL R} {
@@ -128,19 +265,16 @@ if {$repair && ($setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0)} {
   filler_placement $fill_all
   check_placement -verbose
 
-  # The access points of every pin are computed again first, since the
-  # router's own pass in an ECO left pins of rebuffered scan nets without one
-  # (DRT-1231). A pin left without an access point all the same stops the
-  # router. Its net loses its wires and the route runs again, for at most
-  # three rounds.
-  pin_access
+  # A pin left without an access point stops the router. The nets of its
+  # cell and of the cells within 1 um lose their wires, and the route runs
+  # again, for at most four rounds.
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$round == 3 || ![llength $pins]} {
+    if {$round == 4 || ![llength $pins]} {
       error $message
     }
     foreach {line pin} $pins {
@@ -149,28 +283,38 @@ if {$repair && ($setup < 3 || $hold < 0 || $slews > 0 || $capacitances > 0)} {
       if {$inst eq "NULL"} {
         error "DRT-1231 names $pin, which is not in the database"
       }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      set removed 0
+      foreach near [concat [list $inst] [neighbours $inst [to_dbu 1.0]]] {
+        foreach net [signal_nets $near] {
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+          }
+        }
       }
       set handle [open $reports/10_eco.txt a]
-      puts $handle "round $round: DRT-1231 on $pin, wires of [$net getName] removed"
+      puts $handle "round $round: DRT-1231 on $pin, wires of $removed nets around it removed"
       close $handle
     }
   }
-  set handle [open $reports/10_eco.txt a]
-  puts $handle "cells added or changed: $changed"
-  close $handle
-
+  if {![design_is_routed]} {
+    error "nets left unrouted after the ECO route"
+  }
   # The route must end clean. An earlier ECO ran all 64 iterations at 1,245
   # violations and saved the database all the same.
-  set handle [open $reports/10_eco_drc.rpt]
-  set violations [regexp -all {violation type:} [read $handle]]
-  close $handle
+  set violations 0
+  if {[file exists $reports/10_eco_drc.rpt]} {
+    set handle [open $reports/10_eco_drc.rpt]
+    set violations [regexp -all {violation type:} [read $handle]]
+    close $handle
+  }
   if {$violations > 0} {
     error "the ECO route ended with $violations violations ($reports/10_eco_drc.rpt)"
   }
+  set handle [open $reports/10_eco.txt a]
+  puts $handle "routing violations after the ECO route: 0"
+  close $handle
   global_connect
   save_checkpoint 10_eco.odb
 } else {

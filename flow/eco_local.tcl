@@ -1,0 +1,132 @@
+# SECOND ECO ROUND: LOCAL REPAIR ON THE ROUTED DATABASE
+# The first round (flow/eco.tcl) routes about half the nets again, and its
+# slack moves from the repair's estimate. This round repairs what is left
+# with few cells, and routes again only the nets of the changed cells and of
+# their neighbours.
+set ::corners {slow fast}
+source flow/common.tcl
+load_checkpoint 10_eco.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+setup_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
+set block [ord::get_db_block]
+source flow/eco_nets.tcl
+
+# EXTRACTED PARASITICS
+foreach corner $::corners {
+  read_spef -corner $corner $build/10_eco.spef
+}
+
+proc record {title} {
+  set handle [open $::reports/10_eco_local.txt a]
+  puts $handle $title
+  foreach corner $::corners {
+    puts $handle [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  close $handle
+}
+proc note {text} {
+  set handle [open $::reports/10_eco_local.txt a]
+  puts $handle $text
+  close $handle
+}
+file delete $reports/10_eco_local.txt
+record "ROUTED, FIRST ECO ROUND"
+
+# Repair stops with RSZ-0074 where the global route that the incremental
+# router builds from a routed net's wires misses some of its pins (seen on
+# net9896, 1 of 5 pins). The router builds a fresh route for a net without
+# wires, so the nets on the paths to repair lose their wires before the
+# incremental router starts. A net that fails all the same loses its wires,
+# the incremental router starts again, and the repair runs again, for at
+# most 10 nets.
+proc path_nets {side slack_max} {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_max] {
+    # The pins run from the endpoint back to the clock source. The data part
+    # ends at the launching register's clock pin.
+    foreach pin [[$path path] pins] {
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}}} continue
+      if {[[$iterm getMTerm] getName] in {CLK clk}} break
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+proc repair {args} {
+  for {set round 0} {$round < 10} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} return
+    if {![regexp {RSZ-0074\].*net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "RSZ-0074 on $name, which is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    global_route -start_incremental
+    note "RSZ-0074 on $name: its wires removed, incremental routing started again, repair run again"
+  }
+  error "RSZ-0074 on 10 nets"
+}
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+note "slew violations: $slews, capacitance violations: $capacitances"
+set repair [expr {$::env(ECO_REPAIR) != 0}]
+if {$repair && ($setup < 3 || $hold < 2 || $slews > 0 || $capacitances > 0)} {
+  remove_fillers
+  set before [placement_state]
+  set bare 0
+  foreach name [lsort -unique [concat [path_nets max 8] [path_nets min 6]]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      odb::dbWire_destroy [$net getWire]
+      incr bare
+    }
+  }
+  note "nets on the paths to repair whose wires were removed first: $bare"
+  global_route -start_incremental
+  if {$slews > 0 || $capacitances > 0} {
+    repair repair_design -slew_margin 10 -cap_margin 10
+  }
+  # Setup with an 8 ps margin and hold with 6 ps: the wires that this round
+  # routes again are short, and sign-off's extraction read up to 4 ps
+  # worse than the flow's.
+  if {[sta::worst_slack -max] < 8} {
+    repair repair_timing -setup -setup_margin 8 -repair_tns 100
+  }
+  if {[sta::worst_slack -min] < 6} {
+    repair repair_timing -hold -hold_margin 6
+  }
+  legalize $before
+  record "REPAIRED, BEFORE ROUTING"
+
+  set counts [remove_changed_wires $before 1.0]
+  note "cells added, resized or moved: [lindex $counts 0]; nets whose wires were removed: [lindex $counts 1]"
+  global_route -end_incremental
+  place_fill
+  route_with_retries $reports/10_eco_local_drc.rpt $reports/10_eco_local.txt
+  note "routing violations after the local ECO route: 0"
+  global_connect
+  save_checkpoint 10_eco_local.odb
+} else {
+  note [expr {$repair ? "nothing to repair" : "repair off (ECO_REPAIR=0), database kept"}]
+  file copy -force $build/10_eco.odb $build/10_eco_local.odb
+}
