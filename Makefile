@@ -115,11 +115,11 @@ $(BUILD)/10_drt.odb: $(BUILD)/10_drt.hash
 	@$(call run,10_drt,$(OPENROAD) flow/drt.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Repairs what extraction shows, moving only new and resized cells, and
-# routes the touched nets again. With nothing to repair it saves the database
-# as it is. ECO_REPAIR=0, the default, keeps the routed database without
-# repair, since the ECO route fails on the current layout (see
-# flow/eco.tcl).
+# Moves clock leaves beside their registers and repairs what extraction
+# shows, moving only new, resized and moved cells, and routes again the nets
+# of those cells and of their neighbours (see flow/eco.tcl). With nothing to
+# repair it saves the database as it is. ECO_REPAIR=1 is the default;
+# ECO_REPAIR=0 keeps the routed database without repair in both rounds.
 ECO_REPAIR ?= 1
 export ECO_REPAIR
 eco: $(BUILD)/10_eco.odb

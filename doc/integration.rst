@@ -10,11 +10,13 @@ bound of two lines and 36 cycles. The settings are written over an AHB-Lite
 slave on ``hclk`` (400 MHz). What the ports do is specified in
 ``doc/interface.rst``, and the design in ``doc/plan.rst``.
 
-The figures below come from the sign-off run of the 4157067 layout (flow
-d7d932f), recorded in ``runs/closure_first.rst``, from the flow reports of
-that build and from its views. The views of the earlier 2039ba2 layout were
-read back in ``runs/views_readback.rst``, and the figures taken from that
-read-back say so.
+The figures below come from the release run: ``make signoff`` from a clean
+clone of 708f83e, on the layout of the RTL at 4157067 with the routed ECO of
+flow ce7a4e1 (``runs/release_1_0.rst``), and from the flow reports of that
+build. Where a figure comes from an earlier layout, the text names it. The
+views of the earlier 2039ba2 layout were read back in
+``runs/views_readback.rst``, and the figures taken from that read-back say
+so.
 
 Views
 -----
@@ -100,22 +102,24 @@ clock pin, without the port driver.
 =========== ====== ========================= ====================================
 clock       corner insertion delay, Liberty    mean arrival at registers, sign-off
 =========== ====== ========================= ====================================
-``pix_clk`` SS     266 to 364 ps             336 ps
-``pix_clk`` TT     no view                   255 ps
-``pix_clk`` FF     168 to 235 ps             209 ps
-``hclk``    SS     212 to 258 ps             257 ps
+``pix_clk`` SS     266 to 364 ps             338 ps
+``pix_clk`` TT     no view                   256 ps
+``pix_clk`` FF     168 to 235 ps             211 ps
+``hclk``    SS     212 to 258 ps             258 ps
 ``hclk``    TT     no view                   195 ps
-``hclk``    FF     137 to 165 ps             160 ps
+``hclk``    FF     137 to 165 ps             161 ps
 =========== ====== ========================= ====================================
 
-The insertion delays are those of the Liberty views of the 4157067 layout.
-The mean arrivals come from the sign-off run of the 4157067 layout (flow
-d7d932f), with the ``BUFx2_ASAP7_75t_R`` port driver and the 5% derates. In
-that run the registers at the ports sit within 23 ps of the mean for both
-clocks at SS, against limits of 44.45 ps for ``pix_clk`` and 125 ps for
+The insertion delays are those of the Liberty views of the 4157067 layout
+before the routed ECO (flow d7d932f); the views of the release layout were
+built and read back by ``make views-check`` in the release run, but these
+figures were not read from them again. The mean arrivals come from the
+release run, with the ``BUFx2_ASAP7_75t_R`` port driver and the 5% derates.
+In that run the registers at the ports sit within 23.5 ps of the mean for
+both clocks at SS, against limits of 44.45 ps for ``pix_clk`` and 125 ps for
 ``hclk``. The flow's latency report of the same build, which reads every
-clock pin with the clock gates and their subtrees, gives 267 to 401 ps for
-``pix_clk`` and 216 to 291 ps for ``hclk`` at SS.
+clock pin with the clock gates and their subtrees, gives 269 to 400 ps for
+``pix_clk`` and 217 to 292 ps for ``hclk`` at SS.
 
 Port budgets
 ------------
@@ -201,15 +205,16 @@ holds in every workload. Since the drops of the two levels add, the 3% is
 shared between the block and the top.
 
 ==== ========================= =============================
-rail block's drop (4157067)    left for the top of the 3%
+rail block's drop (release)    left for the top of the 3%
 ==== ========================= =============================
-VDD  2.86% (20.0 mV)           0.14%
+VDD  1.98% (13.9 mV)           1.02%
 VSS  0.94% (6.61 mV)           2.06%
 ==== ========================= =============================
 
-The drops come from the sign-off run of the 4157067 layout (flow d7d932f).
-The worst VDD drop is at a cell just north of the SRAM row (x 58.2 um,
-y 87.2 um), and it leaves the top almost none of the VDD budget. The block's
+The drops come from the release run. The worst VDD drop is at
+``u_frame.toggle_q``, just north of the SRAM row (x 52.9 um, y 87.2 um); on
+the layout before the routed ECO it was 2.86% (20.0 mV) near the same place.
+The block's
 figures take every M9 strap as an ideal supply along its whole length, so a
 top that feeds the straps at a few points adds more drop on M9 itself.
 
@@ -217,8 +222,8 @@ Power
 -----
 
 In the testbench's sustained workload (one pixel per cycle for 24.3 us),
-the sign-off run of the 4157067 layout (flow d7d932f) gives 60.3 mW at TT
-for one instance, so about 121 mW for the two. Activity comes from a
+the release run gives 60.6 mW at TT for one instance, so about 121 mW for
+the two. Activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 ===================== ==========
@@ -227,8 +232,8 @@ part                  power (mW)
 SRAMs (six)           19.1
 clock tree            7.6
 registers             17.0
-other logic           16.6
-total                 60.3
+other logic           16.9
+total                 60.6
 ===================== ==========
 
 Leakage is 0.9 mW of the total at TT.
@@ -297,27 +302,15 @@ floorplanned or placed database and call the procedures above before a
 global placement with ``-skip_initial_place``. The floorplan check in
 ``make signoff`` runs ``slices::check`` on the final database.
 
-Not signed off, and estimates
------------------------------
+Sign-off, and estimates
+-----------------------
 
-The design is not signed off. The sign-off run of the 4157067 layout (flow
-d7d932f, no repair after detailed routing) ended SIGNOFF OPEN. The removal
-checks of the pixel reset synchronizer in shift mode pass. The misses that
-``signoff/pending`` lists are:
-
-- setup at SS, -2.9 ps on three ``u_confidence`` curve endpoints,
-- hold in both modes, -7.4 ps at SS and -4.3 ps at TT on the path from
-  ``scan_in[12]`` to its first flop, and -7.4 ps at FF on 5 endpoints. Four
-  of these are scan paths, the worst from ``QN`` to ``SI`` of a neighbouring
-  flop, and the fifth is the chip enable of one SRAM at -0.7 ps, which rests
-  on the typical SRAM view,
-- clock-pin slew at TT, 86.7 ps against 60 ps on 17 of 9,470 clock pins, one
-  leaf of the frame control,
-- pin slew, 55 pins over 320 ps at SS, 28 at TT and 42 at FF, on operand
-  multiplexer inputs (``_91259_/B2`` worst at 369 ps).
-
-The routed ECO would repair these, and four attempts on this layout failed
-(``runs/closure_first.rst``). Our own checks pass on this layout.
+The release run, ``make signoff`` from a clean clone of 708f83e, ended
+SIGNOFF PASS with an empty pending list, and our own checks passed
+(``runs/release_1_0.rst``). Slack there: setup +9.4 ps at SS, +140 ps at TT
+and +196 ps at FF in func mode; hold +12.5 ps at SS, +10.9 ps at TT and
++4.9 ps at FF in both modes. The FF hold figure leaves a top little room
+for clock skew of its own at the block's ports.
 
 Every figure that rests on the SRAM's typical-only Liberty is an estimate:
 

@@ -26,10 +26,18 @@ closure_first     global       -52.6    -697      not       +4.6     0          
 closure_first     routed,      -2.9     -5.8      met       -7.4     0          0     8,789
                   sign-off,
                   4157067
+closure_eco       ECO, every   -5.0     -6.1      not       -4.5     not        not   not
+                  wire         (flow)   (flow)    read      (flow)   read       run   read
+                  routed again
+closure_eco       two-round    +9.4     0         met       +4.9     0          0     8,917
+                  ECO,
+                  sign-off,
+                  ce7a4e1
 ================= ============ ======== ========= ========= ======== ========== ===== ==========
 
-``views_readback.rst`` records the read-back of the hand-off views, and
-``own_checks.rst`` each own check on a bad input.
+``release_1_0.rst`` records the release run. ``views_readback.rst`` records
+the read-back of the hand-off views, and ``own_checks.rst`` each own check
+on a bad input.
 
 ``signoff.csv`` holds the figures of each full sign-off run, written by
 ``signoff run --record``.

@@ -5,17 +5,17 @@ fcs,bench_line_cycles,1024
 fcs,bench_pixels_per_cycle,1
 fcs,bench_workload_end_ns,24208.1
 fcs,bench_workload_start_ns,237.2
-fcs,cell_area_um2,8788.61
+fcs,cell_area_um2,8917.32
 fcs,core_area_um2,24151.5
 fcs,die_area_um2,25593.1
 fcs,excepted_endpoints,2662
 fcs,exceptions,18
-fcs,hold_slack_ns,-0.007444
+fcs,hold_slack_ns,0.004923
 fcs,latency_beyond_two_lines_cycles,21
 fcs,max_delays_ns,10.889
 fcs,period_ns,0.889
-fcs,power_mw,60.2857
-fcs,setup_slack_ns,-0.002916
+fcs,power_mw,60.6309
+fcs,setup_slack_ns,0.009384
 fcs,synth_cells,54790
 fcs,timed_endpoints,39797
-fcs,wire_length_um,333100
+fcs,wire_length_um,336726

@@ -14,32 +14,31 @@ settings are written over AHB-Lite on a 400 MHz fabric clock.
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 behaviour [doc/interface.rst](doc/interface.rst), the notes for chip
 integration [doc/integration.rst](doc/integration.rst), and the reviews of
-the plan [doc/design_review.rst](doc/design_review.rst). The routed layout is
-drawn in `runs/fcs_routed.png`.
+the plan [doc/design_review.rst](doc/design_review.rst). The routed layout of
+release 1.0 is drawn in `runs/fcs_routed.png`.
 
 ## Targets and results
 
-Measured on the routed layout of the RTL at 4157067 with the flow of d7d932f
-(`ECO_REPAIR=0`, no repair after detailed routing), by the full `signoff run`
-recorded in
-`runs/closure_first.rst`. Timing is from sign-off's own extraction, in both
-modes at SS, TT and FF. Figures that rest on the SRAM's typical-only Liberty
-are estimates.
+Measured by the release run: `make signoff` from a clean clone of 708f83e,
+on the layout of the RTL at 4157067 with the two-round routed ECO of flow
+ce7a4e1 (`runs/release_1_0.rst`, `runs/closure_eco.rst`). Timing is from
+sign-off's own extraction, in both modes at SS, TT and FF. Figures that rest
+on the SRAM's typical-only Liberty are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| pixel clock | 889 ps at SS | setup -2.9 ps at SS on 3 endpoints (TNS -5.8 ps, `u_confidence` curve position); +140 ps at TT, +196 ps at FF | open |
-| fabric clock | 2.5 ns at SS | met (the 3 setup misses are on `pix_clk`); `hreadyout` and `hresp` leave registers | met |
-| hold, func | met at every corner | -7.4 ps at SS and FF, -4.3 ps at TT, on 1 to 5 endpoints (`scan_in[12]` and `QN` to `SI` scan paths, and one SRAM chip enable at -0.7 ps at FF) | open |
-| hold, shift | met at every corner | the same scan endpoints; the removal checks of the reset synchronizer pass | open |
-| clock-pin slew | at most 60 ps at TT | 86.7 ps on 17 of 9,470 clock pins, one frame-control leaf | open |
-| port skew | 44.45 ps for `pix_clk` | 23.0 ps at SS | met |
-| slew | Liberty's 320 ps | 55 pins over at SS, worst 369 ps (operand multiplexer inputs) | open |
+| pixel clock | 889 ps at SS | setup +9.4 ps at SS (`u_detector` squares), +140 ps at TT, +196 ps at FF | met |
+| fabric clock | 2.5 ns at SS | met; `hreadyout` and `hresp` leave registers | met |
+| hold, func | met at every corner | +12.5 ps at SS, +10.9 ps at TT, +4.9 ps at FF (`scan_in[7]` to its first flop) | met |
+| hold, shift | met at every corner | the same figures; removal at the reset synchronizer +64.8 ps at FF | met |
+| clock-pin slew | at most 60 ps at TT | 40.7 ps, 0 of 9,470 clock pins over | met |
+| port skew | 44.45 ps for `pix_clk` | 23.5 ps at SS | met |
+| slew | Liberty's 320 ps | 0 pins over; worst 272 ps at SS | met |
 | throughput | 1 pixel per cycle | 1.0 (`FIGURE pixels_per_cycle`) | met |
 | latency | at most 2 lines + 36 cycles | 2 lines + 21 cycles (2,069 at 1,024 pixels a line) | met |
-| static IR drop | at most 3% per rail | VDD 2.86% (20.0 mV), VSS 0.94% (6.61 mV), fed over the M9 pins | met |
-| power | estimate | 60.3 mW in the workload at TT (SRAMs 19.1, clock tree 7.6, leakage 0.9) | |
-| outline | die at most 25,643 um2 | die 223.560 x 114.480 um (25,593 um2), core 219.24 x 110.16 um at 55.9% starting utilization; the core follows the synthesized area by the 56% rule, which fell with the select and reset changes | met |
+| static IR drop | at most 3% per rail | VDD 1.98% (13.9 mV), VSS 0.94% (6.61 mV), fed over the M9 pins | met |
+| power | estimate | 60.6 mW in the workload at TT (SRAMs 19.1, clock tree 7.6, leakage 0.9) | |
+| outline | die at most 25,643 um2 | die 223.560 x 114.480 um (25,593 um2), core 219.24 x 110.16 um at 55.9% starting utilization | met |
 | size | about 50,000 cells | 54,790 synthesized cells at NUM_DIRECTIONS 2 | met |
 | routing | no violation | 0 router violations, 0 DRC markers beyond the stock classes, LVS clean | met |
 | scan | 16 chains, 14 on pix_clk, 2 on hclk | 14 x 635 or 636 and 2 x 286 flops; the shift simulation of the final netlist passes on all 16 | met |
@@ -48,33 +47,26 @@ are estimates.
 
 ## Status
 
-The design is **not signed off**. The full `signoff run` of the routed
-layout ends SIGNOFF OPEN (25 passed; open: slack, clocks, electrical), with
-the misses listed in `signoff/pending`: hold
-on a few scan paths by up to 7.4 ps, the clock-pin slew of one frame-control
-leaf, pin slew on 55 operand multiplexer inputs, and setup at SS by 2.9 ps.
-The routed ECO repairs such misses, and on this layout four ECO attempts
-failed (`runs/closure_first.rst`), so the layout carries no repair after
-detailed routing. Every other check passes, among them
-gatesim, equiv, rtl, crossings, drc, lvs, routing, power and ir. Our own
-checks pass: the four-state reset check on the RTL and on the final netlist,
-the scan shift, the floorplan check with every slice register in its region,
-and the read-back of the views.
+The design is **signed off**: the release run ended SIGNOFF PASS with an
+empty pending list, and every own check passed. The routed ECO that closed
+it runs in two rounds (`flow/eco.tcl`, `flow/eco_local.tcl`): the first
+moves clock leaves beside their registers and repairs slew, setup and hold,
+the second repairs what the first round's route left; each routes again
+only the nets of the changed cells and of their neighbours.
 
 Known weaknesses:
-- The routed ECO stops with DRT-1231 on scan pins that its repair touched,
-  also after `pin_access`, and flavor swaps without a route left 9 nets
-  open. The ECO defaults to no repair (`ECO_REPAIR=0`); `ECO_REPAIR=1` runs
-  the full repair.
-- The clock-pin slew of one leaf in the frame control is over the limit, and
-  its cause was not found.
+- Hold at FF has 4.9 ps, on a path from a scan input port, so a top that
+  adds clock skew at the ports eats into it.
+- The tree stage leaves some clock leaves far from their registers, and the
+  ECO moves them after detailed routing. The first ECO round changes 1,726
+  cells and routes about half the nets again (59 minutes).
+- The flow's content hashes include the build folder's path: a build in
+  another folder reruns every stage.
 - The settings bank's clock gate enable was the worst path at global route
   (-23.4 ps), since the gate's clock comes about 160 ps before the leaves'.
-- IR drop on VDD is 2.86% against the 3% budget, at a cell just north of the
-  macro row, and leaves the top little of the budget.
-- On the 2039ba2 layout the routed wire density peaked over the operand and
-  detector fences; `runs/fcs_density.png` is redrawn from this layout and was
-  not read again.
+- The Liberty views read 10 to 60 ps more port slack than the block itself
+  (no derate in the model), and their insertion delays in
+  doc/integration.rst were read on the layout before the ECO.
 - `rtl` rests on random runs for 280 of 29,543 compare points (detector
   squares), not on proof.
 - Two control mutants survive (103, 108); doc/interface.rst gives why no
@@ -82,6 +74,16 @@ Known weaknesses:
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
+
+## Release 1.0
+
+Release 1.0 is commit 708f83e (`runs/release_1_0.rst`). `make signoff`
+from a clean clone of it ended `SIGNOFF PASS fcs: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with the own
+checks at 9 passed, 0 failed; its figures are those of the table above.
+`signoff run signoff/fcs.toml --release` on the same build ended
+`SIGNOFF PASS fcs: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`.
 
 ## Own checks
 
@@ -115,7 +117,7 @@ overrides. The ASAP7 platform is read from
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-directions` | the same bench at NUM_DIRECTIONS 2 to 8 |
 | `make report` | synthesis, floorplan, power grid, scan flops, placement with bit-slice fences, chain stitching, placed timing and picture |
-| `make gds` | clock tree, global and detailed routing, the routed ECO (`ECO_REPAIR=0`, the default: none; `1`: the full repair), extraction, netlist, DEF and GDS |
+| `make gds` | clock tree, global and detailed routing, the two rounds of the routed ECO (`ECO_REPAIR=1`, the default; `0` keeps the routed database), extraction, netlist, DEF and GDS |
 | `make views` | the hand-off views under `build/fcs/views/`: GDS, LEF, a Liberty view per corner, netlist, SPEF and the SDC of both modes |
 | `make signoff` | everything above, then `signoff run` in both modes and the own checks, the views read-back among them |
 | `make views-check` | the read-back of the hand-off views |
