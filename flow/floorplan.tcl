@@ -32,8 +32,13 @@ set row_width [expr {$input_strip + 2 * $columns * $macro_width + $columns * $ch
 set blocked [expr {2 * $columns * ($macro_width + 2 * $halo) * ($macro_height + $halo)}]
 
 # CORE SIZE
-# The core is sized for the starting utilization of the area that macros and
-# halos leave free, counting every flop at the area of its scan twin.
+# The outline is fixed at the RTL freeze (doc/plan.rst, RTL freeze): a core of
+# 219.672 x 110.160 um inside a die of 223.992 x 114.480 um. The stage fails
+# when the cells to place, counting every flop at the area of its scan twin,
+# take more than the specification's starting utilization of the area that
+# macros and halos leave free.
+set core_width 219.672
+set core_height 110.160
 set cell_area 0.0
 set flop_count 0
 set scan_growth 0.0
@@ -54,26 +59,18 @@ foreach inst [$block getInsts] {
 }
 set placed_area [expr {$cell_area + $scan_growth}]
 set utilization $::env(UTILIZATION)
-set aspect $::env(ASPECT)
-set core_area [expr {$placed_area / $utilization + $blocked}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {ceil($core_height / ($row_height * 2)) * $row_height * 2}]
-set core_width [expr {ceil($core_area / $core_height / ($site_width * 4)) * $site_width * 4}]
-if {$core_height < $macro_height + $halo + 10.0} {
-  error "core height [format %.2f $core_height] um leaves no strip north of the macros"
-}
-if {$core_width < $row_width + 40.0} {
-  error "core width [format %.2f $core_width] um leaves no datapath region east of the macros"
-}
 set free [expr {$core_width * $core_height - $blocked}]
+set starting [expr {$placed_area / $free}]
 note "Standard cells after synthesis: [format %.1f $cell_area] um2"
 note "Scan growth of $flop_count flops to SDFH: [format %.1f $scan_growth] um2"
 note "Cells to place: [format %.1f $placed_area] um2"
 note "Macros with halos: 6 x ([format %.2f $macro_width] + 2 x $halo) x ($macro_height + $halo) = [format %.1f $blocked] um2"
-note "Core for [format %.0f [expr {$utilization * 100}]]% of the free area at $aspect:1: [format %.1f $placed_area] / $utilization + [format %.1f $blocked] = [format %.1f $core_area] um2"
-note "Core, rounded to two rows and four sites: [format %.2f $core_width] x [format %.2f $core_height] um"
-note "Starting utilization of the free area: [format %.1f [expr {100 * $placed_area / $free}]]%"
+note "Core, fixed at the RTL freeze: [format %.3f $core_width] x [format %.3f $core_height] um, [format %.1f $free] um2 free of macros and halos"
+note "Starting utilization of the free area: [format %.1f [expr {100 * $starting}]]%, limit [format %.1f [expr {100 * $utilization}]]%"
 note "Macro row from the west edge: [format %.2f $row_width] um, datapath region [format %.2f [expr {$core_width - $row_width - $halo}]] um wide"
+if {$starting > $utilization} {
+  error "the cells take [format %.1f [expr {100 * $starting}]]% of the free core area, more than the starting utilization of [format %.1f [expr {100 * $utilization}]]%: they no longer fit the frozen outline"
+}
 
 # OUTLINE
 # The core sits 2.16 um inside the die, a multiple of both the row height and
@@ -112,43 +109,78 @@ foreach name $macro_names {
 cut_rows -endcap_master $tap_master -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-# Pixel input west, pixel output east, AHB north above the register block,
-# with the fabric reset, and clocks, the pixel reset and scan south, east of
-# the macros.
+# Every pin has its place in flow/pin_plan.csv, derived in doc/integration.rst
+# (Pin plan): pixel input west at the input stage, pixel output east at the
+# output unit, AHB-Lite north over the register block, and the clocks, the
+# pixel reset and scan south, with each clock's tree rooted at its pin. Each
+# pin is placed on its track and fixed. A port that the plan leaves out, or a
+# plan entry that is no port, stops the flow.
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-proc port_names {patterns} {
+proc expand_order {order} {
   set names {}
-  foreach pattern $patterns {
-    set found [[ord::get_db_block] getBTerms]
-    foreach bterm $found {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
+  foreach item $order {
+    if {[regexp {^([A-Za-z_0-9]+)\[([0-9]+):([0-9]+)\]$} $item found base first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {1} {incr bit $step} {
+        lappend names "${base}\[$bit\]"
+        if {$bit == $last} break
       }
+    } else {
+      lappend names $item
     }
-  }
-  if {![llength $names]} {
-    error "no port matches $patterns"
   }
   return $names
 }
-set west [port_names {in_*}]
-set east [port_names {out_*}]
-set north [port_names {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* irq}]
-set response [port_names {hreadyout hresetn hresp}]
-set south [port_names {pix_clk hclk pix_rst_n scan_en test_mode scan_in* scan_out*}]
-set sides [llength [concat $west $east $north $response $south]]
-if {$sides != [llength [$block getBTerms]]} {
-  error "$sides ports have a side, the block has [llength [$block getBTerms]]"
+set plan [open flow/pin_plan.csv]
+set placed [dict create]
+set groups 0
+while {[gets $plan line] >= 0} {
+  if {[string match #* $line] || [string match group,* $line] || [string trim $line] eq ""} continue
+  set fields [split $line ,]
+  if {[llength $fields] != 6} {
+    error "pin plan line has [llength $fields] fields, not 6: $line"
+  }
+  lassign $fields group edge layer first pitch order
+  set position $first
+  foreach name [expand_order $order] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin plan group '$group' names $name, which is no port"
+    }
+    if {[dict exists $placed $name]} {
+      error "pin plan places $name twice"
+    }
+    switch $edge {
+      west  { set location [list 0.042 $position];                 set size {0.084 0.024} }
+      east  { set location [list [expr {$die_width - 0.042}] $position]; set size {0.084 0.024} }
+      south { set location [list $position 0.042];                 set size {0.024 0.084} }
+      north { set location [list $position [expr {$die_height - 0.042}]]; set size {0.024 0.084} }
+      default { error "pin plan group '$group' has edge $edge" }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    dict set placed $name [list $edge $layer {*}$location]
+    set position [expr {$position + $pitch}]
+  }
+  incr groups
 }
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $north -region top:[format %.2f $margin]-[format %.2f [expr {$core_x + $row_width}]]
-# hreadyout, hresp and hresetn stand side by side, next to the bus pins.
-set_io_pin_constraint -pin_names $response -region top:[format %.2f $margin]-[format %.2f [expr {$core_x + $row_width}]] \
-  -group -order
-set_io_pin_constraint -pin_names $south -region bottom:[format %.2f [expr {$macro_east + $halo + 4}]]-[format %.2f [expr {$die_width - 4}]]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+close $plan
+foreach bterm [$block getBTerms] {
+  if {![dict exists $placed [$bterm getName]]} {
+    error "port [$bterm getName] has no place in the pin plan"
+  }
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
+note "Pins placed from the plan: [dict size $placed] in $groups groups, fixed"
+foreach name [dict keys $placed] {
+  set box [[$block findBTerm $name] getBBox]
+  lassign [dict get $placed $name] edge layer x y
+  if {abs([to_um [expr {([$box xMin] + [$box xMax]) / 2}]] - $x) > 0.001 || abs([to_um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y) > 0.001} {
+    error "pin $name landed at ([to_um [$box xMin]], [to_um [$box yMin]]), off its planned place ($x, $y)"
+  }
+}
 
 # TAPS
 # The tap tool serves the long rows. Rows in the channels and the input strip
