@@ -25,7 +25,10 @@ export TMPDIR := /tmp
 # Each stage reruns only when the content of its inputs changes. A stage's
 # .hash file is rewritten only when the digest of its inputs differs, and the
 # checkpoint depends on it, so a fresh checkout with new dates rebuilds nothing.
-digest = { sha256sum $(1); printf '%s\n' $(2); $(3); } | sha256sum | cut -d' ' -f1 > $@.new; \
+# The digest holds each input's content and its name inside the build folder,
+# not the folder's path, so a build in another folder with the same content
+# reruns nothing.
+digest = { sha256sum $(1) | sed 's|  $(BUILD)/|  BUILD/|'; printf '%s\n' $(2); $(3); } | sha256sum | cut -d' ' -f1 > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Run time and peak memory of each stage go into its log.
@@ -50,11 +53,10 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
 
 # FLOORPLAN
 UTILIZATION ?= 0.56
-ASPECT ?= 2.0
-export UTILIZATION ASPECT
+export UTILIZATION
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v FORCE
-	@$(call digest,$< $(COMMON) flow/floorplan.tcl $(SDC_FUNC),$(UTILIZATION) $(ASPECT),openroad -version)
+	@$(call digest,$< $(COMMON) flow/floorplan.tcl flow/pin_plan.csv $(SDC_FUNC),$(UTILIZATION),openroad -version)
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
 	@$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
@@ -96,7 +98,7 @@ $(BUILD)/7_dpl.odb: $(BUILD)/7_dpl.hash
 # CLOCK TREE AND TIMING REPAIR
 cts: $(BUILD)/8_cts.odb
 $(BUILD)/8_cts.hash: $(BUILD)/7_dpl.odb FORCE
-	@$(call digest,$< $(COMMON) flow/cts.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+	@$(call digest,$< $(COMMON) flow/cts.tcl flow/clock_leaves.tcl $(SDC_FUNC),$(THREADS),openroad -version)
 $(BUILD)/8_cts.odb: $(BUILD)/8_cts.hash
 	@$(call run,8_cts,$(OPENROAD) flow/cts.tcl)
 
@@ -124,7 +126,7 @@ ECO_REPAIR ?= 1
 export ECO_REPAIR
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.hash: $(BUILD)/10_drt.odb FORCE
-	@$(call digest,$< $(COMMON) flow/extract.tcl flow/eco.tcl $(SDC_FUNC),$(THREADS) $(ECO_REPAIR),openroad -version)
+	@$(call digest,$< $(COMMON) flow/extract.tcl flow/eco.tcl flow/eco_nets.tcl flow/clock_leaves.tcl $(SDC_FUNC),$(THREADS) $(ECO_REPAIR),openroad -version)
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
 	@$(call run,10_extract,env EXTRACT_DB=10_drt.odb EXTRACT_SPEF=10_drt.spef $(OPENROAD) flow/extract.tcl)
 	@$(call run,10_eco,$(OPENROAD) flow/eco.tcl)

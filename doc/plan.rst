@@ -539,7 +539,9 @@ synchronizer and the SRAMs are off the chains. ``scan_out`` is forced low while
 
 ``fcs_clock_gate`` wraps the ASAP7 ICG cell. There is one per stage group, with
 the stage's advance as enable and ``scan_en`` as test enable. The SRAM clock
-pins hang on the register tree, behind no gate.
+pins hang on the register tree, behind no gate. The layout copies each gate
+once per cluster of its registers (see Clock trees below), so a gate of the
+RTL stands for many cells of the netlist, all with its enable and test enable.
 
 Floorplan and power grid
 ------------------------
@@ -571,10 +573,13 @@ be placed. The six macros with 1 um halos take 6 x 18.72 x 85 = 9,547 um2. At
   all of their 1,425 nets crossed the fence's east edge and overflowed the
   horizontal layers there at global routing.
 - Signals use M1 to M7, with pins on M4 at the west and east edges and on M5 at
-  the north and south edges. ``hresetn`` stands with the AHB pins on the north
-  edge, next to ``hreadyout`` and ``hresp``; the clocks,
-  ``pix_rst_n``, ``scan_en``, ``test_mode`` and the scan ports are on the south
-  edge, east of the macros. Power uses M1 and M2 rails, vertical M5 straps
+  the north and south edges. Every pin has a fixed place from the pin plan
+  (fcs integration notes, Pin plan). The pixel input is on the west edge at
+  the input strip, the pixel output on the east edge at the output unit, and
+  the AHB-Lite pins with ``hresetn`` and ``irq`` on the north edge over the
+  register block. The clocks, ``pix_rst_n``, ``scan_en``, ``test_mode`` and
+  the scan ports are on the south edge, east of the macros, where the clock
+  trees start. Power uses M1 and M2 rails, vertical M5 straps
   (also over each macro to its M4 supply pins), horizontal M6 straps that join
   M5 to M7, vertical M7 straps, and an M8 and M9 mesh with the supply pins on M9.
 - Static IR drop is at most 3% per rail. Each SRAM counts at 3 mW, which is what
@@ -598,3 +603,43 @@ The starting utilization, measured by the floorplan check on the scan netlist
 before placement, is 55.9% of the core area that macros and halos leave free.
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, given in its commit.
+
+Clock trees
+-----------
+
+Each clock is one tree from its pin. Every register sits one cell below a leaf
+of the tree, behind a clock gate copy or a balance buffer, and each SRAM clock
+pin behind a buffer of its own at the same depth.
+
+- The root buffer (``BUFx16f``) stands at the clock pin on the south edge. It
+  drives the trunk to the tree's first branch point at the centre of the
+  clock's sinks. For ``pix_clk`` that point lies in the channel of macro
+  column 2, about 40 um west and 56 um north of the pin, where the macro row
+  meets the datapath region. For ``hclk`` it lies in the register block, and a
+  repeater halves the trunk.
+- Below the branch point the tree builder lays an H-tree of ``BUFx12f`` and
+  ``BUFx16f`` over the macro row and the datapath region, three levels for
+  ``pix_clk`` and one for ``hclk``, with no buffer over a macro.
+- The leaves are ``BUFx12f``, one for each cluster of up to 16 gate copies
+  within 20 um.
+- Each clock gate of the RTL is copied once for every cluster of up to 20 of
+  its registers within a 12 um box, and each copy (``ICGx5``) stands at its
+  cluster's centre. The 56 gates of the RTL become 834 cells. A gate's clock
+  then arrives one cell ahead of its registers, so the enable keeps nearly the
+  whole period. With one gate for each group, as in release 1.0, a gate's
+  clock arrived about 160 ps ahead of its registers, and the settings bank's
+  enable was the worst path at global routing.
+- The ungated registers (300 on ``pix_clk``, 63 on ``hclk``) are clustered in
+  the same way. Each cluster gets a ``BUFx4f`` at its centre, driven from the
+  input net of the nearest gate copy, so it is clocked at the gates' depth.
+- Each SRAM gets a ``BUFx4f`` beside its clock pin, driven from the input net
+  of the nearest gate copy or balance buffer.
+- A leaf that legalization moves more than 15 um from its sinks goes back to
+  their centre in the tree stage.
+
+At the slow corner the stages of a ``pix_clk`` path take about 8 ps at the
+pin, 25 ps in the root buffer, 45 to 50 ps over the trunk, 26 to 43 ps for
+each H-tree level, 38 to 46 ps in the leaf and 39 to 46 ps in the gate copy,
+so the latency is 240 to 310 ps. The trunk and the leaf and gate stages are
+the largest parts. The figures that the final layout gives are in the
+release record.

@@ -27,98 +27,9 @@ proc record {title} {
 file delete $reports/10_eco.txt
 record "ROUTED"
 
-# CLOCK LEAVES
-# A leaf buffer that the legalizer put far from its registers drives a long
-# wire: one frame-control leaf sat 45 um from its 17 registers, which lie in
-# the channel between two SRAMs, and their clock pins reached 86.7 ps at TT
-# against the 60 ps limit. Such a buffer is moved to the centre of its sinks
-# and legalized there. Only leaves count: nets whose every sink is a
-# register or clock-gate clock pin. Trunk, delay and port buffers, and the
-# buffers beside the SRAM clock pins, stay where the tree stage put them.
-proc far_clock_leaves {limit} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-    set driver ""
-    set sinks 0
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        continue
-      }
-      set sink_master [[$iterm getInst] getMaster]
-      if {[$sink_master isBlock] || [[$iterm getMTerm] getName] ne "CLK" ||
-          [regexp {^(BUF|INV|CKINV|HB)} [$sink_master getName]]} {
-        set sinks -1
-        break
-      }
-      lassign [$iterm getAvgXY] ok x y
-      incr sinks
-      incr sum_x $x
-      incr sum_y $y
-    }
-    if {$driver eq "" || $sinks <= 0} continue
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set centre_x [expr {$sum_x / $sinks}]
-    set centre_y [expr {$sum_y / $sinks}]
-    lassign [$driver getAvgXY] ok x y
-    set distance [to_um [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
-    if {$distance > $limit} {
-      lappend found [list $inst $net $sinks $centre_x $centre_y $distance]
-    }
-  }
-  return $found
-}
-
-# The signal nets of an instance, supplies left out.
-proc signal_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# Instances within a margin of a box, found by row.
-proc index_rows {} {
-  global rows row_height
-  set rows [dict create]
-  set pitch [to_dbu $row_height]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
-    set box [$inst getBBox]
-    for {set row [expr {[$box yMin] / $pitch}]} {$row * $pitch < [$box yMax]} {incr row} {
-      dict lappend rows $row $inst
-    }
-  }
-}
-proc neighbours {inst margin} {
-  global rows row_height
-  set pitch [to_dbu $row_height]
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  set found {}
-  for {set row [expr {$y0 / $pitch}]} {$row * $pitch < $y1} {incr row} {
-    if {![dict exists $rows $row]} continue
-    foreach other [dict get $rows $row] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1} {
-        lappend found $other
-      }
-    }
-  }
-  return $found
-}
+# CLOCK LEAVES AND ECO PROCEDURES
+source flow/clock_leaves.tcl
+source flow/eco_nets.tcl
 
 # REPAIR
 # Only the cells that repair adds, resizes or moves change place. The others
@@ -137,37 +48,11 @@ close $handle
 set repair [expr {$::env(ECO_REPAIR) != 0}]
 if {$repair && ($setup < 5 || $hold < 0 || $slews > 0 || $capacitances > 0 || [llength $far_leaves])} {
   remove_fillers
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  # Cells whose master and place have not changed are locked, so that only
-  # new, resized and moved cells are legalized.
-  proc legalize {before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-          [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  set before [placement_state]
   global_route -start_incremental
 
   set handle [open $reports/10_eco.txt a]
-  foreach leaf $far_leaves {
-    lassign $leaf inst net sinks centre_x centre_y distance
-    set master [$inst getMaster]
-    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
-    puts $handle [format "clock leaf %s (%s, %d sinks) was %.1f um from their centre, moved there" \
-      [$inst getName] [$net getName] $sinks $distance]
-  }
+  move_far_leaves 15 $handle
   close $handle
   if {[llength $far_leaves]} {
     legalize $before
@@ -219,99 +104,16 @@ if {$repair && ($setup < 5 || $hold < 0 || $slews > 0 || $capacitances > 0 || [l
   # stopped with DRT-1231 on pins beside the changed cells. One that routed
   # every wire again moved setup and hold by up to 12 ps from the repair's
   # estimate and left both missed (runs/closure_eco.rst).
-  index_rows
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master] || [string match DECAP* $master]} continue
-    if {![dict exists $before $name] || [dict get $before $name] ne [list $master {*}[$inst getLocation]]} {
-      lappend changed $inst
-    }
-  }
-  # A neighbour's clock net keeps its wires, so that the skew that hold was
-  # repaired against stays.
-  set nets [dict create]
-  foreach inst $changed {
-    foreach net [signal_nets $inst] {
-      dict set nets [$net getName] $net
-    }
-    foreach near [neighbours $inst [to_dbu 1.0]] {
-      foreach net [signal_nets $near] {
-        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  set destroyed 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
+  lassign [remove_changed_wires $before 1.0] changed destroyed
   set handle [open $reports/10_eco.txt a]
-  puts $handle "cells added, resized or moved: [llength $changed]; nets whose wires were removed: $destroyed"
+  puts $handle "cells added, resized or moved: $changed; nets whose wires were removed: $destroyed"
   close $handle
   global_route -end_incremental
-  set fill_all {}
-  foreach flavor {L SL R} {
-    foreach master $fill_masters {
-      lappend fill_all [regsub {_L$} $master _$flavor]
-    }
-  }
-  filler_placement $fill_all
-  check_placement -verbose
+  place_fill
 
-  # A pin left without an access point stops the router. The nets of its
-  # cell and of the cells within 1 um lose their wires, and the route runs
-  # again, for at most four rounds.
-  for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$round == 4 || ![llength $pins]} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, which is not in the database"
-      }
-      set removed 0
-      foreach near [concat [list $inst] [neighbours $inst [to_dbu 1.0]]] {
-        foreach net [signal_nets $near] {
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr removed
-          }
-        }
-      }
-      set handle [open $reports/10_eco.txt a]
-      puts $handle "round $round: DRT-1231 on $pin, wires of $removed nets around it removed"
-      close $handle
-    }
-  }
-  if {![design_is_routed]} {
-    error "nets left unrouted after the ECO route"
-  }
   # The route must end clean. An earlier ECO ran all 64 iterations at 1,245
   # violations and saved the database all the same.
-  set violations 0
-  if {[file exists $reports/10_eco_drc.rpt]} {
-    set handle [open $reports/10_eco_drc.rpt]
-    set violations [regexp -all {violation type:} [read $handle]]
-    close $handle
-  }
-  if {$violations > 0} {
-    error "the ECO route ended with $violations violations ($reports/10_eco_drc.rpt)"
-  }
+  route_with_retries $reports/10_eco_drc.rpt $reports/10_eco.txt
   set handle [open $reports/10_eco.txt a]
   puts $handle "routing violations after the ECO route: 0"
   close $handle

@@ -1,5 +1,4 @@
-# Procedures of the local ECO round (flow/eco_local.tcl). flow/eco.tcl keeps
-# its own copies of the first five, written before this file.
+# ECO PROCEDURES
 
 # Master and place of every instance.
 proc placement_state {} {
