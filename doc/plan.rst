@@ -614,32 +614,42 @@ pin behind a buffer of its own at the same depth.
 - The root buffer (``BUFx16f``) stands at the clock pin on the south edge. It
   drives the trunk to the tree's first branch point at the centre of the
   clock's sinks. For ``pix_clk`` that point lies in the channel of macro
-  column 2, about 40 um west and 56 um north of the pin, where the macro row
-  meets the datapath region. For ``hclk`` it lies in the register block, and a
-  repeater halves the trunk.
+  column 2 (x 112 to 120 um), about 56 um north of the macro row's south edge
+  and 37 um west of the pin, where the macro row meets the datapath region.
+  For ``hclk`` it lies in the register block, and a repeater splits the
+  trunk.
 - Below the branch point the tree builder lays an H-tree of ``BUFx12f`` and
-  ``BUFx16f`` over the macro row and the datapath region, three levels for
-  ``pix_clk`` and one for ``hclk``, with no buffer over a macro.
+  ``BUFx16f`` over the whole core, the north strip included, three levels for
+  ``pix_clk`` and one for ``hclk``. No buffer is placed over a macro.
 - The leaves are ``BUFx12f``, one for each cluster of up to 16 gate copies
-  within 20 um.
+  within 20 um. The tree builder gives a lone gate copy no leaf, so each gate
+  copy on a branch net gets one of its own, and every register of a clock
+  sits at the same depth.
 - Each clock gate of the RTL is copied once for every cluster of up to 20 of
   its registers within a 12 um box, and each copy (``ICGx5``) stands at its
   cluster's centre. The 56 gates of the RTL become 834 cells. A gate's clock
-  then arrives one cell ahead of its registers, so the enable keeps nearly the
-  whole period. With one gate for each group, as in release 1.0, a gate's
-  clock arrived about 160 ps ahead of its registers, and the settings bank's
-  enable was the worst path at global routing.
+  then arrives one cell ahead of its registers, and an enable loses only that
+  cell's delay and the skew between leaves. With one gate for each group, as
+  in release 1.0, a gate's clock arrived about 160 ps ahead of its registers,
+  and the settings bank's enable was the worst path at global routing. The
+  enables reach the copies through the buffer trees that timing repair
+  builds.
 - The ungated registers (300 on ``pix_clk``, 63 on ``hclk``) are clustered in
-  the same way. Each cluster gets a ``BUFx4f`` at its centre, driven from the
-  input net of the nearest gate copy, so it is clocked at the gates' depth.
-- Each SRAM gets a ``BUFx4f`` beside its clock pin, driven from the input net
-  of the nearest gate copy or balance buffer.
+  the same way. Each cluster gets a ``BUFx6f`` at its centre, driven from the
+  input net of the nearest gate copy of the same clock, so it is clocked at
+  the gates' depth. A ``BUFx6f`` into 20 registers has about the delay of an
+  ``ICGx5`` into 20.
+- Each SRAM gets a ``BUFx6f`` beside its clock pin, driven from the input net
+  of the nearest gate copy or balance buffer of ``pix_clk``.
 - A leaf that legalization moves more than 15 um from its sinks goes back to
   their centre in the tree stage.
 
 At the slow corner the stages of a ``pix_clk`` path take about 8 ps at the
 pin, 25 ps in the root buffer, 45 to 50 ps over the trunk, 26 to 43 ps for
-each H-tree level, 38 to 46 ps in the leaf and 39 to 46 ps in the gate copy,
-so the latency is 240 to 310 ps. The trunk and the leaf and gate stages are
-the largest parts. The figures that the final layout gives are in the
-release record.
+each H-tree level, 38 to 46 ps in the leaf and 39 to 46 ps in the gate copy.
+On the placed tree (placement parasitics) that gives 245 to 307 ps at the
+registers, with a mean of 289 ps, and 224 to 243 ps for ``hclk``. The trunk
+and the leaf and gate stages are the largest parts. Port budgets count from
+the mean clock arrival at the block's registers, as the integration notes
+(Clocks) state, so the tree's latency does not come out of them. The figures
+that the final layout gives are in the release record.

@@ -159,6 +159,48 @@ foreach clock {pix_clk hclk} {
 repair_clock_nets
 detailed_placement
 
+# ONE DEPTH FOR EVERY GATE COPY
+# The tree builder gives a cluster of one sink no leaf buffer, so a lone gate
+# copy hangs on a branch net, a level above the others. The gate copies on
+# each such net get a leaf buffer of their own at their centre.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set added_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set gates {}
+  set buffers 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend gates $iterm
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    } elseif {[string match BUF* [$master getName]]} {
+      incr buffers
+    }
+  }
+  if {!$buffers || ![llength $gates]} continue
+  set count [llength $gates]
+  set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$added_leaves]
+  $leaf setLocation [expr {$sum_x / $count - [$leaf_master getWidth] / 2}] [expr {$sum_y / $count - [$leaf_master getHeight] / 2}]
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clock_leaf_net_$added_leaves]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm Y] connect $leaf_net
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr added_leaves
+}
+global_connect
+detailed_placement
+
 # LEAVES BESIDE THEIR SINKS
 # The legalizer can push a leaf buffer out of a crowded channel between two
 # SRAMs, up to 62 um from its sinks. Such a leaf goes back to its sinks'
@@ -212,8 +254,9 @@ foreach inst [$block getInsts] {
 # BALANCE BUFFERS
 # The ungated registers are clustered as the gate copies were, and each
 # cluster gets a buffer at its centre, driven from the input net of the
-# nearest gate copy. Every register is then one cell below a leaf.
-set balance_master BUFx4f_ASAP7_75t_L
+# nearest gate copy. Every register is then one cell below a leaf. BUFx6f
+# matches the gate copies' delay into 20 registers.
+set balance_master BUFx6f_ASAP7_75t_L
 set balance [[ord::get_db] findMaster $balance_master]
 set balanced 0
 dict for {clock sinks} $ungated {
