@@ -6,6 +6,7 @@ PYTHON_EXE ?= python3
 VIEWS ?= $(BUILD)/views
 VIEWS_CHECK ?= $(BUILD)/views_check
 VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+VIEWS_STA := sta -no_init -no_splash -exit -threads 4
 
 # The constant outputs and unread inputs that signoff/fcs.toml allows, and
 # scan_out, which is forced low in func, have no timing arc in the Liberty.
@@ -16,6 +17,11 @@ VIEWS_UNTIMED = $(shell python3 -c 'import tomllib; print(" ".join(name for allo
 views_check_run = mkdir -p $(2); \
   status=0; \
   for corner in slow fast; do \
+    rm -f $(2)/block_$$corner.txt; \
+    env VIEWS=$(1) VIEW_CORNER=$$corner CHECK_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) \
+      $(VIEWS_STA) scripts/views_block.tcl > $(2)/block_$$corner.log 2>&1 || status=1; \
+    grep -v '^Warning' $(2)/block_$$corner.log; \
+    grep -qx "VIEWS BLOCK DONE ($$corner)" $(2)/block_$$corner.log || status=1; \
     env VIEWS=$(1) VIEW_CORNER=$$corner CHECK_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) \
       VIEWS_UNTIMED='$(VIEWS_UNTIMED)' $(VIEWS_OPENROAD) scripts/views_check.tcl > $(2)/timing_$$corner.log 2>&1 \
       || status=1; \
@@ -30,7 +36,10 @@ views_check_run = mkdir -p $(2); \
   echo "views-check on $(1): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
   exit $$status
 
-.PHONY: views-check views-check-broken floorplan-picture
+# Views that a broken copy takes from the real ones as they are.
+VIEWS_COPIED := fcs.gds fcs.v fcs.spef fcs_slow_early.lib fcs_fast_early.lib
+
+.PHONY: views-check views-check-broken views-check-arc-broken floorplan-picture
 
 views-check:
 	@$(call views_check_run,$(VIEWS),$(VIEWS_CHECK))
@@ -41,7 +50,7 @@ views-check-broken:
 	@folder=$(VIEWS_CHECK)/broken; \
 	rm -rf $$folder; \
 	mkdir -p $$folder/views; \
-	for view in fcs.gds fcs_slow.lib fcs_fast.lib; do ln -s $(abspath $(VIEWS))/$$view $$folder/views/$$view; done; \
+	for view in $(VIEWS_COPIED) fcs_slow.lib fcs_fast.lib; do ln -s $(abspath $(VIEWS))/$$view $$folder/views/$$view; done; \
 	sed -e 's/^  PIN out_eol$$/  PIN out_eop/' -e 's/^  END out_eol$$/  END out_eop/' $(VIEWS)/fcs.lef > $$folder/views/fcs.lef; \
 	[ $$(grep -c 'out_eop$$' $$folder/views/fcs.lef) -eq 2 ] || { echo "views-check-broken: no pin out_eol to rename"; exit 1; }; \
 	if ( $(call views_check_run,$$folder/views,$$folder/run) ) > $$folder/run.log 2>&1; then \
@@ -53,6 +62,28 @@ views-check-broken:
 	  [ $$(grep -cxF "$$line" $$folder/run.log) -ge 1 ] || { echo "views-check-broken: missing '$$line'"; exit 1; }; \
 	done; \
 	echo "views-check-broken: failed as expected on out_eol"
+
+# A slow Liberty copy whose out_ready setup arc is 10 ps faster must fail the
+# comparison with the block on exactly that port, at SS and in setup.
+views-check-arc-broken:
+	@folder=$(VIEWS_CHECK)/arc_broken; \
+	rm -rf $$folder; \
+	mkdir -p $$folder/views; \
+	for view in $(VIEWS_COPIED) fcs.lef fcs_fast.lib; do ln -s $(abspath $(VIEWS))/$$view $$folder/views/$$view; done; \
+	awk '/^ *pin\("out_ready"\)/ { port = 1 } port && /timing_type : setup_rising;/ { setup = 1 } \
+	  setup && match($$0, /values\("[-0-9.]+"\)/) { value = substr($$0, RSTART + 8, RLENGTH - 10); \
+	    sub(/values\("[-0-9.]+"\)/, sprintf("values(\"%.5f\")", value - 10)); edits++ } \
+	  /^      }$$/ { setup = 0 } /^    }$$/ { port = 0 } { print } END { exit edits != 2 }' \
+	  $(VIEWS)/fcs_slow.lib > $$folder/views/fcs_slow.lib || { echo "views-check-arc-broken: no out_ready setup arc to change"; exit 1; }; \
+	if ( $(call views_check_run,$$folder/views,$$folder/run) ) > $$folder/run.log 2>&1; then \
+	  cat $$folder/run.log; echo "views-check-arc-broken: the faster arc passed"; exit 1; \
+	fi; \
+	grep 'FAIL' $$folder/run.log; \
+	[ $$(grep -c 'FAIL setup' $$folder/run.log) -eq 1 ] && grep -q '^out_ready  *slow .*FAIL setup' $$folder/run.log \
+	  && grep -q '^FAIL 1 ports where the Liberty reads more slack than the block at slow$$' $$folder/run.log \
+	  && grep -qx 'VIEWS TIMING PASS (fast)' $$folder/run.log \
+	  || { echo "views-check-arc-broken: did not fail on out_ready setup at SS alone"; exit 1; }; \
+	echo "views-check-arc-broken: failed as expected on out_ready"
 
 # FLOORPLAN PICTURE
 FLOORPLAN_DEF ?= $(BUILD)/final.def

@@ -6,8 +6,9 @@ set sdc $::env(SDC_FUNC)
 set pvt [dict get {slow SS fast FF} $corner]
 set lef $views/fcs.lef
 set liberty $views/fcs_$corner.lib
+set early_liberty $views/fcs_${corner}_early.lib
 set driver_liberty [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_*.lib*]
-foreach file [list $lef $liberty $sdc $platform/lef/asap7_tech_1x_201209.lef {*}$driver_liberty] {
+foreach file [list $lef $liberty $early_liberty $sdc $platform/lef/asap7_tech_1x_201209.lef {*}$driver_liberty] {
   if {![file exists $file]} {
     puts "FAIL $file is missing"
     exit 1
@@ -32,12 +33,13 @@ proc pass {text} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef
-read_liberty $liberty
+read_liberty -max $liberty
+read_liberty -min $early_liberty
 foreach file $driver_liberty {
   read_liberty $file
 }
 set master [[ord::get_db] findMaster fcs]
-set cell [get_lib_cells -quiet */fcs]
+set cell [get_lib_cells -quiet fcs_$corner/fcs]
 if {$master eq "NULL" || [llength $cell] != 1} {
   puts "FAIL the LEF or the Liberty has no cell fcs"
   exit 1
@@ -131,39 +133,50 @@ read_verilog $wrapper
 link_design fcs_wrapper
 
 # CLOCK REFERENCE
-# The block's budgets count from the mean clock arrival at its registers.
-# The Liberty gives the insertion delay behind each clock pin as clock-tree
-# arcs, and the middle of their rising values stands in for that mean.
-set insertion [dict create]
-foreach port [get_lib_pins -of_objects $cell] {
-  if {![get_property $port is_register_clock] && ![get_property $port is_clock]} continue
-  set name [get_name $port]
-  set start [string first "pin(\"$name\")" $liberty_text]
-  set group [string range $liberty_text $start [string first "\n    \}" $liberty_text $start]]
-  set low ""
-  set high ""
-  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $group -> low
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $group -> high
-  if {$start < 0 || $low eq "" || $high eq ""} {
-    fail "the Liberty gives no clock-tree arcs for $name"
-    continue
-  }
-  dict set insertion $name [expr {($low + $high) / 2.0}]
-  puts [format "Clock pin %-8s insertion delay %.1f to %.1f ps, middle %.1f ps" $name $low $high [dict get $insertion $name]]
+# The block's own timing, read from the netlist and SPEF of the same views,
+# gives each port's slack and the arrivals of the register that its budgets
+# count from. The Liberty cannot give either.
+set block_file $out/block_$corner.txt
+if {![file exists $block_file]} {
+  puts "FAIL no timing of the block itself in $block_file"
+  exit 1
 }
+set reference [dict create]
+set block_slack [dict create]
+set handle [open $block_file]
+foreach line [split [read $handle] \n] {
+  switch [lindex $line 0] {
+    reference { dict set reference [lindex $line 1] [lrange $line 2 3] }
+    port { dict set block_slack [lindex $line 1] [lrange $line 2 3] }
+    "" {}
+    default {
+      puts "FAIL unread line in $block_file: $line"
+      exit 1
+    }
+  }
+}
+close $handle
 
-# Port delays count from the arrival at the block's clock pin, port driver
-# included, plus the middle insertion delay. That delay is added to input
-# delays and taken from output delays.
+# Port delays are counted from the reference register's arrival in the
+# block: late for -max and early for -min, as OpenSTA does with a reference
+# pin. The arrival is added to input delays and taken from output delays.
 proc at_mean_arrival {clock} {
-  return [list -clock $clock -reference_pin [get_pins u_fcs/$clock]]
+  return [list -clock $clock]
 }
 proc shifted_delay {command sign arguments} {
   set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
-  if {![dict exists $::insertion $clock]} {
-    error "$command: no insertion delay for clock $clock"
+  if {![dict exists $::reference $clock]} {
+    error "$command: no reference arrival for clock $clock"
   }
-  set delay [expr {[lindex $arguments end-1] + $sign * [dict get $::insertion $clock]}]
+  lassign [dict get $::reference $clock] early late
+  if {"-max" in $arguments} {
+    set arrival $late
+  } elseif {"-min" in $arguments} {
+    set arrival $early
+  } else {
+    error "$command: neither -max nor -min in $arguments"
+  }
+  set delay [expr {[lindex $arguments end-1] + $sign * $arrival}]
   uplevel #0 [list $command {*}[lreplace $arguments end-1 end-1 $delay]]
 }
 rename ::set_input_delay ::block_input_delay
@@ -221,8 +234,11 @@ foreach line [split $text \n] {
 puts "Left out of $sdc: [llength $skipped] commands ([join [lsort -unique $skipped] {, }])"
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 foreach clock $clocks {
-  if {![dict exists $insertion $clock]} {
-    fail "clock $clock of the SDC is no clock pin of the Liberty"
+  if {![dict exists $reference $clock]} {
+    fail "clock $clock of the SDC has no reference arrival in the block"
+  }
+  if {![llength [get_lib_pins -quiet -of_objects $cell -filter "name == $clock"]]} {
+    fail "clock $clock of the SDC is no pin of the Liberty"
   }
 }
 
@@ -287,6 +303,52 @@ sta::redirect_file_begin $out/paths_$corner.txt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 sta::redirect_file_end
+
+# LIBERTY AGAINST THE BLOCK
+# Per port, the slack that the Liberty gives may exceed the block's own by
+# at most 2 ps, in setup and in hold.
+set tolerance 2.0
+set optimistic 0
+set compare [open $out/ports_$corner.txt w]
+set heading [format "%-12s %-6s %9s %9s %9s %9s  %s" port corner "setup blk" "setup lib" "hold blk" "hold lib" verdict]
+puts $heading
+puts $compare $heading
+foreach name [lsort -dictionary [dict keys $block_slack]] {
+  if {$name in $clocks} continue
+  set port [get_ports -quiet $name]
+  if {![llength $port]} {
+    fail "port $name of the block is no port of the Liberty"
+    continue
+  }
+  set row [list $name $corner]
+  set verdict ok
+  set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  foreach side {max min} block [dict get $block_slack $name] {
+    set paths [find_timing_paths $direction $port -path_delay $side -group_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : "none"}]
+    lappend row [expr {$block eq "none" ? $block : [format %.1f $block]}] [expr {$slack eq "none" ? $slack : [format %.1f $slack]}]
+    set check [dict get {max setup min hold} $side]
+    if {$block eq "none" && $slack eq "none"} continue
+    if {$block eq "none" || $slack eq "none"} {
+      set verdict "FAIL $check timed on one side only"
+    } elseif {$slack > $block + $tolerance} {
+      set verdict [format "FAIL $check %+.1f ps" [expr {$slack - $block}]]
+    }
+  }
+  set line [format "%-12s %-6s %9s %9s %9s %9s  %s" {*}$row $verdict]
+  puts $line
+  puts $compare $line
+  if {$verdict ne "ok"} {
+    incr optimistic
+    incr ::failures
+  }
+}
+close $compare
+if {$optimistic} {
+  puts "FAIL $optimistic ports where the Liberty reads more slack than the block at $corner"
+} else {
+  pass "no port reads more than $tolerance ps more slack from the Liberty than from the block at $corner"
+}
 
 if {$failures} {
   puts "VIEWS TIMING FAIL ($corner): $failures"
