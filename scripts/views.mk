@@ -5,6 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 VIEWS ?= $(BUILD)/views
 VIEWS_CHECK ?= $(BUILD)/views_check
+PIN_PLAN ?= flow/pin_plan.csv
 VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 VIEWS_STA := sta -no_init -no_splash -exit -threads 4
 
@@ -29,7 +30,7 @@ views_check_run = mkdir -p $(2); \
     grep -qx "VIEWS TIMING PASS ($$corner)" $(2)/timing_$$corner.log || status=1; \
   done; \
   $(PYTHON_EXE) scripts/views_check.py --lef $(1)/fcs.lef --gds $(1)/fcs.gds \
-    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --pin-plan $(PIN_PLAN) \
     > $(2)/layout.log 2>&1 || status=1; \
   cat $(2)/layout.log; \
   grep -qx 'VIEWS LAYOUT PASS' $(2)/layout.log || status=1; \
@@ -39,7 +40,7 @@ views_check_run = mkdir -p $(2); \
 # Views that a broken copy takes from the real ones as they are.
 VIEWS_COPIED := fcs.gds fcs.v fcs.spef fcs_slow_early.lib fcs_fast_early.lib
 
-.PHONY: views-check views-check-broken views-check-arc-broken floorplan-picture
+.PHONY: views-check views-check-broken views-check-arc-broken views-check-pins-broken floorplan-picture
 
 views-check:
 	@$(call views_check_run,$(VIEWS),$(VIEWS_CHECK))
@@ -84,6 +85,28 @@ views-check-arc-broken:
 	  && grep -qx 'VIEWS TIMING PASS (fast)' $$folder/run.log \
 	  || { echo "views-check-arc-broken: did not fail on out_ready setup at SS alone"; exit 1; }; \
 	echo "views-check-arc-broken: failed as expected on out_ready"
+
+# A LEF copy with out_valid one M4 track (0.048 um) north of its place must
+# fail the pin plan on exactly that pin. Only the layout part runs.
+views-check-pins-broken:
+	@folder=$(VIEWS_CHECK)/pins_broken; \
+	rm -rf $$folder; \
+	mkdir -p $$folder; \
+	awk '/^  PIN out_valid$$/ { pin = 1 } /^  END out_valid$$/ { pin = 0 } \
+	  pin && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); $$0 = "        " $$0; edits++ } \
+	  { print } END { exit edits != 1 }' $(VIEWS)/fcs.lef > $$folder/fcs.lef \
+	  || { echo "views-check-pins-broken: no single out_valid shape to move"; exit 1; }; \
+	if $(PYTHON_EXE) scripts/views_check.py --lef $$folder/fcs.lef --gds $(VIEWS)/fcs.gds \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --pin-plan $(PIN_PLAN) \
+	    > $$folder/layout.log 2>&1; then \
+	  cat $$folder/layout.log; echo "views-check-pins-broken: the moved pin passed"; exit 1; \
+	fi; \
+	grep '^FAIL' $$folder/layout.log; \
+	grep '^FAIL.*plan' $$folder/layout.log | grep -qv '^FAIL pin out_valid ' \
+	  && { echo "views-check-pins-broken: the plan check failed on other pins too"; exit 1; }; \
+	grep -q '^FAIL pin out_valid on M4 .* planned on M4' $$folder/layout.log \
+	  || { echo "views-check-pins-broken: no plan failure on out_valid"; exit 1; }; \
+	echo "views-check-pins-broken: failed as expected on out_valid"
 
 # FLOORPLAN PICTURE
 FLOORPLAN_DEF ?= $(BUILD)/final.def

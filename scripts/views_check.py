@@ -5,15 +5,13 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-# PIN SIDES
-# First match wins, so the clock and scan names come before the bus names.
-SIDES = [
-    ("south", ["pix_clk", "hclk", "pix_rst_n", "scan_en", "test_mode", "scan_in[*", "scan_out[*"]),
-    ("north", ["h*", "irq"]),
-    ("west", ["in_*"]),
-    ("east", ["out_*"]),
-]
-SIDE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
+# PIN PLAN
+# The die is fixed at the RTL freeze, and every pin centre lies 0.042 um
+# inside its edge.
+DIE = (223.992, 114.480)
+INSET = 0.042
+PIN_SIZE = {"M4": (0.084, 0.024), "M5": (0.024, 0.084)}
+TOLERANCE = 0.001
 OBSTRUCTED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYER = "M9"
 
@@ -30,12 +28,45 @@ def passed(text):
     print(f"ok   {text}")
 
 
-def side_of(name):
-    for side, patterns in SIDES:
-        for pattern in patterns:
-            if re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name):
-                return side
-    return None
+def expand(order):
+    """Port names of a plan row's order, NAME[A:B] standing for bits A to B."""
+    names = []
+    for item in order.split():
+        match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", item)
+        if match:
+            first, last = int(match.group(2)), int(match.group(3))
+            step = 1 if last >= first else -1
+            names.extend(f"{match.group(1)}[{bit}]" for bit in range(first, last + step, step))
+        else:
+            names.append(item)
+    return names
+
+
+def read_plan(path):
+    """Planned pins by name: edge, layer and centre (um)."""
+    width, height = DIE
+    plan = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#") or line.startswith("group,"):
+                continue
+            fields = line.split(",")
+            if len(fields) != 6:
+                raise ValueError(f"{path}:{number}: {len(fields)} fields, not 6")
+            group, edge, layer, first, pitch, order = fields
+            if edge not in ("west", "east", "south", "north") or layer not in PIN_SIZE:
+                raise ValueError(f"{path}:{number}: edge {edge} or layer {layer} unknown")
+            for index, name in enumerate(expand(order)):
+                along = float(first) + index * float(pitch)
+                centre = {"west": (INSET, along), "east": (width - INSET, along),
+                          "south": (along, INSET), "north": (along, height - INSET)}[edge]
+                if name in plan:
+                    raise ValueError(f"{path}:{number}: {name} planned twice")
+                plan[name] = {"group": group, "edge": edge, "layer": layer, "centre": centre}
+    if not plan:
+        raise ValueError(f"{path}: no pin planned")
+    return plan
 
 
 def read_lef(path):
@@ -126,42 +157,46 @@ def covered(region, box, dbu):
     return rest.is_empty()
 
 
-def check_lef(macro):
+def check_lef(macro, plan):
     width, height = macro["size"]
     if macro.get("class") != "BLOCK":
         fail(f"macro class {macro.get('class')}, not BLOCK")
     if macro.get("origin", (0.0, 0.0)) != (0.0, 0.0):
         fail(f"macro origin {macro['origin']}, not 0 0")
 
-    # SIGNAL PINS
+    # PIN PLAN
+    if (abs(width - DIE[0]) > TOLERANCE) or (abs(height - DIE[1]) > TOLERANCE):
+        fail(f"macro SIZE {width} BY {height}, not the fixed die {DIE[0]} BY {DIE[1]}")
+    signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     misplaced = []
-    counts = {}
-    for name, pin in sorted(macro["pins"].items()):
-        if pin["use"] in ("POWER", "GROUND"):
+    for name in sorted(set(plan) - set(signals)):
+        misplaced.append(f"pin {name} of the plan is no pin of the LEF")
+    for name, pin in sorted(signals.items()):
+        if name not in plan:
+            misplaced.append(f"pin {name} has no place in the plan")
             continue
-        side = side_of(name)
-        layers = {layer for layer, _ in pin["shapes"]}
-        if side is None:
-            misplaced.append(f"{name} has no side in the plan")
+        planned = plan[name]
+        size = PIN_SIZE[planned["layer"]]
+        if len(pin["shapes"]) != 1:
+            misplaced.append(f"pin {name} has {len(pin['shapes'])} shapes, not 1")
             continue
-        if not pin["shapes"]:
-            misplaced.append(f"{name} has no shape")
-            continue
-        if layers != {SIDE_LAYERS[side]}:
-            misplaced.append(f"{name} on {sorted(layers)}, not {SIDE_LAYERS[side]}")
-        for _, (x0, y0, x1, y1) in pin["shapes"]:
-            edge = {"west": x0 == 0.0, "east": x1 == width, "south": y0 == 0.0, "north": y1 == height}[side]
-            if not edge:
-                misplaced.append(f"{name} at ({x0}, {y0}) does not reach the {side} edge")
-        counts[side] = counts.get(side, 0) + 1
-    if misplaced:
-        for text in misplaced[:20]:
-            fail(f"pin {text}")
-        if len(misplaced) > 20:
-            fail(f"{len(misplaced) - 20} more pins misplaced")
-    else:
-        summary = ", ".join(f"{counts.get(side, 0)} {side} on {SIDE_LAYERS[side]}" for side in ("west", "east", "north", "south"))
-        passed(f"signal pins on their sides and layers: {summary}")
+        layer, (x0, y0, x1, y1) = pin["shapes"][0]
+        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+        if layer != planned["layer"] or abs(centre[0] - planned["centre"][0]) > TOLERANCE or \
+           abs(centre[1] - planned["centre"][1]) > TOLERANCE or \
+           abs(x1 - x0 - size[0]) > TOLERANCE or abs(y1 - y0 - size[1]) > TOLERANCE:
+            misplaced.append(f"pin {name} on {layer} centred at ({centre[0]:.3f}, {centre[1]:.3f}), {x1 - x0:.3f} x {y1 - y0:.3f} um, "
+                             f"planned on {planned['layer']} at ({planned['centre'][0]:.3f}, {planned['centre'][1]:.3f})")
+    for text in misplaced[:20]:
+        fail(text)
+    if len(misplaced) > 20:
+        fail(f"{len(misplaced) - 20} more pins off the plan, {len(misplaced)} in all")
+    if not misplaced:
+        counts = {}
+        for planned in plan.values():
+            counts[planned["edge"]] = counts.get(planned["edge"], 0) + 1
+        summary = ", ".join(f"{counts.get(edge, 0)} {edge}" for edge in ("west", "east", "north", "south"))
+        passed(f"{len(plan)} signal pins at their planned places and layers: {summary}")
 
     # OBSTRUCTIONS
     outline = (0.0, 0.0, width, height)
@@ -298,10 +333,12 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--tech", required=True, help="the kit's KLayout technology file")
     parser.add_argument("--properties", required=True, help="the kit's KLayout layer properties")
+    parser.add_argument("--pin-plan", required=True, help="flow/pin_plan.csv")
     arguments = parser.parse_args()
     try:
         macro = read_lef(arguments.lef)
         by_name, known = kit_layers(arguments.tech, arguments.properties)
+        plan = read_plan(arguments.pin_plan)
     except (OSError, ValueError, ElementTree.ParseError) as error:
         print(f"FAIL {error}")
         print("VIEWS LAYOUT FAIL")
@@ -310,7 +347,7 @@ def main():
         fail("the LEF macro has no SIZE")
     else:
         print(f"LEF macro {macro['name']}, SIZE {macro['size'][0]} BY {macro['size'][1]}, {len(macro['pins'])} pins")
-        check_lef(macro)
+        check_lef(macro, plan)
         check_gds(macro, arguments.gds, by_name, known)
     print(f"VIEWS LAYOUT {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
