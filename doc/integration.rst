@@ -14,9 +14,7 @@ The figures below come from the release run: ``make signoff`` from a clean
 clone of 708f83e, on the layout of the RTL at 4157067 with the routed ECO of
 flow ce7a4e1 (``runs/release_1_0.rst``), and from the flow reports of that
 build. Where a figure comes from an earlier layout, the text names it. The
-views of the earlier 2039ba2 layout were read back in
-``runs/views_readback.rst``, and the figures taken from that read-back say
-so.
+read-back of the views is recorded in ``runs/views_readback.rst``.
 
 Views
 -----
@@ -24,56 +22,139 @@ Views
 ``make views`` writes the views under ``build/fcs/views/``, and ``make
 views-check`` reads them back.
 
-=================== ======================================= ==============================
-view                file                                    made by
-=================== ======================================= ==============================
-layout              ``fcs.gds``                             the GDS step, from the final DEF
-abstract            ``fcs.lef``                             ``write_abstract_lef``
-timing, SS and FF   ``fcs_slow.lib``, ``fcs_fast.lib``      ``write_timing_model``, func mode
-netlist             ``fcs.v``                               the final stage
-parasitics          ``fcs.spef``                            OpenRCX on the final database
-constraints         ``fcs_func.sdc``, ``fcs_shift.sdc``     copies of ``constraints/``
-slice placement     ``flow/slices.tcl``                     this repository
-=================== ======================================= ==============================
+=================== ================================================ ==============================
+view                file                                             made by
+=================== ================================================ ==============================
+layout              ``fcs.gds``                                      the GDS step, from the final DEF
+abstract            ``fcs.lef``                                      ``write_abstract_lef``
+timing, SS and FF   ``fcs_slow.lib``, ``fcs_fast.lib`` (late)        ``flow/views.tcl``, func mode
+timing, SS and FF   ``fcs_slow_early.lib``, ``fcs_fast_early.lib``   ``flow/views.tcl``, func mode
+netlist             ``fcs.v``                                        the final stage
+parasitics          ``fcs.spef``                                     OpenRCX on the final database
+constraints         ``fcs_func.sdc``, ``fcs_shift.sdc``              copies of ``constraints/``
+slice placement     ``flow/slices.tcl``                              this repository
+=================== ================================================ ==============================
 
 - The Liberty views hold func-mode arcs only. The scan ports, ``scan_en``
   and ``test_mode`` have no arcs, and shift mode must be timed from the
   netlist and SPEF.
 - The supplies are ``pg_pin`` groups in the Liberty.
-- The Liberty views carry no on-chip-variation derate. In the read-back of
-  the 2039ba2 layout's views they gave 10 to 60 ps more slack at the ports at
-  SS than the block's own timing, so the top must keep that margin or time
-  the ports flat.
 - The GDS holds its own copies of the ASAP7 standard cells of the kit's
   220121a release, so a chip GDS that holds the same cells must use that
   release. The six SRAMs are empty cells, because the kit has no layout for
   ``fakeram_256x128``. The bit-slice fences are placement data and are not
   streamed.
 
-Outline and pins
-----------------
+Timing views
+~~~~~~~~~~~~
 
-The macro is 223.560 x 114.480 um (25,593 um2) with its origin at the
-lower left corner. The core sits 2.16 um inside the outline. The floorplan
-sizes the core from the synthesized cell area, so the width can change with
-the RTL, but the die never exceeds the 25,643 um2 of the outline fixed at the
-RTL freeze (223.992 x 114.480 um).
+Each corner has two Liberty files with the same pins and input arcs. The
+late file gives every output its latest delay from the clock pin and the
+early file its earliest, so a top must read the late file as its max
+library and the early file as its min library (``read_liberty -max`` and
+``-min`` in OpenSTA, or the late and early library sets of other tools).
+Read alone, the late file is right for setup and optimistic for hold at the
+outputs.
 
-Signal pins are 0.024 x 0.084 um on the routing tracks, on M4 at the west
-and east edges and on M5 at the north and south edges. The sides are fixed.
-The positions along each edge come from the pin placer and can move with
-every layout, so the spans below are those of the LEF of the 4157067
-layout.
+``write_timing_model`` gives the pins, their capacitances and the output
+slews, but its delays leave out several parts of the block's own timing.
+``flow/views.tcl`` therefore measures every arc again in the block, with
+``final.spef`` and the SDC, and writes the measured values into the model:
 
-====== ===== ===== ======================================================== ========================
-edge   layer pins  ports                                                    span (4157067 layout)
-====== ===== ===== ======================================================== ========================
-west   M4    54    ``in_*``, ``in_ready``                                   y 54.720 to 59.832 um
-east   M4    42    ``out_*``, ``out_ready``                                 y 55.296 to 59.256 um
-north  M5    84    ``h*`` (AHB-Lite and ``hresetn``), ``irq``                x 108.096 to 136.440 um
-south  M5    37    ``pix_clk``, ``hclk``, ``pix_rst_n``, ``scan_en``,       x 141.504 to 144.984 um
-                   ``test_mode``, ``scan_in``, ``scan_out``
-====== ===== ===== ======================================================== ========================
+- Derates. The model writer ignores ``set_timing_derate``, so the 5% on
+  every cell and net (10% on the SRAMs) was lost. Every arc is now measured
+  with the derates, late for setup arcs and late outputs, early for hold
+  arcs and early outputs. A top that derates the block's arcs again counts
+  the 5% twice on the outputs, which is pessimistic. Input arcs are checks,
+  which ``set_timing_derate`` does not scale, so the derates could not be
+  left to the top.
+- Output delays for hold. A Liberty arc has one delay for setup and hold.
+  The model writer takes the latest path, and the earliest path to the same
+  output can be several hundred ps shorter (``hrdata``), so the single file
+  was optimistic for hold. The early file carries the earliest delays.
+- Port drivers. The SDC's ``set_driving_cell`` is kept out of the model,
+  since the model writer would count the clock port's driver into every arc.
+  The arcs are measured with the ``BUFx2_ASAP7_75t_R`` drivers in place, for
+  their slews, and the drivers' own delays are taken off, so the top adds
+  its own.
+- Driver margin. A top drives each pin into the lumped capacitance of the
+  Liberty, where the block's driver sees the port net. On the release layout
+  this made data pins up to 3.9 ps faster and the clock pin up to 1.9 ps
+  slower at the top than in the block, in favour of input setup and output
+  hold. Every setup arc is raised and every early output delay lowered by
+  8 ps to cover it.
+- Clock uncertainty is left to the top, except on ``pix_rst_n``. Its path is
+  bounded by ``set_max_delay -ignore_clock_latency``, so its arc holds no
+  clock latency and carries the 27 ps of ``pix_clk`` in case the top leaves
+  the uncertainty off such a path.
+- Clock reference. The budgets count from a register near the mean clock
+  arrival, which no Liberty arc can carry. The top must balance its port
+  registers to the mean arrival in the table under Clocks.
+
+The read-back times the block itself from ``fcs.v`` and ``fcs.spef`` with
+``constraints/func.sdc``, one corner a session, and the Liberty files
+around one instance with the same budgets, counted from the same register's
+arrival. It prints both slacks for every port and corner, and fails where
+the Liberty reads more than 2 ps better than the block in setup or hold. On
+the release layout no port came within 2 ps of the block. The figures are
+in ``runs/views_readback.rst``.
+
+Pin plan
+--------
+
+The die is 223.992 x 114.480 um, fixed at the RTL freeze, with its origin at
+the lower left corner and the core 2.16 um inside it. Every signal pin is
+placed from ``flow/pin_plan.csv`` and fixed. A group's pins follow its order
+from the first pin at a constant pitch, ``NAME[A:B]`` standing for bits A
+to B in that order.
+
+=============== ===== ===== ===================== ============ ==================================================
+group           edge  layer first pin (centre)    pitch (um)   order
+=============== ===== ===== ===================== ============ ==================================================
+pixel input     west  M4    ``in_valid``, y 84.012 -0.960      ``in_valid``, ``in_ready``, ``in_sof``,
+                                                               ``in_eol``, ``in_edge[0:1]``, ``in_raw[0:11]``,
+                                                               ``in_y[0:11]``, ``in_cb[0:11]``, ``in_cr[0:11]``
+pixel output    east  M4    ``out_valid``, y 98.028 -0.960     ``out_valid``, ``out_ready``, ``out_sof``,
+                                                               ``out_eol``, ``out_edge[0:1]``, ``out_y[0:11]``,
+                                                               ``out_cb[0:11]``, ``out_cr[0:11]``
+AHB-Lite        north M5    ``hresetn``, x 4.044  +0.960       ``hresetn``, ``hsel``, ``hready``,
+                                                               ``htrans[0:1]``, ``hwrite``, ``hsize[0:2]``,
+                                                               ``haddr[0:7]``, ``hwdata[0:31]``,
+                                                               ``hrdata[0:31]``, ``hreadyout``, ``hresp``, ``irq``
+clocks and test south M5    ``pix_clk``, x 150.012 +0.960      ``pix_clk``, ``hclk``, ``pix_rst_n``,
+                                                               ``test_mode``, ``scan_en``, ``scan_in[0:15]``,
+                                                               ``scan_out[0:15]``
+=============== ===== ===== ===================== ============ ==================================================
+
+Pins on the west and east edges are 0.084 x 0.024 um on M4, and those on
+the north and south edges 0.024 x 0.084 um on M5. Each is centred 0.042 um
+inside its edge, so it touches the die boundary (x 0.042 and 223.950 um,
+y 0.042 and 114.438 um).
+
+We derived the plan from the data flow:
+
+- The pixel input enters on the west edge, where the input stage sits in
+  the input strip. The 54 pins run south from y 84.012 to 33.132 um, with
+  ``in_valid`` and ``in_ready`` first and then the fields in bit order, so
+  the handshake is shortest and the bits of each field stay together.
+- The pixel output leaves on the east edge beside the output unit. The
+  output registers sit near the north-east corner, around y 72 to 83 um, and
+  the 42 pins run south from y 98.028 to 58.668 um across that band, with
+  ``out_valid`` and ``out_ready`` first.
+- AHB-Lite, ``hresetn`` and ``irq`` take the north edge over the register
+  block, which sits in the strip north of the SRAM row at its west end
+  (x about 3 to 86 um). The 84 pins span x 4.044 to 83.724 um.
+- The clocks, ``pix_rst_n``, ``test_mode``, ``scan_en`` and the scan ports
+  take the south edge east of the SRAM row, which ends at x 136.48 um plus
+  its 1 um halo. The 37 pins span x 150.012 to 184.572 um, and the clock
+  trees are rooted at the ``pix_clk`` and ``hclk`` pins at their west end.
+
+The M4 tracks run at a pitch of 0.048 um from an offset of 0.012 um, and
+M5 the same, so every first pin lies on a track and the pitch of 0.960 um
+is 20 tracks. The read-back checks every LEF pin against the plan, within
+1 nm in its centre and size and on its layer, and fails on a pin that is
+off its place or missing from either side. The LEF of the release layout
+was placed before the plan and fails this check.
 
 The abstract obstructs M1 to M9 and the threshold-voltage layers over the
 whole outline, so nothing of the top may be routed across the block. M8 and
@@ -97,23 +178,22 @@ clocks.
 The port budgets count from the mean clock arrival at the block's
 registers, so the top must balance its own registers at the ports to that
 arrival. The Liberty gives only the spread of the insertion delay behind each
-clock pin, without the port driver.
+clock pin, from the pin, without the port driver.
 
 =========== ====== ========================= ====================================
 clock       corner insertion delay, Liberty    mean arrival at registers, sign-off
 =========== ====== ========================= ====================================
-``pix_clk`` SS     266 to 364 ps             338 ps
+``pix_clk`` SS     260 to 388 ps             338 ps
 ``pix_clk`` TT     no view                   256 ps
-``pix_clk`` FF     168 to 235 ps             211 ps
-``hclk``    SS     212 to 258 ps             258 ps
+``pix_clk`` FF     163 to 241 ps             211 ps
+``hclk``    SS     209 to 280 ps             258 ps
 ``hclk``    TT     no view                   195 ps
-``hclk``    FF     137 to 165 ps             161 ps
+``hclk``    FF     133 to 176 ps             161 ps
 =========== ====== ========================= ====================================
 
-The insertion delays are those of the Liberty views of the 4157067 layout
-before the routed ECO (flow d7d932f); the views of the release layout were
-built and read back by ``make views-check`` in the release run, but these
-figures were not read from them again. The mean arrivals come from the
+The insertion delays are the clock-tree arcs of the Liberty views that
+``flow/views.tcl`` wrote from the release layout (rising edge, early and
+late derates), as read back in ``runs/views_readback.rst``. The mean arrivals come from the
 release run, with the ``BUFx2_ASAP7_75t_R`` port driver and the 5% derates.
 In that run the registers at the ports sit within 23.5 ps of the mean for
 both clocks at SS, against limits of 44.45 ps for ``pix_clk`` and 125 ps for

@@ -43,9 +43,9 @@ write_timing_model -library_name fcs_$corner -cell_name fcs $liberty.model
 
 # ARCS OF THE MODEL
 # write_timing_model takes no timing derate and gives each output one arc,
-# which a top uses for hold as well as setup. Every arc is measured again
-# below with the SDC's derates, late for setup and early for hold, and each
-# output gets a second arc with its early delays.
+# which a top uses for hold as well as setup. The model is kept for its pins,
+# capacitances and slews, and every arc is measured again below with the
+# SDC's derates, late for setup and early for hold.
 set handle [open $liberty.model]
 set model [split [read $handle] \n]
 close $handle
@@ -193,14 +193,15 @@ foreach load $loads {
   }
 }
 
-# Insertion delay from each clock pin to its registers.
+# Insertion delay from each clock pin to its registers. The arrival behind
+# the clock port holds the edge's own time as well.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set clock_port [get_ports $name]
   foreach side {min max} {
     foreach edge {rise fall} {
       set times {}
-      set edge_time [expr {[sta::time_sta_ui [[sta::find_clock $name] time $edge]] + [driver $clock_port $side $edge]}]
+      set edge_time [driver $clock_port $side $edge]
       foreach sink [all_registers -clock $name -clock_pins] {
         set time [get_property $sink arrival_${side}_$edge]
         if {[string is double -strict $time] && abs($time) < 1e6} {

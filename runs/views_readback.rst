@@ -2,153 +2,167 @@ Read-back of the hand-off views
 ===============================
 
 We read the hand-off views back as an integrator would, with ``make
-views-check``, on the views of the routed layout of the RTL frozen at 2039ba2
-(flow of 2ff649e), the layout that the full sign-off run of
-``route_first.rst`` judged. The database and its views were copied out of the
-build folder before the next flow run, and the copy's ``final.odb`` and
-``fcs.gds`` have the digests that the sign-off report lists as its inputs.
-The Liberty views were written again from that copy by ``flow/views.tcl``
-after the change below (one session a corner, 64 and 75 s, 1.3 GB), and the
-other views are those of ``make views``.
+views-check``. The Liberty views of release 1.0 read 10 to 60 ps more slack
+at the ports than the block's own timing, and this record follows how they
+were rebuilt so that no port reads better than the block. Every figure
+below comes from the routed layout of release 1.0 (RTL at 4157067, flow
+ce7a4e1), whose ``final.odb``, ``final.spef``, ``final.v`` and ``final.gds``
+were read in place and never rebuilt.
 
 ::
 
-   make views-check BUILD=<copy of build/fcs>
-   make views-check-broken BUILD=<copy of build/fcs>
+   make views-check BUILD=<folder with the release layout>
+   make views-check-arc-broken BUILD=<same folder>
+   make views-check-pins-broken VIEWS=<folder with a LEF moved into the plan>
 
-The check reads the LEF and one Liberty view into a fresh OpenROAD session,
-once a corner, with a wrapper that holds one instance of ``fcs`` on top
-ports of the same names. It takes every command of ``constraints/func.sdc``
-that names only ports and clocks, with clocks propagated, and counts each
-port budget from the arrival at the block's clock pin plus the middle of the
-insertion delay that the Liberty gives. It then compares the GDS with the
-LEF in KLayout, and the LEF's pins and obstructions with the floorplan. The
-whole check takes about 8 s.
+How the check compares
+----------------------
 
-Supply pins in the Liberty
---------------------------
+For each corner the check runs two sessions. The first times the block
+itself from ``fcs.v`` and ``fcs.spef`` with ``constraints/func.sdc``, with
+the kit's cell Liberty of that corner and clocks propagated, as sign-off
+does. It records the worst setup and hold slack of every port and the
+arrivals of the register that the budgets count from. The second reads the
+LEF and the two Liberty files of the corner around one instance, takes
+every SDC command that names only ports and clocks, and counts each budget
+from the same register's arrival: the late one for ``-max`` and the early
+one for ``-min``, as OpenSTA does with a reference pin. A port fails where
+the Liberty reads more than 2 ps more slack than the block.
 
-The first read-back failed the pin comparison in both corners:
+The first version of the check counted from the middle of the Liberty's
+insertion delay instead. At SS that point lay 23 ps before the block's mean
+arrival for ``pix_clk``, which hid part of the error below.
 
-::
+Views written by ``write_timing_model`` alone
+---------------------------------------------
 
-   FAIL supply pin VSS of the LEF is a signal input in the Liberty
-   FAIL supply pin VDD of the LEF is a signal input in the Liberty
-
-``write_timing_model`` writes the supply ports as plain inputs with no
-capacitance, which a top level would see as two unconnected signal inputs.
-``flow/views.tcl`` now rewrites them as ``pg_pin`` groups, with a
-``voltage_map`` at the library's nominal voltage. Apart from those lines the
-new Liberty files are the same as before.
-
-A stray layer in the GDS
-------------------------
+With the views of the release build (the late file also read as the early
+one), 186 ports failed at each corner:
 
 ::
 
-   FAIL layer 31/0 (3 shapes) is no layer of the kit
+   out_ready    slow        30.9      64.5      58.3      76.7  FAIL setup +33.6 ps
+   hrdata[13]   slow       558.6     567.0     140.2     685.8  FAIL hold +545.6 ps
+   FAIL 186 ports where the Liberty reads more slack than the block at slow
 
-The three shapes are the bit-slice fences. The DEF reader of the GDS step
-makes the DEF's regions (``produce-regions`` in the platform's ``.lyt``) on a
-layer that the layer map does not name, and it was given the number 31/0,
-which the kit does not use. We streamed the same DEF again with a run-time
-copy of the technology file that has ``produce-regions`` set to false (8 s).
-An XOR of the two GDS files, layer by layer, differs on 31/0 alone, and the
-read-back of that GDS passes. The GDS step itself is not changed here, so
-``make views-check`` on the views of the present flow still fails on this
-layer.
+Reading the arcs against the block's paths gave three causes:
 
-Port timing from the Liberty
-----------------------------
+- No derate. The ``out_ready`` setup arc was -27.9 ps. The block's own path
+  from the pin to ``u_output.output_flags_q[3]`` gives -0.1 ps with the 5%
+  derates: 259.7 ps of data and 23.0 ps of setup time against 282.8 ps of
+  capture latency. The 28 ps are the derates on the data path and the
+  capture clock.
+- One delay per output. ``hrdata[13]`` leaves through the read multiplexer,
+  whose earliest path is over 500 ps shorter than its latest. The model
+  writer gives only the latest, which a top also uses for hold.
+- The clock port's driver. The model is written without ``set_driving_cell``
+  (a model written with it counts the driver into every arc), so its clock
+  tree starts from an ideal edge at the pin. In the block the tree starts
+  behind the driver's slope, about 4 ps later, which made every input hold
+  arc about 4 ps optimistic.
 
-Every signal port reaches a check or is reached from a clock, except
-``scan_en`` and ``test_mode`` (held by case analysis), the constant outputs
-and unread inputs that ``signoff/fcs.toml`` allows, and ``scan_out``, which
-is forced low in func mode. The Liberty views are written in func mode only,
-so they hold no shift-mode arc.
-
-To judge the numbers we also timed the port paths of the block itself, from
-the same ``final.odb`` with ``final.spef`` and ``constraints/func.sdc``, one
-corner a session. The table gives the worst port path per clock, in ps:
-
-========= ======= ======== =============================== ================= ==================
-clock     check   corner   path                            block, extracted  Liberty read-back
-========= ======= ======== =============================== ================= ==================
-pix_clk   setup   SS       ``out_ready`` in                -0.3              +59.8
-pix_clk   hold    SS       ``scan_in[13]`` in              +25.0             +65.4
-hclk      setup   SS       ``hresetn`` to ``hresp``        +11.1             +21.3
-hclk      hold    SS       ``hwdata[5]`` in                +37.1             +56.3
-pix_clk   setup   FF       ``out_ready`` in                +153.4            +172.7
-pix_clk   hold    FF       ``scan_in[13]`` in (block),     +7.1              +35.5
-                           ``out_cr[0]`` out (Liberty)
-hclk      setup   FF       ``hresetn`` to ``hresp``        +118.8            +118.3
-hclk      hold    FF       ``hwdata[5]`` in                +10.1             +24.1
-========= ======= ======== =============================== ================= ==================
-
-The sign-off run's own extraction gave -2.2 ps on the ``out_ready`` path.
-The Liberty views read 10 to 60 ps more slack than the block, for two
-reasons:
-
-- The timing model carries no derate. Written from the same session with and
-  without the SDC's ``set_timing_derate`` lines, the two Liberty files are
-  the same byte for byte, so the 5% on the cells inside the block is lost.
-  On the ``hresetn`` to ``hresp`` arc, where the clock reference cancels, this
-  alone gives the 10 ps at SS.
-- The clock reference differs. The block's budgets count from the mean clock
-  arrival at its registers, which the sign-off run measured at 344 ps for
-  ``pix_clk`` and 268 ps for ``hclk`` at SS (198 and 160 ps at FF), port
-  driver and derates included. The Liberty only gives the spread of the
-  insertion delay (222 to 339 ps for ``pix_clk`` at SS), and the read-back
-  takes its middle. For the ``out_ready`` path the outside edge then falls
-  36 ps earlier than in the block's own timing.
-
-The top level should therefore keep the block's margins at the ports, or
-time the ports flat from the netlist and SPEF.
-
-Layout views
-------------
-
-::
-
-   ok   signal pins on their sides and layers: 54 west on M4, 42 east on M4, 84 north on M5, 37 south on M5
-   ok   obstructions cover the outline on M1 to M7
-   note obstructions also on LVTN, LVTP, M8, M9, RVTN, RVTP, SLVTN, SLVTP
-   ok   supply pin VDD (power): 20 straps on M9
-   ok   supply pin VSS (ground): 21 straps on M9
-   ok   bounding box 223.992 x 114.480 um equals the LEF SIZE
-   ok   219 labels equal the LEF pins, each on its LEF shape, every LEF pin shape drawn as a pin
-   note 6 instances of cells without layout: fakeram_256x128
-
-The abstract obstructs M8 and M9 over the whole outline as well, M9 under
-its own supply pins included. The six SRAMs are empty cells in the GDS,
-since the kit has no layout for them.
-
-Summary
+The fix
 -------
 
-==================== ================== ===================== ======================
-part                 views of 2ff649e   Liberty written again GDS streamed without
-                                                              regions as well
-==================== ================== ===================== ======================
-timing, SS           FAIL (4)           PASS                  PASS
-timing, FF           FAIL (4)           PASS                  PASS
-layout               FAIL (1)           FAIL (1)              PASS
-==================== ================== ===================== ======================
+``flow/views.tcl`` now keeps the model only for its pins, capacitances and
+output slews, and replaces every delay and constraint with one measured in
+the block:
 
-The check was seen to fail on a bad input: ``make views-check-broken`` reads
-a LEF copy with ``out_eol`` renamed to ``out_eop`` and passes only if the
-check fails on that pin. It did:
+- with the SDC's derates, late for setup and early for hold,
+- with the port drivers in place for their slopes, and their own delays
+  taken off (the earliest arrival at the pins each port net drives),
+- with the output delays at each load of the model's index, the latest in
+  ``fcs_CORNER.lib`` and the earliest in ``fcs_CORNER_early.lib``,
+- with 8 ps added to every setup arc and taken from every early output
+  delay. The remaining errors came from the top's driver seeing the model's
+  lumped pin capacitance: before the margin, ``out_ready`` read 5.8 ps
+  better at SS, its data driver 3.9 ps faster and its clock driver 1.9 ps
+  slower than in the block.
+- ``pix_rst_n``, bounded by ``set_max_delay -ignore_clock_latency``, gets an
+  arc without clock latency and with the 27 ps setup uncertainty of
+  ``pix_clk``. Without the uncertainty it read 20.4 ps better at SS and
+  28.1 ps at FF.
+
+Each corner's two files take about 55 s in one session (1.3 GB at SS).
+
+Results
+-------
+
+Worst ports, slack in ps, Liberty minus block (a positive difference is
+optimistic):
+
+======= ====== ============== =========== =========== ===========
+corner  check  port           block       before      after
+======= ====== ============== =========== =========== ===========
+SS      setup  ``pix_rst_n``  684.7       +294.5      -14.6
+SS      setup  ``hresetn``    623.9       +34.1       -5.5
+SS      setup  ``out_ready``  30.9        +33.6       -2.2
+SS      setup  ``in_valid``   96.2        +33.2       -5.4
+SS      hold   ``hrdata[13]`` 140.2       +545.6      -24.9
+SS      hold   ``out_valid``  148.1       +98.9       -30.4
+SS      hold   ``in_y[4]``    53.5        +5.0        +0.7
+FF      setup  ``pix_rst_n``  772.3       +184.5      -6.9
+FF      setup  ``in_valid``   293.8       +18.7       -6.7
+FF      setup  ``out_ready``  195.8       +17.5       -3.8
+FF      hold   ``hrdata[13]`` 68.0        +303.3      -18.5
+FF      hold   ``scan_in[7]`` 4.9         +24.4       +0.5
+======= ====== ============== =========== =========== ===========
+
+After the fix no port reads more than 0.7 ps better than the block, and
+the timing part passes at both corners (``VIEWS TIMING PASS (slow)`` and
+``(fast)``). The closest are the input holds (+0.5 to +0.7 ps), where the
+top's pin capacitance and the block's port net still differ. The outputs
+read 9 to 54 ps worse in setup and 17 to 33 ps worse in hold, because the
+read-back applies the SDC's derate to the Liberty's output arcs again.
+The layout part of the same run fails on the pin plan (below).
+
+The check was seen to fail on a bad input. ``make
+views-check-arc-broken`` makes the ``out_ready`` setup arc of a copy of the
+SS file 10 ps faster and passes only if the check fails on that port
+alone, at SS and in setup:
 
 ::
 
-   FAIL LEF pin out_eop (output) has no Liberty pin
-   FAIL Liberty pin out_eol (output) has no LEF pin
-   FAIL 1 ports without a timed path: out_eop
-   FAIL LEF pin out_eop has no label in the GDS
-   FAIL GDS label out_eol is no pin of the LEF
-   views-check-broken: failed as expected on out_eol
+   out_ready    slow        30.9      38.7      58.3      55.8  FAIL setup +7.8 ps
+   FAIL 1 ports where the Liberty reads more slack than the block at slow
+   VIEWS TIMING FAIL (slow): 1
+   views-check-arc-broken: failed as expected on out_ready
 
-Not checked: the netlist and SPEF views were not read back on their own
-(the block timing above read the database with ``final.spef``, of which
-``fcs.spef`` is a copy), nor was the shift SDC. The SRAM's Liberty is typical
-only, so every path through an SRAM in these views is an estimate.
+Pin plan
+--------
+
+The read-back now checks every LEF pin against ``flow/pin_plan.csv``. The
+LEF of release 1.0 was placed before the plan and fails it on all 217
+signal pins and on the die width (223.560 um for 223.992 um):
+
+::
+
+   FAIL macro SIZE 223.56 BY 114.48, not the fixed die 223.992 BY 114.48
+   FAIL pin haddr[0] on M5 centred at (108.108, 114.438), 0.024 x 0.084 um, planned on M5 at (12.684, 114.438)
+
+To see the check pass, we moved every signal pin of a copy of that LEF to
+its planned place by script and set its size to the fixed die. The plan
+check then passed (``ok   217 signal pins at their planned places and
+layers: 54 west, 42 east, 84 north, 37 south``), while the comparison with
+the GDS and the obstructions failed, as they must for such a copy. ``make
+views-check-pins-broken`` on that copy moves ``out_valid`` one M4 track
+north:
+
+::
+
+   FAIL pin out_valid on M4 centred at (223.950, 98.076), 0.084 x 0.024 um, planned on M4 at (223.950, 98.028)
+   views-check-pins-broken: failed as expected on out_valid
+
+The pass case on a real layout waits for the first layout placed from the
+plan.
+
+Not checked
+-----------
+
+- The views were not read by another vendor's timer, so the use of the
+  early file as a min library was seen in OpenSTA only.
+- The margin of 8 ps was derived at SS on one layout. A layout whose port
+  nets are longer can need more, which the read-back will show.
+- The shift SDC and the netlist in shift mode were not read back.
+- The SRAM's Liberty is typical only, so every path through an SRAM in
+  these views is an estimate.
