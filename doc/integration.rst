@@ -108,23 +108,23 @@ placed from ``flow/pin_plan.csv`` and fixed. A group's pins follow its order
 from the first pin at a constant pitch, ``NAME[A:B]`` standing for bits A
 to B in that order.
 
-=============== ===== ===== ===================== ============ ==================================================
-group           edge  layer first pin (centre)    pitch (um)   order
-=============== ===== ===== ===================== ============ ==================================================
-pixel input     west  M4    ``in_valid``, y 84.012 -0.960      ``in_valid``, ``in_ready``, ``in_sof``,
+=============== ===== ===== ======================= ========== ===================================================
+group           edge  layer first pin (centre)      pitch (um) order
+=============== ===== ===== ======================= ========== ===================================================
+pixel input     west  M4    ``in_valid``, y 84.012  -0.960     ``in_valid``, ``in_ready``, ``in_sof``,
                                                                ``in_eol``, ``in_edge[0:1]``, ``in_raw[0:11]``,
                                                                ``in_y[0:11]``, ``in_cb[0:11]``, ``in_cr[0:11]``
 pixel output    east  M4    ``out_valid``, y 98.028 -0.960     ``out_valid``, ``out_ready``, ``out_sof``,
                                                                ``out_eol``, ``out_edge[0:1]``, ``out_y[0:11]``,
                                                                ``out_cb[0:11]``, ``out_cr[0:11]``
-AHB-Lite        north M5    ``hresetn``, x 4.044  +0.960       ``hresetn``, ``hsel``, ``hready``,
+AHB-Lite        north M5    ``hresetn``, x 4.044    +0.960     ``hresetn``, ``hsel``, ``hready``,
                                                                ``htrans[0:1]``, ``hwrite``, ``hsize[0:2]``,
                                                                ``haddr[0:7]``, ``hwdata[0:31]``,
                                                                ``hrdata[0:31]``, ``hreadyout``, ``hresp``, ``irq``
-clocks and test south M5    ``pix_clk``, x 150.012 +0.960      ``pix_clk``, ``hclk``, ``pix_rst_n``,
+clocks and test south M5    ``pix_clk``, x 150.012  +0.960     ``pix_clk``, ``hclk``, ``pix_rst_n``,
                                                                ``test_mode``, ``scan_en``, ``scan_in[0:15]``,
                                                                ``scan_out[0:15]``
-=============== ===== ===== ===================== ============ ==================================================
+=============== ===== ===== ======================= ========== ===================================================
 
 Pins on the west and east edges are 0.084 x 0.024 um on M4, and those on
 the north and south edges 0.024 x 0.084 um on M5. Each is centred 0.042 um
