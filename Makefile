@@ -187,12 +187,17 @@ $(RUNS)/fcs_routed.png: $(BUILD)/final.gds flow/routed_image.py flow/density_ima
 # GDS, LEF, a Liberty view for each corner, netlist, SPEF and the SDC of both
 # modes, gathered under views/.
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/fcs.gds $(VIEWS)/fcs_slow.lib $(VIEWS)/fcs_fast.lib $(RUNS)/fcs_routed.png
+views: $(VIEWS)/fcs.gds $(VIEWS)/fcs_slow.lib $(VIEWS)/fcs_fast.lib $(VIEWS)/fcs_slow_early.lib \
+  $(VIEWS)/fcs_fast_early.lib $(RUNS)/fcs_routed.png
 $(VIEWS)/fcs_views.sdc: $(SDC_FUNC) $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
-$(VIEWS)/fcs_%.lib: $(BUILD)/final.odb $(VIEWS)/fcs_views.sdc flow/views.tcl
-	@$(call run,13_views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+# Each corner's session writes its late and its early Liberty.
+define view_rule
+$(VIEWS)/fcs_$(1).lib $(VIEWS)/fcs_$(1)_early.lib &: $(BUILD)/final.odb $(VIEWS)/fcs_views.sdc flow/views.tcl
+	@$$(call run,13_views_$(1),env VIEW_CORNER=$(1) $$(OPENROAD) flow/views.tcl)
+endef
+$(foreach corner,slow fast,$(eval $(call view_rule,$(corner))))
 $(VIEWS)/fcs.gds: $(BUILD)/final.gds $(VIEWS)/fcs_slow.lib
 	cp $(BUILD)/final.gds $(VIEWS)/fcs.gds
 	cp $(BUILD)/final.v $(VIEWS)/fcs.v

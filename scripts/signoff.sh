@@ -31,6 +31,8 @@ step reset-x-netlist make reset-x-netlist NETLIST="$build/final.v"
 step reset-x-broken make reset-x-broken
 step views-check make views-check BUILD="$build"
 step views-check-broken make views-check-broken BUILD="$build"
+step views-check-arc-broken make views-check-arc-broken BUILD="$build"
+step views-check-pins-broken make views-check-pins-broken BUILD="$build"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
