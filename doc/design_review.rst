@@ -196,3 +196,73 @@ built, and each now has a directed test; the fabric reset case needed a change.
        result leaves the window, and the flags travel with each pixel.
      - ``edge`` (cases ``edge_narrow`` and ``edge_wide``, a different
        ``in_edge`` on every line)
+
+Review of the pin plan and the clock trees
+------------------------------------------
+
+The pin plan and the clock trees of release 1.1 changed the floorplan and the
+clocking of the plan, so they were reviewed in the same way, from the
+requirements and the revised plan alone, by working concrete cases. Fifteen
+cases were worked. Nine held as written, among them the enable into a far
+gate copy, hold at an SRAM input, the scan shift through a gate copy and the
+AHB pins. The two serious findings rest on a reading of the port budgets that
+the plan did not rule out, and the plan now states the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Pixel output budget: counted from the clock edge at the pin, an output
+       register 310 ps (325.5 ps derated) down the tree keeps about 28 ps of
+       the 889 - 440 - 27 = 422 ps for clock-to-output and wire, so any logic
+       after it fails.
+     - serious
+     - The budgets count from the mean clock arrival at the block's
+       registers (``at_mean_arrival`` in the SDC), so the tree's latency is
+       not taken from them, only a register's distance from the mean. The
+       plan's Clock trees section now says so. No RTL change.
+     - ``slack`` and ``clocks`` of the release 1.1 run, per port, and the
+       views read-back (``runs/release_1_1.rst``)
+   * - T2
+     - ``in_ready`` (west) and ``out_valid`` (east) are both gated by the one
+       synchronized pixel reset, 224 um apart, so the release path to one of
+       them misses its 440 ps output budget by 72 to 104 ps.
+     - serious
+     - Same reading as T1: counted from the mean arrival, the budget leaves
+       the release path about 420 ps after the register's clock, and
+       sign-off times both outputs. No RTL change.
+     - ``slack`` of the release 1.1 run (``in_ready``, ``out_valid``)
+   * - T3
+     - "The nearest gate copy" does not name the clock, so a pixel
+       synchronizer in the register block could hang on an ``hclk`` copy.
+     - minor
+     - The tree stage takes only gate copies whose tree starts at the same
+       clock port, and the plan now says "of the same clock".
+     - ``crossings`` and ``clocks`` of the release 1.1 run
+   * - T4
+     - The plan put the first ``pix_clk`` branch point in three places that
+       disagree, one of them over a macro.
+     - minor
+     - The plan gives the point in the column-2 channel (x 112 to 120 um)
+       and says that the H-tree covers the north strip.
+     - ``runs/release_1_1.rst`` (tree structure)
+   * - T5
+     - Gate copies stand at cluster centres inside the slice fences, which
+       they are not members of.
+     - minor
+     - Legalization moves the copies out of the fences, and the floorplan
+       check still finds every slice register inside its fence.
+     - ``layout`` step of ``make signoff`` (slice counts)
+   * - T6
+     - A flop behind a closed gate misses its synchronous reset.
+     - minor
+     - Already handled (S4): the registered advance resets to 1, so every
+       stage gate opens at the first edge of a reset. The gate copies carry
+       the same enable.
+     - ``resets`` and the four-state reset check on the final netlist
