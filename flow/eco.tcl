@@ -103,7 +103,7 @@ if {$repair && ($setup < 5 || $hold < 0 || $slews > 0 || $capacitances > 0 || [l
   # clock tree's among them. Earlier ECOs removed only the changed nets' wires and
   # stopped with DRT-1231 on pins beside the changed cells. One that routed
   # every wire again moved setup and hold by up to 12 ps from the repair's
-  # estimate and left both missed (runs/closure_eco.rst).
+  # estimate and left both missed (release 1.0 closure record).
   lassign [remove_changed_wires $before 1.0] changed destroyed
   set handle [open $reports/10_eco.txt a]
   puts $handle "cells added, resized or moved: $changed; nets whose wires were removed: $destroyed"

@@ -32,7 +32,8 @@ set row_width [expr {$input_strip + 2 * $columns * $macro_width + $columns * $ch
 set blocked [expr {2 * $columns * ($macro_width + 2 * $halo) * ($macro_height + $halo)}]
 
 # CORE SIZE
-# The outline is fixed at the RTL freeze (doc/plan.rst, RTL freeze): a core of
+# The outline is fixed at the RTL freeze (fcs: false-color and moire
+# suppression, RTL freeze): a core of
 # 219.672 x 110.160 um inside a die of 223.992 x 114.480 um. The stage fails
 # when the cells to place, counting every flop at the area of its scan twin,
 # take more than the specification's starting utilization of the area that
@@ -109,8 +110,8 @@ foreach name $macro_names {
 cut_rows -endcap_master $tap_master -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-# Every pin has its place in flow/pin_plan.csv, derived in doc/integration.rst
-# (Pin plan): pixel input west at the input stage, pixel output east at the
+# Every pin has its place in flow/pin_plan.csv, derived in the integration
+# notes (Pin plan): pixel input west at the input stage, pixel output east at the
 # output unit, AHB-Lite north over the register block, and the clocks, the
 # pixel reset and scan south, with each clock's tree rooted at its pin. Each
 # pin is placed on its track and fixed. A port that the plan leaves out, or a
