@@ -33,10 +33,10 @@ source flow/eco_nets.tcl
 
 # REPAIR
 # Only the cells that repair adds, resizes or moves change place. The others
-# are locked around legalization. Setup is repaired with a 5 ps margin and
-# hold with 10 ps: the moved clock leaves and the changed nets are routed
-# again, and the hold misses that a full route again left were on the
-# registers of a moved leaf, 12 ps from the estimate.
+# are locked around legalization. Setup and hold are repaired with a 5 ps
+# margin. With the leaves placed by the tree stage, the routed layout had
+# 2,272 endpoints within 10 ps of a hold miss at FF and 182 within 5 ps, so
+# a 10 ps margin changed 2,100 cells and routed half the nets again.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
@@ -70,7 +70,7 @@ if {$repair && ($setup < 5 || $hold < 0 || $slews > 0 || $capacitances > 0 || [l
   if {[sta::worst_slack -max] < 5} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
   }
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 5
   legalize $before
 
   # Hold repair can stop short of a few endpoints (RSZ-0064). Each of those
