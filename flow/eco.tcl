@@ -33,10 +33,11 @@ source flow/eco_nets.tcl
 
 # REPAIR
 # Only the cells that repair adds, resizes or moves change place. The others
-# are locked around legalization. Setup and hold are repaired with a 5 ps
-# margin. With the leaves placed by the tree stage, the routed layout had
-# 2,272 endpoints within 10 ps of a hold miss at FF and 182 within 5 ps, so
-# a 10 ps margin changed 2,100 cells and routed half the nets again.
+# are locked around legalization. Setup and hold are repaired with a 3 ps
+# margin, which the second round widens where needed. With the leaves placed
+# by the tree stage, the routed layout had 2,272 endpoints within 10 ps of a
+# hold miss at FF, 182 within 5 ps and 20 within 3 ps, so a 10 ps margin
+# changed 2,100 cells and routed half the nets again.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
@@ -64,13 +65,54 @@ if {$repair && ($setup < 5 || $hold < 0 || $slews > 0 || $capacitances > 0 || [l
     close $handle
   }
 
-  if {$slews > 0 || $capacitances > 0} {
-    repair_design -slew_margin 15 -cap_margin 15
+  # SLEW
+  # The routed misses sit on the nets of a few placement repair buffers in
+  # the slice region, whose rows are full. Each such driver is swapped for a
+  # stronger buffer, two sizes up, for at most three rounds; buffering them
+  # instead, with a 15% margin, changed 180 cells there and the route stuck
+  # at 1,840 violations. repair_design takes what resizing leaves.
+  set ladder {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  for {set round 0} {$round < 3 && ([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count])} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      if {![regexp {^(BUF[^_]*)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavor]} continue
+      set index [lsearch -exact $ladder $size]
+      if {$index < 0} continue
+      set stronger [lindex $ladder [expr {min($index + 2, [llength $ladder] - 1)}]]
+      set master [[ord::get_db] findMaster ${stronger}_ASAP7_75t_$flavor]
+      if {$master eq "NULL" || [$master getName] eq [[$inst getMaster] getName]} continue
+      $inst swapMaster $master
+      incr resized
+    }
+    legalize $before
+    set handle [open $reports/10_eco.txt a]
+    puts $handle "slew round $round: [dict size $drivers] drivers of violating nets, $resized buffers resized"
+    close $handle
+    if {!$resized} break
   }
-  if {[sta::worst_slack -max] < 5} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    repair_design -slew_margin 0 -cap_margin 0
   }
-  repair_timing -hold -hold_margin 5
+  if {[sta::worst_slack -max] < 3} {
+    repair_timing -setup -setup_margin 3 -repair_tns 100
+  }
+  repair_timing -hold -hold_margin 3
   legalize $before
 
   # Hold repair can stop short of a few endpoints (RSZ-0064). Each of those
