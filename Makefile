@@ -120,13 +120,18 @@ $(BUILD)/10_drt.odb: $(BUILD)/10_drt.hash
 # Moves clock leaves beside their registers and repairs what extraction
 # shows, moving only new, resized and moved cells, and routes again the nets
 # of those cells and of their neighbours (see flow/eco.tcl). With nothing to
-# repair it saves the database as it is. ECO_REPAIR=1 is the default;
-# ECO_REPAIR=0 keeps the routed database without repair in both rounds.
-ECO_REPAIR ?= 1
-export ECO_REPAIR
+# repair it saves the database as it is. ECO_REPAIR=0, the default, keeps the
+# routed database in both rounds: on the release 1.1 layout every partial
+# route of the ECO stopped with violations in the slice region, and the
+# routed database met setup and hold at sign-off. ECO_REPAIR=1 runs it, and
+# ECO_ROUTE=full routes every signal net again after the first round's repair
+# instead of the changed cells' neighbourhood (ECO_ROUTE=local).
+ECO_REPAIR ?= 0
+ECO_ROUTE ?= local
+export ECO_REPAIR ECO_ROUTE
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.hash: $(BUILD)/10_drt.odb FORCE
-	@$(call digest,$< $(COMMON) flow/extract.tcl flow/eco.tcl flow/eco_nets.tcl flow/clock_leaves.tcl $(SDC_FUNC),$(THREADS) $(ECO_REPAIR),openroad -version)
+	@$(call digest,$< $(COMMON) flow/extract.tcl flow/eco.tcl flow/eco_nets.tcl flow/clock_leaves.tcl $(SDC_FUNC),$(THREADS) $(ECO_REPAIR) $(ECO_ROUTE),openroad -version)
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
 	@$(call run,10_extract,env EXTRACT_DB=10_drt.odb EXTRACT_SPEF=10_drt.spef $(OPENROAD) flow/extract.tcl)
 	@$(call run,10_eco,$(OPENROAD) flow/eco.tcl)

@@ -10,11 +10,19 @@ bound of two lines and 36 cycles. The settings are written over an AHB-Lite
 slave on ``hclk`` (400 MHz). What the ports do is specified in
 ``doc/interface.rst``, and the design in ``doc/plan.rst``.
 
-The figures below come from the release run: ``make signoff`` from a clean
-clone of 708f83e, on the layout of the RTL at 4157067 with the routed ECO of
-flow ce7a4e1 (``runs/release_1_0.rst``), and from the flow reports of that
-build. Where a figure comes from an earlier layout, the text names it. The
-read-back of the views is recorded in ``runs/views_readback.rst``.
+The released macro is release 1.0. The figures below come from its release
+run: ``make signoff`` from a clean clone of 708f83e, on the layout of the
+RTL at 4157067 with the routed ECO of flow ce7a4e1 (``runs/release_1_0.rst``),
+and from the flow reports of that build. Where a figure comes from an
+earlier layout, the text names it. The read-back of the views is recorded in
+``runs/views_readback.rst``.
+
+The views and the pin plan below are those of the release 1.1 flow, whose
+candidate layout is not yet signed off (``runs/release_1_1.rst``). The 1.0
+macro is 223.560 x 114.480 um with its pins where the pin placer put them,
+and its Liberty views were written by ``write_timing_model`` alone, 10 to
+60 ps optimistic at the ports. A top should take the 1.1 outline, pin plan
+and views, which the 1.1 release will keep.
 
 Views
 -----

@@ -400,7 +400,8 @@ offset name            access fields                                            
                               [24] EARLY_SOF, [25] EXTRA_LINE, [26] EOL_MISMATCH
                               (sticky, write 1 to clear)
 0x10   IRQ_ENABLE      RW     [0] FRAME_DONE, [1] ERROR                           0
-0x14   IRQ_STATUS      RW     [0] FRAME_DONE, [1] ERROR (sticky, write 1 to clear) 0
+0x14   IRQ_STATUS      RW     [0] FRAME_DONE, [1] ERROR (sticky, write 1 to       0
+                              clear)
 0x20   STRIPE_WIDTH    RW     [10:0], even, 8 to 1,024                            1,024
 0x24   FRAME_HEIGHT    RW     [12:0], 5 to 8,191                                  4,320
 0x30   CHROMA_GAIN     RW     [7:0]                                               64
@@ -620,7 +621,8 @@ pin behind a buffer of its own at the same depth.
   trunk.
 - Below the branch point the tree builder lays an H-tree of ``BUFx12f`` and
   ``BUFx16f`` over the whole core, the north strip included, three levels for
-  ``pix_clk`` and one for ``hclk``. No buffer is placed over a macro.
+  ``pix_clk``. The ``hclk`` root drives its leaves directly. No buffer is
+  placed over a macro.
 - The leaves are ``BUFx12f``, one for each cluster of up to 16 gate copies
   within 20 um. The tree builder gives a lone gate copy no leaf, so each gate
   copy on a branch net gets one of its own, and every register of a clock

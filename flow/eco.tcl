@@ -147,6 +147,22 @@ if {$repair && ($setup < 5 || $hold < 0 || $slews > 0 || $capacitances > 0 || [l
   # every wire again moved setup and hold by up to 12 ps from the repair's
   # estimate and left both missed (release 1.0 closure record).
   lassign [remove_changed_wires $before 1.0] changed destroyed
+
+  # FULL ROUTE
+  # With ECO_ROUTE=full every signal net loses its wires and the clock nets
+  # keep theirs. On the release 1.1 layout the local route stopped with
+  # routing violations in the slice region, where a full route ended clean.
+  if {$::env(ECO_ROUTE) eq "full"} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [string match clknet* [$net getName]]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  } elseif {$::env(ECO_ROUTE) ne "local"} {
+    error "ECO_ROUTE is $::env(ECO_ROUTE), not local or full"
+  }
   set handle [open $reports/10_eco.txt a]
   puts $handle "cells added, resized or moved: $changed; nets whose wires were removed: $destroyed"
   close $handle

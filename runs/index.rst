@@ -33,9 +33,17 @@ closure_eco       two-round    +9.4     0         met       +4.9     0          
                   ECO,
                   sign-off,
                   ce7a4e1
+release_1_1       global       0.0      0         met       +3.7     0          not   not
+                  route        (flow)   (flow)              (flow)              run   read
+                  (1.1 tree)
+release_1_1       routed, no   +1.8     0         met       +0.8     0          0     8,724
+                  ECO,
+                  sign-off,
+                  5466662
 ================= ============ ======== ========= ========= ======== ========== ===== ==========
 
-``release_1_0.rst`` records the release run. ``views_readback.rst`` records
+``release_1_0.rst`` records the release run, and ``release_1_1.rst`` the
+run of the 1.1 candidate, which is not signed off (pin slew). ``views_readback.rst`` records
 the read-back of the hand-off views, and ``own_checks.rst`` each own check
 on a bad input.
 

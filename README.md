@@ -15,58 +15,83 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register
 behaviour [doc/interface.rst](doc/interface.rst), the notes for chip
 integration [doc/integration.rst](doc/integration.rst), and the reviews of
 the plan [doc/design_review.rst](doc/design_review.rst). The routed layout of
-release 1.0 is drawn in `runs/fcs_routed.png`.
+release 1.0 is drawn in `runs/fcs_routed.png`, and that of the 1.1 candidate
+in `runs/fcs_routed_1_1.png` and `runs/fcs_density_1_1.png`, which `make
+pictures` drew from its GDS.
 
 ## Targets and results
 
-Measured by the release run: `make signoff` from a clean clone of 708f83e,
-on the layout of the RTL at 4157067 with the two-round routed ECO of flow
-ce7a4e1 (`runs/release_1_0.rst`, `runs/closure_eco.rst`). Timing is from
-sign-off's own extraction, in both modes at SS, TT and FF. Figures that rest
-on the SRAM's typical-only Liberty are estimates.
+Release 1.0 (tag v1.0, commit 708f83e) is the signed-off release. The
+release 1.1 candidate changes the floorplan, pins, clock tree and hand-off
+views on the same RTL (4157067). The 1.1 column comes from `make signoff
+ECO_REPAIR=0` in a clean clone with an empty build folder, at 8 threads, on
+the flow of 5466662 (`runs/release_1_1.rst`); the 1.0 column from the 1.0
+release run (`runs/release_1_0.rst`). Timing is from sign-off's own
+extraction, in both modes at SS, TT and FF. Figures that rest on the SRAM's
+typical-only Liberty are estimates.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| pixel clock | 889 ps at SS | setup +9.4 ps at SS (`u_detector` squares), +140 ps at TT, +196 ps at FF | met |
-| fabric clock | 2.5 ns at SS | met; `hreadyout` and `hresp` leave registers | met |
-| hold, func | met at every corner | +12.5 ps at SS, +10.9 ps at TT, +4.9 ps at FF (`scan_in[7]` to its first flop) | met |
-| hold, shift | met at every corner | the same figures; removal at the reset synchronizer +64.8 ps at FF | met |
-| clock-pin slew | at most 60 ps at TT | 40.7 ps, 0 of 9,470 clock pins over | met |
-| port skew | 44.45 ps for `pix_clk` | 23.5 ps at SS | met |
-| slew | Liberty's 320 ps | 0 pins over; worst 272 ps at SS | met |
-| throughput | 1 pixel per cycle | 1.0 (`FIGURE pixels_per_cycle`) | met |
-| latency | at most 2 lines + 36 cycles | 2 lines + 21 cycles (2,069 at 1,024 pixels a line) | met |
-| static IR drop | at most 3% per rail | VDD 1.98% (13.9 mV), VSS 0.94% (6.61 mV), fed over the M9 pins | met |
-| power | estimate | 60.6 mW in the workload at TT (SRAMs 19.1, clock tree 7.6, leakage 0.9) | |
-| outline | die at most 25,643 um2 | die 223.560 x 114.480 um (25,593 um2), core 219.24 x 110.16 um at 55.9% starting utilization | met |
-| size | about 50,000 cells | 54,790 synthesized cells at NUM_DIRECTIONS 2 | met |
-| routing | no violation | 0 router violations, 0 DRC markers beyond the stock classes, LVS clean | met |
-| scan | 16 chains, 14 on pix_clk, 2 on hclk | 14 x 635 or 636 and 2 x 286 flops; the shift simulation of the final netlist passes on all 16 | met |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | met |
-| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | met |
+| target | specification | 1.1 candidate | 1.0 | 1.1 status |
+|---|---|---|---|---|
+| pixel clock | 889 ps at SS | setup +1.8 ps at SS (`u_confidence` curve), +146 ps at TT, +205 ps at FF | +9.4 ps at SS | met |
+| fabric clock | 2.5 ns at SS | met | met | met |
+| hold, func and shift | met at every corner | +4.4 / +6.7 / +0.8 ps at SS / TT / FF (FF: an SRAM write-data input) | +12.5 / +10.9 / +4.9 ps at SS / TT / FF | met |
+| clock-pin slew | at most 60 ps at TT | 33.4 ps, 0 of 9,470 clock pins over | 40.7 ps | met |
+| port skew | 44.45 ps for `pix_clk` | 29.7 ps at SS | 23.5 ps at SS | met |
+| slew | Liberty's 320 ps | 50 pins over at SS (worst 372.9 ps), 3 at TT (320.5 ps), on four nets | 0 pins over | **missed** (pending) |
+| throughput | 1 pixel per cycle | 1.0 | 1.0 | met |
+| latency | at most 2 lines + 36 cycles | 2 lines + 21 cycles | the same | met |
+| static IR drop | at most 3% per rail | VDD 2.30% (16.1 mV), VSS 1.24% (8.65 mV) | VDD 1.98%, VSS 0.94% | met |
+| power | estimate | 59.6 mW in the workload at TT (clock tree 7.4, SRAMs 19.1, leakage 0.9) | 60.6 mW (clock tree 7.6) | |
+| outline | die at most 25,643 um2 | die 223.992 x 114.480 um (25,643 um2), fixed at the RTL freeze; 55.8% starting utilization | 223.560 x 114.480 um | met |
+| size | about 50,000 cells | 54,790 synthesized cells | the same | met |
+| routing | no violation | 0 router violations, DRC and LVS pass | the same | met |
+| scan | 16 chains, 14 on pix_clk, 2 on hclk | 14 x 635 or 636 and 2 x 286 flops, shift simulation passes on all 16 | the same | met |
+| mutants and coverage | 26 of 30, 14 of 20 control; 90% | 30 of 30, 18 of 20; coverage passes | 30 of 30, 18 of 20; 99.4% / 98.9% | met |
+
+Clock latency at the register clock pins, at SS from the flow's report on
+the final layout (early arrival, late arrival with the 5% derate):
+
+| clock | 1.1 early | 1.1 late | 1.0 early | 1.0 late |
+|---|---|---|---|---|
+| `pix_clk` | 189.6 to 243.1 ps, mean 226.3 | 222.1 to 293.1 ps, mean 271.6 | 268.7 to 341.5 ps, mean 309.4 | 317.3 to 399.7 ps, mean 365.9 |
+| `hclk` | 166.2 to 182.6 ps, mean 174.1 | 200.1 to 221.4 ps, mean 210.2 | 217.0 to 245.5 ps, mean 235.2 | 252.7 to 292.0 ps, mean 279.8 |
 
 ## Status
 
-The design is **signed off**: the release run ended SIGNOFF PASS with an
-empty pending list, and every own check passed. The routed ECO that closed
-it runs in two rounds (`flow/eco.tcl`, `flow/eco_local.tcl`): the first
-moves clock leaves beside their registers and repairs slew, setup and hold,
-the second repairs what the first round's route left; each routes again
-only the nets of the changed cells and of their neighbours.
+Release 1.0 stays **signed off**. The 1.1 candidate is **not signed off**.
+Its sign-off run ended `SIGNOFF FAIL fcs (not signed off): 27 passed;
+failed: electrical`, and the one failing class, now listed in
+`signoff/pending`, is pin slew on the nets of four placement repair buffers
+in the slice region. Setup, hold, clocks, IR drop, DRC and LVS pass on it.
+
+What 1.1 changes:
+- The outline is the one fixed at the RTL freeze, and the floorplan stage
+  fails when the cells no longer fit it at 56% starting utilization.
+- Every pin is placed from `flow/pin_plan.csv` and fixed. The integration
+  notes give the plan as a table, and the views read-back fails on a LEF pin
+  off its planned place.
+- Each Liberty view is measured again in the block with the SDC's derates,
+  late and early, so that no port reads more than 2 ps better than the
+  block; the read-back compares every port at each corner.
+- The clock tree is built for the floorplan: clock gates copied per cluster
+  of 20 registers, ungated registers and SRAMs on balance buffers at the
+  same depth, leaves placed by the tree stage. Global routing ended with
+  setup met and hold +3.7 ps at FF (1.0: -23.4 and -8.8 ps).
+- The stage hashes leave out the build folder's path, and the ECO scripts
+  share one copy of their procedures.
 
 Known weaknesses:
-- Hold at FF has 4.9 ps, on a path from a scan input port, so a top that
-  adds clock skew at the ports eats into it.
-- The tree stage leaves some clock leaves far from their registers, and the
-  ECO moves them after detailed routing. The first ECO round changes 1,726
-  cells and routes about half the nets again (59 minutes).
-- The flow's content hashes include the build folder's path: a build in
-  another folder reruns every stage.
-- The settings bank's clock gate enable was the worst path at global route
-  (-23.4 ps), since the gate's clock comes about 160 ps before the leaves'.
-- The Liberty views read 10 to 60 ps more port slack than the block itself
-  (no derate in the model), and their insertion delays in
-  doc/integration.rst were read on the layout before the ECO.
+- In two attempts on the 1.1 layout the routed ECO (`ECO_REPAIR=1`) stopped
+  with routing violations in the slice region, so the default keeps the
+  routed database. The slew misses need the four nets split before detailed
+  routing, or a full route after the ECO (`runs/release_1_1.rst`).
+- `pix_clk` register arrivals spread 71.0 ps at SS (late), above the aim of
+  about 60 ps; the early arrivals spread 53.5 ps. A lone ungated register on
+  its own balance buffer is the earliest.
+- Hold at FF has 0.8 ps left on the 1.1 candidate, on an SRAM write-data
+  input; the ECO that would add margin does not route clean.
+- The Liberty views' 8 ps driver margin was derived on one layout at SS, and
+  a top that reads only the late file is optimistic for hold at the outputs.
 - `rtl` rests on random runs for 280 of 29,543 compare points (detector
   squares), not on proof.
 - Two control mutants survive (103, 108); doc/interface.rst gives why no
@@ -77,13 +102,12 @@ apply to it.
 
 ## Release 1.0
 
-Release 1.0 is commit 708f83e (`runs/release_1_0.rst`). `make signoff`
-from a clean clone of it ended `SIGNOFF PASS fcs: 28 passed; not
+Release 1.0 is commit 708f83e, tagged v1.0 (`runs/release_1_0.rst`). `make
+signoff` from a clean clone of it ended `SIGNOFF PASS fcs: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`, with the own
-checks at 9 passed, 0 failed; its figures are those of the table above.
-`signoff run signoff/fcs.toml --release` on the same build ended
-`SIGNOFF PASS fcs: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`.
+checks at 9 passed, 0 failed. `signoff run signoff/fcs.toml --release` on
+the same build ended `SIGNOFF PASS fcs: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`. It stays buildable from its own commit.
 
 ## Own checks
 
@@ -94,7 +118,7 @@ levels, faults`.
 | scan shift | Icarus simulation of the final netlist in shift mode: a pattern through each of the 16 chains, checked at every `scan_out` with the inversion that the chain's SDFH count gives; chain lengths traced from the netlist | `make scan-shift-broken`: two SI nets swapped, chains 2 and 5 must fail |
 | four-state reset | Icarus simulation from an all-X state with both resets at their minimum length; no control output may be X or Z afterwards. Runs on the RTL (also in CI) and on the final netlist | `make reset-x-broken`: the reset of `out_valid`'s register removed |
 | floorplan and layout | `scripts/floorplan_check.tcl` on the final database: starting utilization, macro places and keep-outs, slice registers inside their fences with a count per slice group, density, pin sides, routing layers, supply connections, chains, SLVT share at most 25% | the SLVT share on a database with a third of its LVT cells swapped and a window register moved out of its fence (`runs/own_checks.rst`) |
-| views read-back | the LEF and each Liberty in a fresh OpenROAD session around one instance, timed with the port budgets; the GDS in KLayout against the LEF's size, pins and layers; pin sides, obstructions and supply pins of the LEF | `make views-check-broken`: a LEF with one pin renamed |
+| views read-back | the block timed from the hand-off netlist and SPEF, and the LEF with each corner's late and early Liberty around one instance, with the same port budgets: fails where the Liberty reads more than 2 ps better than the block at any port; the GDS in KLayout against the LEF; every LEF pin at its place in the pin plan | `make views-check-broken` (a pin renamed), `make views-check-arc-broken` (the `out_ready` setup arc 10 ps faster), `make views-check-pins-broken` (`out_valid` moved one track) |
 
 The SDC sets no slew limit on clock paths, so no clock-slew script of our own
 is needed; the clock-pin slew limit of the `signoff` command applies.
@@ -117,8 +141,8 @@ overrides. The ASAP7 platform is read from
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-directions` | the same bench at NUM_DIRECTIONS 2 to 8 |
 | `make report` | synthesis, floorplan, power grid, scan flops, placement with bit-slice fences, chain stitching, placed timing and picture |
-| `make gds` | clock tree, global and detailed routing, the two rounds of the routed ECO (`ECO_REPAIR=1`, the default; `0` keeps the routed database), extraction, netlist, DEF and GDS |
-| `make views` | the hand-off views under `build/fcs/views/`: GDS, LEF, a Liberty view per corner, netlist, SPEF and the SDC of both modes |
+| `make gds` | clock tree, global and detailed routing, the two rounds of the routed ECO (`ECO_REPAIR=1`; the default `0` keeps the routed database), extraction, netlist, DEF and GDS |
+| `make views` | the hand-off views under `build/fcs/views/`: GDS, LEF, a late and an early Liberty view per corner, netlist, SPEF and the SDC of both modes |
 | `make signoff` | everything above, then `signoff run` in both modes and the own checks, the views read-back among them |
 | `make views-check` | the read-back of the hand-off views |
 | `make floorplan-picture` | the floorplan picture `runs/fcs_floorplan.png` |
