@@ -21,8 +21,8 @@ The views and the pin plan below are those of the release 1.1 flow, whose
 candidate layout is not yet signed off (``runs/release_1_1.rst``). The 1.0
 macro is 223.560 x 114.480 um with its pins where the pin placer put them,
 and its Liberty views were written by ``write_timing_model`` alone, 10 to
-60 ps optimistic at the ports. A top should take the 1.1 outline, pin plan
-and views, which the 1.1 release will keep.
+60 ps optimistic at the ports. The 1.1 outline and pin plan are fixed in
+the flow, so a top can be planned on them now.
 
 Views
 -----

@@ -141,7 +141,7 @@ overrides. The ASAP7 platform is read from
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-directions` | the same bench at NUM_DIRECTIONS 2 to 8 |
 | `make report` | synthesis, floorplan, power grid, scan flops, placement with bit-slice fences, chain stitching, placed timing and picture |
-| `make gds` | clock tree, global and detailed routing, the two rounds of the routed ECO (`ECO_REPAIR=1`; the default `0` keeps the routed database), extraction, netlist, DEF and GDS |
+| `make gds` | clock tree, global and detailed routing, the two rounds of the routed ECO (`ECO_REPAIR=1`, with `ECO_ROUTE=full` to route every signal net again; the default `0` keeps the routed database), extraction, netlist, DEF and GDS |
 | `make views` | the hand-off views under `build/fcs/views/`: GDS, LEF, a late and an early Liberty view per corner, netlist, SPEF and the SDC of both modes |
 | `make signoff` | everything above, then `signoff run` in both modes and the own checks, the views read-back among them |
 | `make views-check` | the read-back of the hand-off views |
