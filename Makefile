@@ -117,17 +117,16 @@ $(BUILD)/10_drt.odb: $(BUILD)/10_drt.hash
 	@$(call run,10_drt,$(OPENROAD) flow/drt.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Moves clock leaves beside their registers and repairs what extraction
-# shows, moving only new, resized and moved cells, and routes again the nets
-# of those cells and of their neighbours (see flow/eco.tcl). With nothing to
-# repair it saves the database as it is. ECO_REPAIR=0, the default, keeps the
-# routed database in both rounds: on the release 1.1 layout every partial
-# route of the ECO stopped with violations in the slice region, and the
-# routed database met setup and hold at sign-off. ECO_REPAIR=1 runs it, and
-# ECO_ROUTE=full routes every signal net again after the first round's repair
-# instead of the changed cells' neighbourhood (ECO_ROUTE=local).
-ECO_REPAIR ?= 0
-ECO_ROUTE ?= local
+# Moves clock leaves beside their registers, repairs what extraction shows
+# (moving only new, resized and moved cells) and routes again; with nothing
+# to repair it saves the database as it is (see flow/eco.tcl). The defaults,
+# ECO_REPAIR=1 and ECO_ROUTE=full, route every signal net again after the
+# repair and keep the clock wires: on the release 1.1 layout every partial
+# route (ECO_ROUTE=local: the changed cells' nets and their neighbours)
+# stopped with violations in the slice region, where a full route ended
+# clean. ECO_REPAIR=0 keeps the routed database in both rounds.
+ECO_REPAIR ?= 1
+ECO_ROUTE ?= full
 export ECO_REPAIR ECO_ROUTE
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.hash: $(BUILD)/10_drt.odb FORCE
