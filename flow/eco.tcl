@@ -24,6 +24,11 @@ proc record {title} {
   }
   close $handle
 }
+proc note {text} {
+  set handle [open $::reports/10_eco.txt a]
+  puts $handle $text
+  close $handle
+}
 file delete $reports/10_eco.txt
 record "ROUTED"
 
@@ -50,6 +55,20 @@ set repair [expr {$::env(ECO_REPAIR) != 0}]
 if {$repair && ($setup < 5 || $hold < 0 || $slews > 0 || $capacitances > 0 || [llength $far_leaves])} {
   remove_fillers
   set before [placement_state]
+  # The nets on the paths to repair lose their wires before the incremental
+  # router starts, and each repair call removes the wires of a net that stops
+  # it with RSZ-0074 and runs again (flow/eco_nets.tcl). On the 5c111e2
+  # build, setup repair stopped on net9733 (a global route from its wires
+  # reached 1 of its 16 pins) after the slew round had moved its driver.
+  set bare 0
+  foreach name [lsort -unique [concat [path_nets max 5] [path_nets min 3]]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      odb::dbWire_destroy [$net getWire]
+      incr bare
+    }
+  }
+  note "nets on the paths to repair whose wires were removed first: $bare"
   global_route -start_incremental
 
   set handle [open $reports/10_eco.txt a]
@@ -107,12 +126,12 @@ if {$repair && ($setup < 5 || $hold < 0 || $slews > 0 || $capacitances > 0 || [l
     if {!$resized} break
   }
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-    repair_design -slew_margin 0 -cap_margin 0
+    repair repair_design -slew_margin 0 -cap_margin 0
   }
   if {[sta::worst_slack -max] < 3} {
-    repair_timing -setup -setup_margin 3 -repair_tns 100
+    repair repair_timing -setup -setup_margin 3 -repair_tns 100
   }
-  repair_timing -hold -hold_margin 3
+  repair repair_timing -hold -hold_margin 3
   legalize $before
 
   # Hold repair can stop short of a few endpoints (RSZ-0064). Each of those

@@ -38,52 +38,6 @@ proc note {text} {
 file delete $reports/10_eco_local.txt
 record "ROUTED, FIRST ECO ROUND"
 
-# Repair stops with RSZ-0074 where the global route that the incremental
-# router builds from a routed net's wires misses some of its pins (seen on
-# net9896, 1 of 5 pins). The router builds a fresh route for a net without
-# wires, so the nets on the paths to repair lose their wires before the
-# incremental router starts. A net that fails all the same loses its wires,
-# the incremental router starts again, and the repair runs again, for at
-# most 10 nets.
-proc path_nets {side slack_max} {
-  set nets [dict create]
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_max] {
-    # The pins run from the endpoint back to the clock source. The data part
-    # ends at the launching register's clock pin.
-    foreach pin [[$path path] pins] {
-      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}}} continue
-      if {[[$iterm getMTerm] getName] in {CLK clk}} break
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-proc repair {args} {
-  for {set round 0} {$round < 10} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {uplevel #0 $args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} return
-    if {![regexp {RSZ-0074\].*net '([^']+)'} $output -> name]} {
-      error $message
-    }
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      error "RSZ-0074 on $name, which is not in the database"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    global_route -start_incremental
-    note "RSZ-0074 on $name: its wires removed, incremental routing started again, repair run again"
-  }
-  error "RSZ-0074 on 10 nets"
-}
-
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
