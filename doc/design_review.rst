@@ -227,8 +227,8 @@ the plan did not rule out, and the plan now states the rule.
        registers (``at_mean_arrival`` in the SDC), so the tree's latency is
        not taken from them, only a register's distance from the mean. The
        plan's Clock trees section now says so. No RTL change.
-     - ``slack`` and ``clocks`` of the 1.1 candidate run, per port, and the
-       views read-back (``runs/release_1_1.rst``)
+     - ``slack`` and ``clocks`` of the 1.1 candidate and release runs, per
+       port, and the views read-back (``runs/release_1_1.rst``)
    * - T2
      - ``in_ready`` (west) and ``out_valid`` (east) are both gated by the one
        synchronized pixel reset, 224 um apart, so the release path to one of
@@ -237,14 +237,15 @@ the plan did not rule out, and the plan now states the rule.
      - Same reading as T1: counted from the mean arrival, the budget leaves
        the release path about 420 ps after the register's clock, and
        sign-off times both outputs. No RTL change.
-     - ``slack`` of the 1.1 candidate run (``in_ready``, ``out_valid``)
+     - ``slack`` of the 1.1 candidate and release runs (``in_ready``,
+       ``out_valid``)
    * - T3
      - "The nearest gate copy" does not name the clock, so a pixel
        synchronizer in the register block could hang on an ``hclk`` copy.
      - minor
      - The tree stage takes only gate copies whose tree starts at the same
        clock port, and the plan now says "of the same clock".
-     - ``crossings`` and ``clocks`` of the 1.1 candidate run
+     - ``crossings`` and ``clocks`` of the 1.1 candidate and release runs
    * - T4
      - The plan put the first ``pix_clk`` branch point in three places that
        disagree, one of them over a macro.

@@ -10,19 +10,18 @@ bound of two lines and 36 cycles. The settings are written over an AHB-Lite
 slave on ``hclk`` (400 MHz). What the ports do is specified in
 ``doc/interface.rst``, and the design in ``doc/plan.rst``.
 
-The released macro is release 1.0. The figures below come from its release
-run: ``make signoff`` from a clean clone of 708f83e, on the layout of the
-RTL at 4157067 with the routed ECO of flow ce7a4e1 (``runs/release_1_0.rst``),
-and from the flow reports of that build. Where a figure comes from an
-earlier layout, the text names it. The read-back of the views is recorded in
+The released macro is release 1.1. The figures below come from its release
+run: ``make signoff`` from a clean clone of f2e7805, on the layout of the RTL
+at 4157067 (``runs/release_1_1.rst``), and from the flow reports and the
+views of that build. Where a figure comes from an earlier layout, the text
+names it. The read-back of the views is recorded in
 ``runs/views_readback.rst``.
 
-The views and the pin plan below are those of the release 1.1 flow, whose
-candidate layout is not yet signed off (``runs/release_1_1.rst``). The 1.0
-macro is 223.560 x 114.480 um with its pins where the pin placer put them,
-and its Liberty views were written by ``write_timing_model`` alone, 10 to
-60 ps optimistic at the ports. The 1.1 outline and pin plan are fixed in
-the flow, so a top can be planned on them now.
+Release 1.0 (708f83e) is 223.560 x 114.480 um, with its pins where the pin
+placer put them, and its Liberty views were written by
+``write_timing_model`` alone and read 10 to 60 ps optimistic at the ports.
+A top planned on release 1.0 must take release 1.1's outline, pins and
+views.
 
 Views
 -----
@@ -86,8 +85,8 @@ slews, but its delays leave out several parts of the block's own timing.
   their slews, and the drivers' own delays are taken off, so the top adds
   its own.
 - Driver margin. A top drives each pin into the lumped capacitance of the
-  Liberty, where the block's driver sees the port net. On the release layout
-  this made data pins up to 3.9 ps faster and the clock pin up to 1.9 ps
+  Liberty, where the block's driver sees the port net. On the release 1.0
+  layout this made data pins up to 3.9 ps faster and the clock pin up to 1.9 ps
   slower at the top than in the block, in favour of input setup and output
   hold. Every setup arc is raised and every early output delay lowered by
   8 ps to cover it.
@@ -104,8 +103,9 @@ The read-back times the block itself from ``fcs.v`` and ``fcs.spef`` with
 around one instance with the same budgets, counted from the same register's
 arrival. It prints both slacks for every port and corner, and fails where
 the Liberty reads more than 2 ps better than the block in setup or hold. On
-the release layout no port came within 2 ps of the block. The figures are
-in ``runs/views_readback.rst``.
+the release 1.1 layout no port's Liberty read more than 0.6 ps better
+than the block. The figures of the views' derivation are in
+``runs/views_readback.rst``.
 
 Pin plan
 --------
@@ -161,8 +161,9 @@ The M4 tracks run at a pitch of 0.048 um from an offset of 0.012 um, and
 M5 the same, so every first pin lies on a track and the pitch of 0.960 um
 is 20 tracks. The read-back checks every LEF pin against the plan, within
 1 nm in its centre and size and on its layer, and fails on a pin that is
-off its place or missing from either side. The LEF of the release layout
-was placed before the plan and fails this check.
+off its place or missing from either side. The LEF of release 1.0 was
+placed before the plan and fails this check; that of release 1.1 passes,
+with all 217 signal pins at their places.
 
 The abstract obstructs M1 to M9 and the threshold-voltage layers over the
 whole outline, so nothing of the top may be routed across the block. M8 and
@@ -189,25 +190,26 @@ arrival. The Liberty gives only the spread of the insertion delay behind each
 clock pin, from the pin, without the port driver.
 
 =========== ====== ========================= ====================================
-clock       corner insertion delay, Liberty    mean arrival at registers, sign-off
+clock       corner insertion delay, Liberty mean arrival at registers, sign-off
 =========== ====== ========================= ====================================
-``pix_clk`` SS     260 to 388 ps             338 ps
-``pix_clk`` TT     no view                   256 ps
-``pix_clk`` FF     163 to 241 ps             211 ps
-``hclk``    SS     209 to 280 ps             258 ps
-``hclk``    TT     no view                   195 ps
-``hclk``    FF     133 to 176 ps             161 ps
+``pix_clk`` SS     183 to 284 ps             249 ps
+``pix_clk`` TT     no view                   189 ps
+``pix_clk`` FF     117 to 181 ps             155 ps
+``hclk``    SS     159 to 211 ps             191 ps
+``hclk``    TT     no view                   149 ps
+``hclk``    FF     106 to 137 ps             125 ps
 =========== ====== ========================= ====================================
 
 The insertion delays are the clock-tree arcs of the Liberty views that
-``flow/views.tcl`` wrote from the release layout (rising edge, early and
-late derates), as read back in ``runs/views_readback.rst``. The mean arrivals come from the
-release run, with the ``BUFx2_ASAP7_75t_R`` port driver and the 5% derates.
-In that run the registers at the ports sit within 23.5 ps of the mean for
-both clocks at SS, against limits of 44.45 ps for ``pix_clk`` and 125 ps for
-``hclk``. The flow's latency report of the same build, which reads every
-clock pin with the clock gates and their subtrees, gives 269 to 400 ps for
-``pix_clk`` and 217 to 292 ps for ``hclk`` at SS.
+``flow/views.tcl`` wrote from the release layout: the earliest arrival of
+the rising edge with the early derate to the latest with the late derate,
+over the registers of the clock. The mean arrivals come from the release
+run, with the ``BUFx2_ASAP7_75t_R`` port driver and the 5% derates. In that
+run the registers at the ports sit within 29.2 ps of the mean for
+``pix_clk`` and 9.9 ps for ``hclk`` at SS, against limits of 44.45 ps
+and 125 ps. The flow's latency report of the same build, which reads every
+clock pin with the clock gates and their subtrees, gives 190 to 294 ps for
+``pix_clk`` and 166 to 221 ps for ``hclk`` at SS.
 
 Port budgets
 ------------
@@ -295,33 +297,33 @@ shared between the block and the top.
 ==== ========================= =============================
 rail block's drop (release)    left for the top of the 3%
 ==== ========================= =============================
-VDD  1.98% (13.9 mV)           1.02%
-VSS  0.94% (6.61 mV)           2.06%
+VDD  2.31% (16.1 mV)           0.69%
+VSS  1.24% (8.65 mV)           1.76%
 ==== ========================= =============================
 
-The drops come from the release run. The worst VDD drop is at
-``u_frame.toggle_q``, just north of the SRAM row (x 52.9 um, y 87.2 um); on
-the layout before the routed ECO it was 2.86% (20.0 mV) near the same place.
-The block's
-figures take every M9 strap as an ideal supply along its whole length, so a
-top that feeds the straps at a few points adds more drop on M9 itself.
+The drops come from the release run. The worst VDD drop is at the
+clock-tree load cell ``clkload16``, just north of the SRAM row (x 101.5 um,
+y 87.2 um); release 1.0 had 1.98% at ``u_frame.toggle_q`` (x 52.9 um,
+y 87.2 um). The block's figures take every M9 strap as an ideal supply along
+its whole length, so a top that feeds the straps at a few points adds more
+drop on M9 itself.
 
 Power
 -----
 
 In the testbench's sustained workload (one pixel per cycle for 24.3 us),
-the release run gives 60.6 mW at TT for one instance, so about 121 mW for
-the two. Activity comes from a
-simulation without cell delays, so glitch power is left out.
+the release run gives 59.7 mW at TT for one instance, so about 119 mW
+for the two. Activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 ===================== ==========
 part                  power (mW)
 ===================== ==========
 SRAMs (six)           19.1
-clock tree            7.6
-registers             17.0
-other logic           16.9
-total                 60.6
+clock tree            7.4
+registers             17.1
+other logic           16.1
+total                 59.7
 ===================== ==========
 
 Leakage is 0.9 mW of the total at TT.
@@ -341,14 +343,14 @@ length delivers its data inverted at ``scan_out``. The chains are stitched
 by location after placement, so their lengths can change with each layout.
 
 ======== ================ ========================================= ================
-clock    flops (4157067)  chains                                    data at scan_out
+clock    flops (1.1)      chains                                    data at scan_out
 ======== ================ ========================================= ================
 pix_clk  636              2, 4, 6, 9, 11, 13                        as shifted in
 pix_clk  635              0, 1, 3, 5, 7, 8, 10, 12                  inverted
 hclk     286              14, 15                                    as shifted in
 ======== ================ ========================================= ================
 
-The shift simulation of the final netlist of the 4157067 layout passes on
+The shift simulation of the final netlist of the release layout passes on
 all 16 chains. No test patterns are made, and capture with ``test_mode`` high
 is not timed as a mode of its own.
 
@@ -381,7 +383,7 @@ first and second global placement passes:
 - ``slices::check``, after routing, returns the number of fenced registers
   outside their box.
 
-On the 4157067 layout the fences hold 1,056 window, 816 operand and 240
+On the release layout the fences hold 1,056 window, 816 operand and 240
 detector registers, and the floorplan check finds every one inside its fence
 on the final database. To run the script again, rebuild placement with
 ``make place``, which starts from the scan database
@@ -393,12 +395,11 @@ global placement with ``-skip_initial_place``. The floorplan check in
 Sign-off, and estimates
 -----------------------
 
-The release run, ``make signoff`` from a clean clone of 708f83e, ended
+The release run, ``make signoff`` from a clean clone of f2e7805, ended
 SIGNOFF PASS with an empty pending list, and our own checks passed
-(``runs/release_1_0.rst``). Slack there: setup +9.4 ps at SS, +140 ps at TT
-and +196 ps at FF in func mode; hold +12.5 ps at SS, +10.9 ps at TT and
-+4.9 ps at FF in both modes. The FF hold figure leaves a top little room
-for clock skew of its own at the block's ports.
+(``runs/release_1_1.rst``). Slack there: setup +9.5 ps at SS, +151 ps at TT and +210 ps at FF in func mode; hold
++17.1 ps at SS, +11.5 ps at TT and +5.1 ps at FF in both modes. The FF hold figure leaves a top little room for
+clock skew of its own at the block's ports.
 
 Every figure that rests on the SRAM's typical-only Liberty is an estimate:
 

@@ -40,10 +40,15 @@ release_1_1       routed, no   +1.8     0         met       +0.8     0          
                   ECO,
                   sign-off,
                   5466662
+release_1_1       full-route   +9.5     0         met       +5.1     0          0     8,750
+                  ECO,
+                  sign-off,
+                  f2e7805
 ================= ============ ======== ========= ========= ======== ========== ===== ==========
 
-``release_1_0.rst`` records the release run, and ``release_1_1.rst`` the
-run of the 1.1 candidate, which is not signed off (pin slew). ``views_readback.rst`` records
+``release_1_0.rst`` and ``release_1_1.rst`` record the release runs; the
+second also records the 1.1 candidate, which missed pin slew without the
+ECO. ``views_readback.rst`` records
 the read-back of the hand-off views, and ``own_checks.rst`` each own check
 on a bad input.
 

@@ -1,42 +1,51 @@
-Release 1.1 candidate
-=====================
+Release 1.1
+===========
 
 Release 1.1 rebuilds the layout of the frozen RTL (4157067) with the outline
 of the RTL freeze, a fixed pin plan, a clock tree designed for the
-floorplan, and Liberty views that bound the block. The candidate is not
-released: its layout misses the pin slew limit on four nets, and release 1.0
-stays the signed-off release.
+floorplan, and Liberty views that bound the block. It is commit f2e7805,
+tagged v1.1, and it is signed off.
 
-The run
--------
+The release run
+---------------
 
-``make final THREADS=8`` started in a clean clone of b7486b2 with an empty
-build folder. Two later commits changed only ``flow/eco.tcl`` (9627615 and
-5466662) and were pulled into the clone before the ECO stage ran again, so
-every stage up to detailed routing ran once from the same inputs as at
-5466662. After the third ECO attempt failed, ``make signoff ECO_REPAIR=0
-THREADS=8`` in the same clone took the routed database through the final
-stage, the views, ``signoff run`` and the own checks. The clone's
-``scripts/signoff.sh`` wrote ``runs/signoff.csv`` there; that record is not
-committed, and the committed one stays release 1.0's.
-
-``signoff run`` (23 minutes) ended as below. The clone held no
-``signoff/pending``. The four failing items are the rows of the list
-committed since.
+``make signoff`` ran in a clean clone of f2e7805 with an empty build
+folder, at the default 8 threads, with the defaults ``ECO_REPAIR=1`` and
+``ECO_ROUTE=full``. No stage came from another build. It ended:
 
 ::
 
-   SIGNOFF FAIL fcs (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The own checks ended ``10 passed, 1 failed``, the failure being the
-``signoff`` step's verdict. The floorplan check found 1,056, 816 and 240
-registers inside the window, operand and detector fences; the scan shift
-passed on all 16 chains; the four-state reset passed on the RTL and the
-final netlist. The views read-back passed at both corners: 217 pins at
-their planned places, and no port whose Liberty reads more than 0.6 ps
-better than the block (hold at ``hsize[0]``, SS). Its three broken inputs
-(a renamed pin, the ``out_ready`` arc 10 ps faster, ``out_valid`` moved one
-track) failed as they should.
+The own checks ended ``11 passed, 0 failed``:
+
+- The floorplan check found 1,056, 816 and 240 registers inside the
+  window, operand and detector fences.
+- The scan shift passed on all 16 chains.
+- The four-state reset passed on the RTL and the final netlist.
+- The views read-back passed at both corners, with 217 pins at their
+  planned places. No port's Liberty read more than 0.6 ps better than the
+  block (hold at ``scan_in[14]``, SS).
+- The three broken inputs of the read-back failed as they should: a renamed
+  pin, the ``out_ready`` arc 10 ps faster, and ``out_valid`` moved one
+  track.
+
+``signoff run signoff/fcs.toml --release -j 7`` on the same build, with an
+output folder of its own, ended:
+
+::
+
+   SIGNOFF PASS fcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 25 minutes and ran alongside the end of the own checks. The build
+took 2 h 44 min from the empty folder to the end of the own checks. Peak
+memory was 22.1 GB, in the route of the ECO's second round.
+``runs/signoff.csv`` is the record that ``scripts/signoff.sh`` wrote in
+this build.
+
+The routed database of this build is byte for byte the one of the candidate
+build below (the same ``10_drt.odb``), so the candidate's figures up to
+detailed routing hold for the release.
 
 Global route
 ------------
@@ -73,61 +82,121 @@ Register arrivals on the final layout, from ``flow/clock_report.tcl``
 ========= ====== ================================ ================================
 clock     corner release 1.1                      release 1.0
 ========= ====== ================================ ================================
-pix_clk   SS     early 189.6 to 243.1 (53.5),     early 268.7 to 341.5 (72.8),
-                 late 222.1 to 293.1 (71.0)       late 317.3 to 399.7 (82.4)
-pix_clk   FF     early 119.9 to 155.3 (35.4),     early 167.6 to 212.6 (45.0),
-                 late 140.6 to 185.2 (44.6)       late 195.5 to 247.5 (51.9)
-hclk      SS     early 166.2 to 182.6 (16.4),     early 217.0 to 245.5 (28.6),
-                 late 200.1 to 221.4 (21.3)       late 252.7 to 292.0 (39.3)
-hclk      FF     early 109.5 to 120.1 (10.6),     early 137.3 to 154.1 (16.9),
-                 late 129.8 to 142.8 (13.0)       late 158.9 to 181.8 (22.8)
+pix_clk   SS     early 190.0 to 244.0 (53.9),     early 268.7 to 341.5 (72.8),
+                 late 222.6 to 294.1 (71.5)       late 317.3 to 399.7 (82.4)
+pix_clk   FF     early 120.5 to 155.9 (35.4),     early 167.6 to 212.6 (45.0),
+                 late 141.1 to 185.9 (44.7)       late 195.5 to 247.5 (51.9)
+hclk      SS     early 165.7 to 181.8 (16.1),     early 217.0 to 245.5 (28.6),
+                 late 199.6 to 220.5 (20.9)       late 252.7 to 292.0 (39.3)
+hclk      FF     early 109.2 to 119.2 (10.1),     early 137.3 to 154.1 (16.9),
+                 late 129.6 to 141.9 (12.3)       late 158.9 to 181.8 (22.8)
 ========= ====== ================================ ================================
 
 All figures in ps, the spread in parentheses. The mean early arrival of
-``pix_clk`` at SS fell from 309.4 to 226.3 ps. The aim of a spread under
-about 60 ps at SS holds for the early arrivals (53.5 ps) and is missed by
-11 ps for the late ones (71.0 ps). The earliest register is
+``pix_clk`` at SS fell from 309.4 to 226.7 ps. The aim of a spread under
+about 60 ps at SS holds for the early arrivals (53.9 ps) and is missed by
+11.5 ps for the late ones (71.5 ps). The earliest register is
 ``u_linebuf.capture_q``, alone on its balance buffer, so the buffer drives
 one pin; the latest sit behind gate copies of the window fence.
 
 The routed ECO
 --------------
 
-Detailed routing took 33.3 minutes and ended with 0 violations. The flow's
+Detailed routing took 33.4 minutes and ended with 0 violations. The flow's
 extraction then read setup +1.8 ps at SS, hold +5.1 ps at SS and +0.8 ps at
-FF, 50 pins over the slew limit and no far clock leaf. The ECO ran three
-times:
+FF, 50 pins over the slew limit and no far clock leaf.
 
-1. With the margins of release 1.0 (slew and capacitance 15%, setup 5 ps,
-   hold 10 ps) the repair changed 2,100 cells and removed the wires of
-   32,617 nets. 2,272 endpoints lay within 10 ps of a hold miss at FF, 182
-   within 5 ps and 20 within 3 ps. The run was stopped before its route, and
-   the hold margin cut to 5 ps.
-2. With a 5 ps hold margin: 180 cells changed, 6,643 nets. The route stopped
-   three times on DRT-1231 (a pin without an access point), removed the
-   wires around it each time, and the last route ended at 1,840 violations
-   after 64 iterations (74 minutes, 23.7 GB). Most lay at x 150 to 170 um,
-   y 10 to 60 um, in the slice region, on the nets of the slew-limited
-   buffers.
-3. With the violating drivers swapped for buffers two sizes up and 3 ps
-   margins: 20 cells changed, 923 nets. The route stopped once on DRT-1231
-   and then ended at 417 violations in the same region (41 minutes, 23.3 GB).
+The first round:
 
-The slew misses come from four placement repair buffers (``place9487``,
-``place9488``, ``place9495``, ``place9496``, ``BUFx2`` and ``BUFx3``) that
-drive 37 to 40 loads each over about 20 x 30 um. Swapping them for their
-SLVT twins, which keeps the routing, lowers the worst slew from 372.9 to
-343.1 ps, so the wire, not the driver, sets it. The fix needs those nets
-split before detailed routing, or a full route after the ECO.
+- removed the wires of 80 nets on the paths to repair, before the
+  incremental router started;
+- swapped the two drivers of the slew-limited nets for buffers two sizes up,
+  and repaired setup at SS to +3.6 ps and hold at FF to +3.1 ps (3 ps
+  margins), 21 cells changed in all;
+- removed the wires of every signal net (57,876), kept the clock wires, and
+  routed them again in 35.9 minutes, ending with 0 violations.
 
-A fourth trial ran outside the build, on a copy of the routed database at
-7 threads: the repair of attempt 3 (20 cells), then every signal net's wires
-removed and the clock nets' kept. Its route ended with 0 violations in 40.5
-minutes (22.6 GB). The flow's extraction then read setup +4.4 ps at SS, hold
-+4.7 ps at SS and +2.4 ps at FF, and no slew or capacitance violation. That
-route is now ``ECO_ROUTE=full`` (with ``ECO_REPAIR=1``); it has not been
-through sign-off, and a build at 8 threads will not repeat the trial
-exactly.
+Its layout read setup +1.8 ps at SS, hold +4.4 ps at SS and +1.8 ps at FF,
+and no slew or capacitance violation. The second round repairs below 3 ps
+of setup or 2 ps of hold, so it ran:
+
+- it removed the wires of 723 nets on the paths to repair first;
+- it repaired with 8 ps of setup margin and 6 ps of hold margin, which
+  changed 345 cells and gave setup +8.9 ps and hold +6.0 ps at FF before
+  routing;
+- it routed the nets of the changed cells and of the cells within 1 um of
+  them (11,201 nets) in 29.3 minutes, ending with 0 violations.
+
+The final layout read setup +9.5 ps at SS, hold +17.1 ps at SS and +5.1 ps
+at FF in the flow.
+
+The ECO changed 366 cells, 0.62% of the 58,737 placed cells, which meets
+the aim of under 1%. It misses the aim of routing a small share of the
+nets, since its first round routes every signal net again.
+
+The slice region sets this. Its rows are full, and the four slew-limited
+nets lie there: ``place9487``, ``place9488``, ``place9495`` and
+``place9496``, ``BUFx2`` and ``BUFx3`` into 37 to 40 loads each over about
+20 x 30 um. Every first-round route that kept the other nets' wires stopped
+with violations there (below).
+
+Swapping the drivers for their SLVT twins, which keeps the routing, only
+lowers the worst slew from 372.9 to 343.1 ps, so the wire, not the driver,
+sets it. Splitting those nets before detailed routing would let the first
+round stay local. That needs a rebuild from placement, and was not tried.
+
+Before the release run
+----------------------
+
+The candidate build (``make final THREADS=8`` in a clean clone of b7486b2,
+with 9627615 and 5466662 pulled in before its ECO ran again) read the
+figures above at detailed routing. Its ECO ran three times with a local
+route:
+
+=========================================== ============= ============ ========================================
+margins                                     cells changed nets routed  result
+                                                          again
+=========================================== ============= ============ ========================================
+1.0's: slew 15%, setup 5 ps, hold 10 ps     2,100         32,617       stopped before its route
+hold 5 ps                                   180           6,643        three DRT-1231 retries, then 1,840
+                                                                       violations after 64 iterations (74 min)
+drivers resized, 3 ps margins               20            923          one DRT-1231 retry, then 417
+                                                                       violations (41 min)
+=========================================== ============= ============ ========================================
+
+Most of the violations lay at x 150 to 170 um, y 10 to 60 um, on the nets
+of the slew-limited buffers. ``make signoff ECO_REPAIR=0`` on that routed
+database ended ``SIGNOFF FAIL fcs (not signed off): 27 passed; failed:
+electrical``: 50 pins over 320 ps at SS (worst 372.9 ps) and 3 at TT, with
+setup +1.8 ps and hold +0.8 ps at FF.
+
+Three runs led to the release run:
+
+- A trial on a copy of that routed database, at 7 threads: the third
+  attempt's repair, then every signal net's wires removed and the clock
+  nets' kept. The route ended with 0 violations in 40.5 minutes, with setup
+  +4.4 ps, hold +4.7 ps at SS and +2.4 ps at FF, and no slew violation in
+  the flow's timing. This became ``ECO_ROUTE=full``.
+- ``make signoff ECO_REPAIR=1 ECO_ROUTE=full`` on the candidate build at
+  4246fb1 (the ECO onward): the route ended with 0 violations in 37 minutes,
+  and ``signoff run`` failed only on the four pending slew rows, under which
+  nothing failed any more. The defaults changed to these settings (5c111e2)
+  and the rows were removed (f2e7805).
+- A clean build of 5c111e2: its clock tree database differed from the
+  candidate's in one cell's orientation (``_77755_``, R0 against MY) from
+  the same inputs, so its routed layout differed too (setup +1.4 ps, hold
+  +0.2 ps at FF, 52 slew pins). After two slew rounds, its ECO stopped
+  with RSZ-0074 in setup repair, on ``net9733``, whose global route built
+  from its wires reached 1 of its 16 pins. Why that net's route missed its
+  pins was not traced. The ECO now bares
+  the nets on the paths to repair before the incremental router starts, and
+  a repair call that stops on RSZ-0074 bares that net and runs again
+  (38a40d1). With that commit and f2e7805 pulled in, ``make signoff`` in the
+  same clone (the ECO onward) ended ``SIGNOFF PASS fcs: 28 passed``, with the
+  own checks at 11 passed, 0 failed, setup +4.2 ps at SS and hold +2.5 ps
+  at FF, and ``signoff run --release`` on it ended ``SIGNOFF PASS fcs: 29
+  passed``. That build is not the release, since it ran in two parts; the
+  release run above started from an empty folder and ran once.
 
 Sign-off
 --------
@@ -135,46 +204,47 @@ Sign-off
 Against release 1.0 (its release run), from ``report.json``:
 
 ============================== ======================== ========================
-figure                         release 1.1 candidate    release 1.0
+figure                         release 1.1              release 1.0
 ============================== ======================== ========================
-setup, func, SS / TT / FF      +1.8 / +146.3 / +205.3   +9.4 / +140.3 / +195.8
-hold, func, SS / TT / FF       +4.4 / +6.7 / +0.8       +12.5 / +10.9 / +4.9
+setup, func, SS / TT / FF      +9.5 / +151.0 / +210.4   +9.4 / +140.3 / +195.8
+hold, func, SS / TT / FF       +17.1 / +11.5 / +5.1     +12.5 / +10.9 / +4.9
 setup, shift, SS               +3,653                   +3,604
-hold, shift, SS / TT / FF      +4.4 / +6.7 / +0.8       +12.5 / +10.9 / +4.9
-mean arrival, pix_clk, SS/FF   249.0 / 154.4            337.7 / 210.5
-mean arrival, hclk, SS/FF      192.2 / 125.4            257.5 / 160.6
-clock skew (sign-off)          62.2                     77.6
-clock-pin slew, TT             33.4                     40.7
-port skew, pix_clk, SS         29.7                     23.5
-pin slew over 320 ps, SS / TT  50 / 3 pins              0 / 0
-IR drop, VDD / VSS             2.30% / 1.24%            1.98% / 0.94%
-power, workload, TT            59.6 mW                  60.6 mW
+hold, shift, SS / TT / FF      +17.1 / +11.5 / +5.1     +12.5 / +10.9 / +4.9
+mean arrival, pix_clk, SS/FF   249.3 / 154.7            337.7 / 210.5
+mean arrival, hclk, SS/FF      191.2 / 124.6            257.5 / 160.6
+clock skew (sign-off)          62.7                     77.6
+clock-pin slew, TT             33.0                     40.7
+port skew, pix_clk, SS         29.2                     23.5
+pin slew over 320 ps           0 (worst 293.8 at SS)    0
+IR drop, VDD / VSS             2.31% / 1.24%            1.98% / 0.94%
+power, workload, TT            59.7 mW                  60.6 mW
 clock-tree power               7.36 mW                  7.61 mW
-cell area                      8,723.7 um2              8,917.3 um2
-placed cells                   58,376                   62,424
-ECO cells changed              none (ECO not kept)      1,726 + 14
-ECO nets routed again          none (ECO not kept)      32,314 + 411
+cell area                      8,750.1 um2              8,917.3 um2
+placed cells                   58,737                   62,424
+ECO cells changed              21 + 345                 1,726 + 14
+ECO nets routed again          57,876 (every signal     32,314 + 411
+                               net) + 11,201
 ============================== ======================== ========================
 
 Slack, skew and slew in ps. The worst setup path at SS runs from
-``u_confidence.level_q[0]`` to ``u_confidence.curve_shift_q[2]``; the worst
-hold at FF from ``u_linebuf.gen_column[0].write_low_q[0]`` to the SRAM's
-``wd_in[96]``. The worst VDD drop sits at a clock load cell at (101.5,
-87.2) um.
+``gen_direction[1].u_detector.operand_q[4]`` to ``grad_q[11]`` of the same
+detector; the worst hold at FF from ``u_window.operand_q[696]`` to
+``gen_direction[0].u_detector.operand_q[96]``. The worst VDD drop sits at
+the clock-tree load cell ``clkload16`` at (101.5, 87.2) um.
 
-Stage times of the clean build at 8 threads, and peak memory:
+Stage times of the release build at 8 threads, and peak memory:
 
 ==================== ======== ========= ==================== ======== =========
 stage                minutes  peak (GB) stage                minutes  peak (GB)
 ==================== ======== ========= ==================== ======== =========
-synthesis            1.8      0.3       detailed route       33.3     21.5
-floorplan, grid,     0.8      1.0       ECO, attempt 2       73.6     23.7
-scan flops                              ECO, attempt 3       41.2     23.3
-placement            6.6      0.9       final, extraction,   4.0      1.8
+synthesis            1.5      0.3       detailed route       33.4     20.4
+floorplan, grid,     0.7      1.0       ECO, first round     36.3     21.8
+scan flops                              ECO, second round    29.7     22.1
+placement            5.4      0.9       final, extraction,   3.8      1.7
 stitch, detailed     0.6      0.7       timing, clocks
-placement                               views (two corners)  1.4      1.2
-clock tree           3.6      1.4       ``signoff run``      23.1
-global route         11.3     2.3
+placement                               GDS and views        1.6      1.2
+clock tree           3.6      1.4       ``signoff run``      22.5
+global route         10.6     2.2       own checks           13.6
 ==================== ======== ========= ==================== ======== =========
 
 Release 1.0 took 44.2 minutes in detailed routing and 59.8 and 31.1 minutes
@@ -183,11 +253,14 @@ in its two ECO rounds (25.0 GB at most).
 What is open or not checked
 ---------------------------
 
-- Pin slew, 50 pins at SS and 3 at TT in both modes (``signoff/pending``).
-- The ECO did not route clean, so the layout carries no ECO at all and the
-  aim of a small ECO is not measured.
-- ``rtl`` rests on random cycles for 280 compare points; ``crossings`` did
+- The ECO's first round routes every signal net again (above).
+- ``pix_clk`` late register arrivals spread 71.5 ps at SS, over the aim of
+  about 60 ps.
+- Hold at FF has 5.1 ps left.
+- One of three builds of the same inputs gave a clock tree database that
+  differed in one cell's orientation, so a stage does not always repeat
+  exactly at a fixed thread count. The release build repeated the
+  candidate's routed database exactly.
+- ``rtl`` rests on random cycles for 277 compare points; ``crossings`` did
   not search mode ``shift``; the SRAM figures are estimates on its
   typical-only Liberty.
-- ``signoff run --release`` was not run, since the candidate is not
-  released.

@@ -14,55 +14,56 @@ settings are written over AHB-Lite on a 400 MHz fabric clock.
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 behaviour [doc/interface.rst](doc/interface.rst), the notes for chip
 integration [doc/integration.rst](doc/integration.rst), and the reviews of
-the plan [doc/design_review.rst](doc/design_review.rst). The routed layout of
-release 1.0 is drawn in `runs/fcs_routed.png`, and that of the 1.1 candidate
-in `runs/fcs_routed_1_1.png` and `runs/fcs_density_1_1.png`, which `make
-pictures` drew from its GDS.
+the plan [doc/design_review.rst](doc/design_review.rst). The routed layout
+of release 1.1 is drawn in `runs/fcs_routed_1_1.png` and
+`runs/fcs_density_1_1.png`, and that of release 1.0 in `runs/fcs_routed.png`;
+`make pictures` drew them from the GDS.
 
 ## Targets and results
 
-Release 1.0 (tag v1.0, commit 708f83e) is the signed-off release. The
-release 1.1 candidate changes the floorplan, pins, clock tree and hand-off
-views on the same RTL (4157067). The 1.1 column comes from `make signoff
-ECO_REPAIR=0` in a clean clone with an empty build folder, at 8 threads, on
-the flow of 5466662 (`runs/release_1_1.rst`); the 1.0 column from the 1.0
-release run (`runs/release_1_0.rst`). Timing is from sign-off's own
-extraction, in both modes at SS, TT and FF. Figures that rest on the SRAM's
-typical-only Liberty are estimates.
+Release 1.1 (tag v1.1, commit f2e7805) is the signed-off release. It changes
+the floorplan, pins, clock tree and hand-off views of release 1.0 (tag v1.0,
+commit 708f83e) on the same RTL (4157067). The 1.1 column comes from its
+release run, `make signoff` in a clean clone with an empty build folder at
+8 threads (`runs/release_1_1.rst`); the 1.0 column from the 1.0 release run
+(`runs/release_1_0.rst`). Timing is from sign-off's own extraction, in both
+modes at SS, TT and FF. Figures that rest on the SRAM's typical-only Liberty
+are estimates.
 
-| target | specification | 1.1 candidate | 1.0 | 1.1 status |
+| target | specification | 1.1 | 1.0 | 1.1 status |
 |---|---|---|---|---|
-| pixel clock | 889 ps at SS | setup +1.8 ps at SS (`u_confidence` curve), +146 ps at TT, +205 ps at FF | +9.4 ps at SS | met |
+| pixel clock | 889 ps at SS | setup +9.5 ps at SS (a detector gradient), +151 ps at TT, +210 ps at FF | +9.4 ps at SS | met |
 | fabric clock | 2.5 ns at SS | met | met | met |
-| hold, func and shift | met at every corner | +4.4 / +6.7 / +0.8 ps at SS / TT / FF (FF: an SRAM write-data input) | +12.5 / +10.9 / +4.9 ps at SS / TT / FF | met |
-| clock-pin slew | at most 60 ps at TT | 33.4 ps, 0 of 9,470 clock pins over | 40.7 ps | met |
-| port skew | 44.45 ps for `pix_clk` | 29.7 ps at SS | 23.5 ps at SS | met |
-| slew | Liberty's 320 ps | 50 pins over at SS (worst 372.9 ps), 3 at TT (320.5 ps), on four nets | 0 pins over | **missed** (pending) |
+| hold, func and shift | met at every corner | +17.1 / +11.5 / +5.1 ps at SS / TT / FF (FF: a detector operand register) | +12.5 / +10.9 / +4.9 ps at SS / TT / FF | met |
+| clock-pin slew | at most 60 ps at TT | 33.0 ps, 0 of 9,470 clock pins over | 40.7 ps | met |
+| port skew | 44.45 ps for `pix_clk` | 29.2 ps at SS | 23.5 ps at SS | met |
+| slew | Liberty's 320 ps | 0 pins over; worst 293.8 ps at SS | 0 pins over | met |
 | throughput | 1 pixel per cycle | 1.0 | 1.0 | met |
 | latency | at most 2 lines + 36 cycles | 2 lines + 21 cycles | the same | met |
-| static IR drop | at most 3% per rail | VDD 2.30% (16.1 mV), VSS 1.24% (8.65 mV) | VDD 1.98%, VSS 0.94% | met |
-| power | estimate | 59.6 mW in the workload at TT (clock tree 7.4, SRAMs 19.1, leakage 0.9) | 60.6 mW (clock tree 7.6) | |
+| static IR drop | at most 3% per rail | VDD 2.31% (16.1 mV), VSS 1.24% (8.65 mV) | VDD 1.98%, VSS 0.94% | met |
+| power | estimate | 59.7 mW in the workload at TT (clock tree 7.4, SRAMs 19.1, leakage 0.9) | 60.6 mW (clock tree 7.6) | |
 | outline | die at most 25,643 um2 | die 223.992 x 114.480 um (25,643 um2), fixed at the RTL freeze; 55.8% starting utilization | 223.560 x 114.480 um | met |
 | size | about 50,000 cells | 54,790 synthesized cells | the same | met |
 | routing | no violation | 0 router violations, DRC and LVS pass | the same | met |
 | scan | 16 chains, 14 on pix_clk, 2 on hclk | 14 x 635 or 636 and 2 x 286 flops, shift simulation passes on all 16 | the same | met |
-| mutants and coverage | 26 of 30, 14 of 20 control; 90% | 30 of 30, 18 of 20; coverage passes | 30 of 30, 18 of 20; 99.4% / 98.9% | met |
+| mutants and coverage | 26 of 30, 14 of 20 control; 90% | 30 of 30, 18 of 20; 99.4% / 98.9% | 30 of 30, 18 of 20; 99.4% / 98.9% | met |
 
 Clock latency at the register clock pins, at SS from the flow's report on
 the final layout (early arrival, late arrival with the 5% derate):
 
 | clock | 1.1 early | 1.1 late | 1.0 early | 1.0 late |
 |---|---|---|---|---|
-| `pix_clk` | 189.6 to 243.1 ps, mean 226.3 | 222.1 to 293.1 ps, mean 271.6 | 268.7 to 341.5 ps, mean 309.4 | 317.3 to 399.7 ps, mean 365.9 |
-| `hclk` | 166.2 to 182.6 ps, mean 174.1 | 200.1 to 221.4 ps, mean 210.2 | 217.0 to 245.5 ps, mean 235.2 | 252.7 to 292.0 ps, mean 279.8 |
+| `pix_clk` | 190.0 to 244.0 ps, mean 226.7 | 222.6 to 294.1 ps, mean 272.0 | 268.7 to 341.5 ps, mean 309.4 | 317.3 to 399.7 ps, mean 365.9 |
+| `hclk` | 165.7 to 181.8 ps, mean 173.3 | 199.6 to 220.5 ps, mean 209.2 | 217.0 to 245.5 ps, mean 235.2 | 252.7 to 292.0 ps, mean 279.8 |
 
 ## Status
 
-Release 1.0 stays **signed off**. The 1.1 candidate is **not signed off**.
-Its sign-off run ended `SIGNOFF FAIL fcs (not signed off): 27 passed;
-failed: electrical`, and the one failing class, now listed in
-`signoff/pending`, is pin slew on the nets of four placement repair buffers
-in the slice region. Setup, hold, clocks, IR drop, DRC and LVS pass on it.
+Release 1.1 is **signed off**. Its release run, `make signoff` in a clean
+clone of f2e7805 with an empty build folder, ended `SIGNOFF PASS fcs: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+with the own checks at 11 passed, 0 failed. `signoff run --release` on the
+same build ended `SIGNOFF PASS fcs: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`. `signoff/pending` is empty.
 
 What 1.1 changes:
 - The outline is the one fixed at the RTL freeze, and the floorplan stage
@@ -77,28 +78,47 @@ What 1.1 changes:
   of 20 registers, ungated registers and SRAMs on balance buffers at the
   same depth, leaves placed by the tree stage. Global routing ended with
   setup met and hold +3.7 ps at FF (1.0: -23.4 and -8.8 ps).
+- The routed ECO changes 366 cells (1.0: 1,740), 0.62% of the placed
+  cells. Its first round routes every signal net again and keeps the clock
+  wires; its second routes only the changed cells' nets and their
+  neighbours'.
 - The stage hashes leave out the build folder's path, and the ECO scripts
   share one copy of their procedures.
 
 Known weaknesses:
-- In two attempts on the 1.1 layout the routed ECO (`ECO_REPAIR=1`) stopped
-  with routing violations in the slice region, so the default keeps the
-  routed database. The slew misses need the four nets split before detailed
-  routing, or a full route after the ECO (`runs/release_1_1.rst`).
-- `pix_clk` register arrivals spread 71.0 ps at SS (late), above the aim of
-  about 60 ps; the early arrivals spread 53.5 ps. A lone ungated register on
-  its own balance buffer is the earliest.
-- Hold at FF has 0.8 ps left on the 1.1 candidate, on an SRAM write-data
-  input; the ECO that would add margin does not route clean.
+- The routed ECO's first round routes every signal net again (57,876
+  nets, 35.9 minutes). Every local route in that round stopped with
+  violations in the slice region, where four placement repair buffers drive
+  37 to 40 loads each. Splitting those nets before detailed routing was not
+  tried.
+- `pix_clk` late register arrivals spread 71.5 ps at SS, above the aim of
+  about 60 ps; the early arrivals spread 53.9 ps. A lone ungated register
+  on its own balance buffer is the earliest.
+- Hold at FF has 5.1 ps left, on a detector operand register.
+- One of three builds of the same inputs gave a clock tree database that
+  differed in one cell's orientation, and its routed layout differed from
+  the others. The release build repeated the candidate's routed database
+  exactly.
 - The Liberty views' 8 ps driver margin was derived on one layout at SS, and
   a top that reads only the late file is optimistic for hold at the outputs.
-- `rtl` rests on random runs for 280 of 29,543 compare points (detector
-  squares), not on proof.
+- `rtl` rests on random runs for 277 of 29,543 compare points
+  (detector squares), not on proof.
 - Two control mutants survive (103, 108); doc/interface.rst gives why no
   port sees them at the minimum reset length.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
+
+## Release 1.1
+
+Release 1.1 is commit f2e7805, tagged v1.1 (`runs/release_1_1.rst`). `make
+signoff` from a clean clone of it ended `SIGNOFF PASS fcs: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with the own
+checks at 11 passed, 0 failed. `signoff run signoff/fcs.toml --release` on
+the same build ended `SIGNOFF PASS fcs: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults` in 25 minutes. A build from an empty
+folder to the end of the own checks took 2 h 44 min at 8 threads, with
+22.1 GB of peak memory.
 
 ## Release 1.0
 
@@ -108,6 +128,7 @@ applicable: frozen, antenna, rebuilt, levels, faults, record`, with the own
 checks at 9 passed, 0 failed. `signoff run signoff/fcs.toml --release` on
 the same build ended `SIGNOFF PASS fcs: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults`. It stays buildable from its own commit.
+Its outline, pins and views differ from release 1.1's.
 
 ## Own checks
 
@@ -141,7 +162,7 @@ overrides. The ASAP7 platform is read from
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-directions` | the same bench at NUM_DIRECTIONS 2 to 8 |
 | `make report` | synthesis, floorplan, power grid, scan flops, placement with bit-slice fences, chain stitching, placed timing and picture |
-| `make gds` | clock tree, global and detailed routing, the two rounds of the routed ECO (`ECO_REPAIR=1`, with `ECO_ROUTE=full` to route every signal net again; the default `0` keeps the routed database), extraction, netlist, DEF and GDS |
+| `make gds` | clock tree, global and detailed routing, the two rounds of the routed ECO (by default `ECO_REPAIR=1` and `ECO_ROUTE=full`, which routes every signal net again; `ECO_ROUTE=local` routes only the changed cells' nets and their neighbours, and `ECO_REPAIR=0` keeps the routed database), extraction, netlist, DEF and GDS |
 | `make views` | the hand-off views under `build/fcs/views/`: GDS, LEF, a late and an early Liberty view per corner, netlist, SPEF and the SDC of both modes |
 | `make signoff` | everything above, then `signoff run` in both modes and the own checks, the views read-back among them |
 | `make views-check` | the read-back of the hand-off views |
