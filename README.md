@@ -97,8 +97,8 @@ Known weaknesses:
 - Hold at FF has 5.1 ps left, on a detector operand register.
 - One of three builds of the same inputs gave a clock tree database that
   differed in one cell's orientation, and its routed layout differed from
-  the others. The release build repeated the candidate's routed database
-  exactly.
+  the others. The release build repeated the routed database of the
+  earlier 1.1 candidate build exactly (`runs/release_1_1.rst`).
 - The Liberty views' 8 ps driver margin was derived on one layout at SS, and
   a top that reads only the late file is optimistic for hold at the outputs.
 - `rtl` rests on random runs for 277 of 29,543 compare points
