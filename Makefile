@@ -243,3 +243,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+include eco/eco.mk

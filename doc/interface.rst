@@ -130,10 +130,38 @@ COMMIT write that meets a pixel reset          order free: the COMMIT is either 
                                                settings; PENDING falls after that copy
 DIR_GAIN past NUM_DIRECTIONS written while     ERROR, like every setting
 PENDING
+ALPHA_OVERRIDE written while PENDING           ERROR, like every setting; the override keeps
+                                               its value
 STATUS write 1 to clear in the same cycle as   the new event wins: the bit stays set
 a new event of that bit
 IRQ_STATUS write 1 to clear with a new event   the new event wins: the bit stays set
 ============================================== ================================================
+
+Alpha override
+--------------
+
+Revision 0x11 adds ALPHA_OVERRIDE at 0x28 (in revision 0x10, release 1.1, the
+word is unmapped and gets ERROR). It is a setting like CTRL: written in the
+``hclk`` domain, frozen while PENDING, and used by the pixel domain only after
+a commit, with the same frame as the CURVE and ``CTRL.BYPASS`` values of that
+commit. Reset and fabric reset give 0 (off), as for the other settings.
+
+========================================== ==================================================
+settings of the output pixel's frame       alpha of the blend
+========================================== ==================================================
+``CTRL.BYPASS`` set                        0, whatever ALPHA_OVERRIDE holds
+BYPASS clear, ALPHA_OVERRIDE.ENABLE set    ALPHA_OVERRIDE.ALPHA (0 to 32)
+BYPASS clear, ENABLE clear                 the curve's alpha
+========================================== ==================================================
+
+- ALPHA 0 gives ``out = orig`` and ALPHA 32 gives ``out = new``, the selected
+  replacement (median or low-pass by ``CTRL.MODE``). The blend formula,
+  rounding and saturation are unchanged, and ``out_y``, throughput and latency
+  do not depend on the override.
+- A write of ALPHA from 33 to 63 stores 32. Bits other than [5:0] and [8] read
+  0 and ignore writes.
+- With the override off, every output equals that of revision 0x10 for the
+  same input and settings.
 
 Resets
 ------

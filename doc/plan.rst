@@ -314,7 +314,15 @@ Confidence and curve
   ``alpha = a_n + (((a_(n+1) - a_n) * delta + ((1 << s_n) >> 1)) >>> s_n)``,
   which ramps from ``a_n`` to ``a_(n+1)`` over ``2^s_n`` steps from ``x_n`` and
   then holds ``a_(n+1)`` up to ``x_(n+1)``,
-- with ``CTRL.BYPASS`` set, alpha is 0.
+- with ``CTRL.BYPASS`` set, alpha is 0,
+- otherwise, with ``ALPHA_OVERRIDE.ENABLE`` set, alpha is ``ALPHA_OVERRIDE.ALPHA``
+  (revision 0x11 on). The curve is then not used, and the replacement, the
+  blend, Y, throughput and latency are as with the curve's alpha.
+
+BYPASS, the override and the curve are copied together, when the first pixel of
+a new output frame reaches the level register, so each output pixel is blended
+with the alpha of one settings set. With ``CTRL.ENABLE`` clear no pixel is
+accepted, and the owed flush lines of the last frame keep that frame's set.
 
 Replacement
 ~~~~~~~~~~~
@@ -383,15 +391,15 @@ AHB-Lite, 32 bits, zero wait states. A transfer is taken where ``hsel``,
 3'b010, with ``haddr[1:0]`` not 0, or to an unmapped word gets the two-cycle
 ERROR response and changes nothing. IDLE and BUSY transfers get OKAY.
 
-The settings (CTRL, STRIPE_WIDTH, FRAME_HEIGHT, CHROMA_GAIN, SELECT_RATIO,
-DISPARITY_FLOOR, VARIANCE_FLOOR, DIR_GAIN, CURVE) are written in the ``hclk``
+The settings (CTRL, STRIPE_WIDTH, FRAME_HEIGHT, ALPHA_OVERRIDE, CHROMA_GAIN,
+SELECT_RATIO, DISPARITY_FLOOR, VARIANCE_FLOOR, DIR_GAIN, CURVE) are written in the ``hclk``
 domain and used by the pixel domain only after a commit. Fields not listed read
 as 0 and ignore writes.
 
 ====== =============== ====== =================================================== ============
 offset name            access fields                                              reset
 ====== =============== ====== =================================================== ============
-0x00   ID              RO     [31:16] 0x0FC5, [15:8] revision 0x10, [7:0]         0x0FC510nn
+0x00   ID              RO     [31:16] 0x0FC5, [15:8] revision 0x11, [7:0]         0x0FC511nn
                               ``NUM_DIRECTIONS``
 0x04   CTRL            RW     [0] ENABLE, [1] BYPASS, [3:2] CFA_PHASE,            0
                               [5:4] MODE (0 auto, 1 median, 2 low-pass, 3 auto)
@@ -404,6 +412,7 @@ offset name            access fields                                            
                               clear)
 0x20   STRIPE_WIDTH    RW     [10:0], even, 8 to 1,024                            1,024
 0x24   FRAME_HEIGHT    RW     [12:0], 5 to 8,191                                  4,320
+0x28   ALPHA_OVERRIDE  RW     [5:0] ALPHA (0 to 32), [8] ENABLE                   0
 0x30   CHROMA_GAIN     RW     [7:0]                                               64
 0x34   SELECT_RATIO    RW     [7:0], four fraction bits                           32
 0x38   DISPARITY_FLOOR RW     [15:0]                                              64
@@ -416,9 +425,12 @@ offset name            access fields                                            
 
 - A write takes the field's bits first. STRIPE_WIDTH then stores the value
   with bit 0 cleared and clamped to 8 to 1,024, FRAME_HEIGHT is clamped to 5 to
-  8,191, and a CURVE alpha above 32 is stored as 32. Reads return the stored
-  value.
+  8,191, and a CURVE alpha or an ALPHA_OVERRIDE.ALPHA above 32 is stored as 32.
+  Reads return the stored value.
 - CURVE[n] resets to position ``1024*n``, alpha ``min(32, 3*n)`` and ramp shift 10.
+- Revision 0x10 (release 1.1) has no ALPHA_OVERRIDE: there 0x28 is an unmapped
+  word and gets ERROR. With ALPHA_OVERRIDE.ENABLE clear, revision 0x11 gives
+  exactly the outputs of revision 0x10.
 - FRAME_COUNT counts frames whose last output pixel has been taken, and wraps.
   A pixel reset drops the events still on their way to the ``hclk`` domain, so
   a frame whose last pixel was taken in the 8 pixel cycles before ``pix_rst_n``
