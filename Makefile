@@ -192,7 +192,8 @@ $(RUNS)/fcs_routed.png: $(BUILD)/final.gds flow/routed_image.py flow/density_ima
 # modes, gathered under views/.
 VIEWS := $(BUILD)/views
 views: $(VIEWS)/fcs.gds $(VIEWS)/fcs_slow.lib $(VIEWS)/fcs_fast.lib $(VIEWS)/fcs_slow_early.lib \
-  $(VIEWS)/fcs_fast_early.lib $(RUNS)/fcs_routed.png
+  $(VIEWS)/fcs_fast_early.lib $(VIEWS)/fcs_func_slow.sdc $(VIEWS)/fcs_func_fast.sdc $(VIEWS)/fcs_shift_slow.sdc \
+  $(VIEWS)/fcs_shift_fast.sdc $(RUNS)/fcs_routed.png
 $(VIEWS)/fcs_views.sdc: $(SDC_FUNC) $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
@@ -206,8 +207,16 @@ $(VIEWS)/fcs.gds: $(BUILD)/final.gds $(VIEWS)/fcs_slow.lib
 	cp $(BUILD)/final.gds $(VIEWS)/fcs.gds
 	cp $(BUILD)/final.v $(VIEWS)/fcs.v
 	cp $(BUILD)/final.spef $(VIEWS)/fcs.spef
-	cp $(SDC_FUNC) $(VIEWS)/fcs_func.sdc
-	cp $(SDC_SHIFT) $(VIEWS)/fcs_shift.sdc
+
+# Each mode and corner gets an SDC that needs no measuring script, written
+# from the layout in a session of its own.
+define handoff_sdc_rule
+$(VIEWS)/fcs_$(1)_$(3).sdc: $(BUILD)/final.odb $(2) flow/handoff_sdc.tcl
+	@mkdir -p $(VIEWS)
+	@$$(call run,13_handoff_$(1)_$(3),env SDC_MODE=$(1) SDC_SOURCE=$(2) VIEW_CORNER=$(3) $$(OPENROAD) flow/handoff_sdc.tcl)
+endef
+$(foreach corner,slow fast,$(eval $(call handoff_sdc_rule,func,$(SDC_FUNC),$(corner))) \
+  $(eval $(call handoff_sdc_rule,shift,$(SDC_SHIFT),$(corner))))
 
 # PLACED TIMING AND PICTURE
 report: $(REPORTS)/7_timing.txt
