@@ -33,6 +33,7 @@ step views-check make views-check BUILD="$build"
 step views-check-broken make views-check-broken BUILD="$build"
 step views-check-arc-broken make views-check-arc-broken BUILD="$build"
 step views-check-pins-broken make views-check-pins-broken BUILD="$build"
+step views-check-sdc-broken make views-check-sdc-broken BUILD="$build"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

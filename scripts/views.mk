@@ -14,16 +14,21 @@ VIEWS_STA := sta -no_init -no_splash -exit -threads 4
 VIEWS_UNTIMED = $(shell python3 -c 'import tomllib; print(" ".join(name for allow in tomllib.load(open("signoff/fcs.toml", "rb")).get("allow", []) if allow["what"] in ("constant_output", "unread_input") for name in allow["names"]))') scan_out*
 
 # Runs every part of the read-back: $(1) views folder, $(2) report folder.
-# Each part runs, and any of them can fail the check.
+# Each part runs, and any of them can fail the check. The block is timed in
+# both modes from its hand-off SDC, and compared with the port slacks that
+# the views stage read with the measuring script.
 views_check_run = mkdir -p $(2); \
   status=0; \
   for corner in slow fast; do \
-    rm -f $(2)/block_$$corner.txt; \
-    env VIEWS=$(1) VIEW_CORNER=$$corner CHECK_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) \
-      $(VIEWS_STA) scripts/views_block.tcl > $(2)/block_$$corner.log 2>&1 || status=1; \
-    grep -v '^Warning' $(2)/block_$$corner.log; \
-    grep -qx "VIEWS BLOCK DONE ($$corner)" $(2)/block_$$corner.log || status=1; \
-    env VIEWS=$(1) VIEW_CORNER=$$corner CHECK_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) \
+    for mode in func shift; do \
+      rm -f $(2)/block_$${mode}_$$corner.txt; \
+      env VIEWS=$(1) VIEW_CORNER=$$corner SDC_MODE=$$mode CHECK_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+        HELPER_PORTS=$(BUILD)/reports/13_handoff_$${mode}_$$corner.txt \
+        $(VIEWS_STA) scripts/views_block.tcl > $(2)/block_$${mode}_$$corner.log 2>&1 || status=1; \
+      grep -v '^Warning' $(2)/block_$${mode}_$$corner.log; \
+      grep -qx "VIEWS BLOCK DONE ($$mode $$corner)" $(2)/block_$${mode}_$$corner.log || status=1; \
+    done; \
+    env VIEWS=$(1) VIEW_CORNER=$$corner CHECK_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
       VIEWS_UNTIMED='$(VIEWS_UNTIMED)' $(VIEWS_OPENROAD) scripts/views_check.tcl > $(2)/timing_$$corner.log 2>&1 \
       || status=1; \
     grep -v '^\[INFO' $(2)/timing_$$corner.log; \
@@ -38,9 +43,11 @@ views_check_run = mkdir -p $(2); \
   exit $$status
 
 # Views that a broken copy takes from the real ones as they are.
+VIEWS_SDC := fcs_func_slow.sdc fcs_func_fast.sdc fcs_shift_slow.sdc fcs_shift_fast.sdc
 VIEWS_COPIED := fcs.gds fcs.v fcs.spef fcs_slow_early.lib fcs_fast_early.lib
 
-.PHONY: views-check views-check-broken views-check-arc-broken views-check-pins-broken floorplan-picture
+.PHONY: views-check views-check-broken views-check-arc-broken views-check-pins-broken views-check-sdc-broken \
+  floorplan-picture
 
 views-check:
 	@$(call views_check_run,$(VIEWS),$(VIEWS_CHECK))
@@ -51,7 +58,7 @@ views-check-broken:
 	@folder=$(VIEWS_CHECK)/broken; \
 	rm -rf $$folder; \
 	mkdir -p $$folder/views; \
-	for view in $(VIEWS_COPIED) fcs_slow.lib fcs_fast.lib; do ln -s $(abspath $(VIEWS))/$$view $$folder/views/$$view; done; \
+	for view in $(VIEWS_COPIED) $(VIEWS_SDC) fcs_slow.lib fcs_fast.lib; do ln -s $(abspath $(VIEWS))/$$view $$folder/views/$$view; done; \
 	sed -e 's/^  PIN out_eol$$/  PIN out_eop/' -e 's/^  END out_eol$$/  END out_eop/' $(VIEWS)/fcs.lef > $$folder/views/fcs.lef; \
 	[ $$(grep -c 'out_eop$$' $$folder/views/fcs.lef) -eq 2 ] || { echo "views-check-broken: no pin out_eol to rename"; exit 1; }; \
 	if ( $(call views_check_run,$$folder/views,$$folder/run) ) > $$folder/run.log 2>&1; then \
@@ -70,7 +77,7 @@ views-check-arc-broken:
 	@folder=$(VIEWS_CHECK)/arc_broken; \
 	rm -rf $$folder; \
 	mkdir -p $$folder/views; \
-	for view in $(VIEWS_COPIED) fcs.lef fcs_fast.lib; do ln -s $(abspath $(VIEWS))/$$view $$folder/views/$$view; done; \
+	for view in $(VIEWS_COPIED) $(VIEWS_SDC) fcs.lef fcs_fast.lib; do ln -s $(abspath $(VIEWS))/$$view $$folder/views/$$view; done; \
 	awk '/^ *pin\("out_ready"\)/ { port = 1 } port && /timing_type : setup_rising;/ { setup = 1 } \
 	  setup && match($$0, /values\("[-0-9.]+"\)/) { value = substr($$0, RSTART + 8, RLENGTH - 10); \
 	    sub(/values\("[-0-9.]+"\)/, sprintf("values(\"%.5f\")", value - 10)); edits++ } \
@@ -107,6 +114,33 @@ views-check-pins-broken:
 	grep -q '^FAIL pin out_valid on M4 .* planned on M4' $$folder/layout.log \
 	  || { echo "views-check-pins-broken: no plan failure on out_valid"; exit 1; }; \
 	echo "views-check-pins-broken: failed as expected on out_valid"
+
+# Copies of the hand-off SDC that still source the measuring script must
+# fail the read-back on that line, in the block's own timing of both modes
+# and in the Liberty's, at both corners.
+views-check-sdc-broken:
+	@folder=$(VIEWS_CHECK)/sdc_broken; \
+	rm -rf $$folder; \
+	mkdir -p $$folder/views; \
+	for view in $(VIEWS_COPIED) fcs.lef fcs_slow.lib fcs_fast.lib; do ln -s $(abspath $(VIEWS))/$$view $$folder/views/$$view; done; \
+	for sdc in $(VIEWS_SDC); do \
+	  sed '1a source /opt/signoff/sdc.tcl' $(VIEWS)/$$sdc > $$folder/views/$$sdc; \
+	  [ $$(grep -cx 'source /opt/signoff/sdc.tcl' $$folder/views/$$sdc) -eq 1 ] \
+	    || { echo "views-check-sdc-broken: no source line in the copy of $$sdc"; exit 1; }; \
+	done; \
+	if ( $(call views_check_run,$$folder/views,$$folder/run) ) > $$folder/run.log 2>&1; then \
+	  cat $$folder/run.log; echo "views-check-sdc-broken: the SDC that sources the measuring script passed"; exit 1; \
+	fi; \
+	grep 'FAIL' $$folder/run.log; \
+	for sdc in $(VIEWS_SDC); do \
+	  grep -qxF "FAIL $$sdc not read: Error: $$sdc, 2 source /opt/signoff/sdc.tcl refused: the hand-off SDC must stand alone" \
+	    $$folder/run.log || { echo "views-check-sdc-broken: the block's timing did not fail on the source line of $$sdc"; exit 1; }; \
+	done; \
+	for corner in slow fast; do \
+	  grep -qxF "FAIL fcs_func_$$corner.sdc: source /opt/signoff/sdc.tcl: source /opt/signoff/sdc.tcl refused: the hand-off SDC must stand alone" \
+	    $$folder/run.log || { echo "views-check-sdc-broken: the Liberty's timing did not fail on the source line at $$corner"; exit 1; }; \
+	done; \
+	echo "views-check-sdc-broken: failed as expected on the source line"
 
 # FLOORPLAN PICTURE
 FLOORPLAN_DEF ?= $(BUILD)/final.def

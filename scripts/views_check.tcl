@@ -2,7 +2,7 @@ set views $::env(VIEWS)
 set corner $::env(VIEW_CORNER)
 set out $::env(CHECK_OUT)
 set platform $::env(PLATFORM_DIR)
-set sdc $::env(SDC_FUNC)
+set sdc $views/fcs_func_$corner.sdc
 set pvt [dict get {slow SS fast FF} $corner]
 set lef $views/fcs.lef
 set liberty $views/fcs_$corner.lib
@@ -132,69 +132,13 @@ close $handle
 read_verilog $wrapper
 link_design fcs_wrapper
 
-# CLOCK REFERENCE
-# The block's own timing, read from the netlist and SPEF of the same views,
-# gives each port's slack and the arrivals of the register that its budgets
-# count from. The Liberty cannot give either.
-set block_file $out/block_$corner.txt
-if {![file exists $block_file]} {
-  puts "FAIL no timing of the block itself in $block_file"
-  exit 1
-}
-set reference [dict create]
-set block_slack [dict create]
-set handle [open $block_file]
-foreach line [split [read $handle] \n] {
-  switch [lindex $line 0] {
-    reference { dict set reference [lindex $line 1] [lrange $line 2 3] }
-    port { dict set block_slack [lindex $line 1] [lrange $line 2 3] }
-    "" {}
-    default {
-      puts "FAIL unread line in $block_file: $line"
-      exit 1
-    }
-  }
-}
-close $handle
-
-# Port delays are counted from the reference register's arrival in the
-# block: late for -max and early for -min, as OpenSTA does with a reference
-# pin. The arrival is added to input delays and taken from output delays.
-proc at_mean_arrival {clock} {
-  return [list -clock $clock]
-}
-proc shifted_delay {command sign arguments} {
-  set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
-  if {![dict exists $::reference $clock]} {
-    error "$command: no reference arrival for clock $clock"
-  }
-  lassign [dict get $::reference $clock] early late
-  if {"-max" in $arguments} {
-    set arrival $late
-  } elseif {"-min" in $arguments} {
-    set arrival $early
-  } else {
-    error "$command: neither -max nor -min in $arguments"
-  }
-  set delay [expr {[lindex $arguments end-1] + $sign * $arrival}]
-  uplevel #0 [list $command {*}[lreplace $arguments end-1 end-1 $delay]]
-}
-rename ::set_input_delay ::block_input_delay
-rename ::set_output_delay ::block_output_delay
-proc set_input_delay {args} {
-  shifted_delay ::block_input_delay 1 $args
-}
-proc set_output_delay {args} {
-  shifted_delay ::block_output_delay -1 $args
-}
-
 # PORT BUDGETS
-# Every command of the block's SDC that names only ports and clocks is read
-# as it stands, with clocks propagated as after a top's clock tree. Commands
-# on the block's inner pins, cells or library cells, those that use a
-# variable made from them, and the sourcing of the measuring script, which
-# the procedures above replace, are left out and listed.
-set ::clock_tree_built 1
+# Every command of the hand-off SDC that names only ports and clocks is read
+# as it stands, with clocks propagated as after a top's clock tree. Its port
+# delays already count from the block's reference register. Commands on the
+# block's inner pins, cells or library cells, and those that use a variable
+# made from them, are left out and listed. Sourcing a file is refused, so an
+# SDC that still loads the measuring script fails.
 set held_ports {}
 proc note_case {command operation} {
   foreach port [lindex $command end] {
@@ -202,6 +146,10 @@ proc note_case {command operation} {
   }
 }
 trace add execution set_case_analysis enter note_case
+rename ::source ::views_source
+proc ::source {args} {
+  error "source [lindex $args end] refused: the hand-off SDC must stand alone"
+}
 set handle [open $sdc]
 set text [read $handle]
 close $handle
@@ -214,7 +162,7 @@ foreach line [split $text \n] {
   set trimmed [string trim $command]
   set command ""
   if {$trimmed eq "" || [string index $trimmed 0] eq "#"} continue
-  set uses_inner [regexp {get_pins|get_cells|get_lib_cells|get_nets|^source } $trimmed]
+  set uses_inner [regexp {get_pins|get_cells|get_lib_cells|get_nets} $trimmed]
   foreach name $inner {
     if {[string first "\$$name" $trimmed] >= 0} {
       set uses_inner 1
@@ -228,15 +176,15 @@ foreach line [split $text \n] {
     continue
   }
   if {[catch {uplevel #0 $trimmed} message]} {
-    fail "$sdc: [string range $trimmed 0 60]: $message"
+    fail "[file tail $sdc]: [string range $trimmed 0 60]: $message"
   }
 }
-puts "Left out of $sdc: [llength $skipped] commands ([join [lsort -unique $skipped] {, }])"
+rename ::source {}
+rename ::views_source ::source
+trace remove execution set_case_analysis enter note_case
+puts "Left out of [file tail $sdc]: [llength $skipped] commands ([join [lsort -unique $skipped] {, }])"
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 foreach clock $clocks {
-  if {![dict exists $reference $clock]} {
-    fail "clock $clock of the SDC has no reference arrival in the block"
-  }
   if {![llength [get_lib_pins -quiet -of_objects $cell -filter "name == $clock"]]} {
     fail "clock $clock of the SDC is no pin of the Liberty"
   }
@@ -303,6 +251,28 @@ sta::redirect_file_begin $out/paths_$corner.txt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 sta::redirect_file_end
+
+# BLOCK SLACKS
+# The block's own timing, read from the netlist and SPEF of the same views
+# with the same SDC, gives each port's slack, which the Liberty cannot give.
+set block_file $out/block_func_$corner.txt
+if {![file exists $block_file]} {
+  puts "FAIL no timing of the block itself in $block_file"
+  exit 1
+}
+set block_slack [dict create]
+set handle [open $block_file]
+foreach line [split [read $handle] \n] {
+  switch [lindex $line 0] {
+    port { dict set block_slack [lindex $line 1] [lrange $line 2 3] }
+    "" {}
+    default {
+      puts "FAIL unread line in $block_file: $line"
+      exit 1
+    }
+  }
+}
+close $handle
 
 # LIBERTY AGAINST THE BLOCK
 # Per port, the slack that the Liberty gives may exceed the block's own by
