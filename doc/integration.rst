@@ -38,7 +38,8 @@ timing, SS and FF   ``fcs_slow.lib``, ``fcs_fast.lib`` (late)        ``flow/view
 timing, SS and FF   ``fcs_slow_early.lib``, ``fcs_fast_early.lib``   ``flow/views.tcl``, func mode
 netlist             ``fcs.v``                                        the final stage
 parasitics          ``fcs.spef``                                     OpenRCX on the final database
-constraints         ``fcs_func.sdc``, ``fcs_shift.sdc``              copies of ``constraints/``
+constraints, func   ``fcs_func_slow.sdc``, ``fcs_func_fast.sdc``     ``flow/handoff_sdc.tcl``
+constraints, shift  ``fcs_shift_slow.sdc``, ``fcs_shift_fast.sdc``   ``flow/handoff_sdc.tcl``
 slice placement     ``flow/slices.tcl``                              this repository
 =================== ================================================ ==============================
 
@@ -99,13 +100,82 @@ slews, but its delays leave out several parts of the block's own timing.
   registers to the mean arrival in the table under Clocks.
 
 The read-back times the block itself from ``fcs.v`` and ``fcs.spef`` with
-``constraints/func.sdc``, one corner a session, and the Liberty files
-around one instance with the same budgets, counted from the same register's
-arrival. It prints both slacks for every port and corner, and fails where
+the hand-off SDC of each mode, one corner a session, and the Liberty files
+around one instance with the port and clock commands of the func-mode
+hand-off SDC. It prints both slacks for every port and corner, and fails where
 the Liberty reads more than 2 ps better than the block in setup or hold. On
 the release 1.1 layout no port's Liberty read more than 0.6 ps better
 than the block. The figures of the views' derivation are in
 ``runs/views_readback.rst``.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+The constraints of ``constraints/`` count every port budget from the mean
+clock arrival at the block's registers. They find that arrival when they
+are read, with a script of the sign-off tool's installation, and use the
+register nearest to it as the ``-reference_pin`` of each port delay. An
+integrator without that tool cannot read them, and read with a top's
+netlist they would take the mean over the top's registers.
+
+The hand-off SDC is written out with numbers instead, one file for each
+mode and corner. ``flow/handoff_sdc.tcl`` reads the committed SDC with the
+script on the final database and SPEF, one corner a session as sign-off
+does, and notes the register that the script picks for each clock. Every
+port delay then becomes a plain number from the ideal clock edge at the
+block's clock pin, ahead of the port driver that the file sets:
+
+- an input delay is the budget plus the clock arrival at that register,
+- an output delay is the budget less that arrival,
+- ``-max`` takes the late arrival and ``-min`` the early one, which is how
+  OpenSTA counts a reference pin, with no pessimism removal.
+
+The rest of the file is the committed SDC, with the clocks propagated and
+the script's ``source`` line removed. Its header names the reference
+registers and their arrivals. A single file cannot serve both corners,
+because the arrival differs by about 100 ps between SS and FF, and between
+early and late by about 45 ps at SS. We wrote no reference pins into the
+file either, since a top that reads the Liberty views has no inner pins to
+name.
+
+=========== ====== =================================================== ======== ========
+clock       corner reference register                                    early    late
+=========== ====== =================================================== ======== ========
+``pix_clk`` SS     ``gen_direction[1].u_detector.operand_q[75]``       226.9 ps 271.8 ps
+``hclk``    SS     ``u_regs.gen_curve[13].knot_q[3]``                  173.6 ps 208.9 ps
+``pix_clk`` FF     ``gen_direction[0].u_detector.sum_square_q[2][21]`` 141.5 ps 167.9 ps
+``hclk``    FF     ``u_regs.gen_curve[14].knot_q[5]``                  114.1 ps 135.2 ps
+=========== ====== =================================================== ======== ========
+
+The registers and arrivals above come from ``flow/handoff_sdc.tcl`` on the
+release 1.1 build. They are the same registers that sign-off picked in its
+release run, in both modes, and both modes share them. With the pixel input
+budget of 355 ps, for example, ``fcs_func_slow.sdc`` sets an input delay of
+626.775 ps for ``-max`` and 226.872 ps for ``-min``.
+
+A top applies the files in one of two ways:
+
+- To time the block itself, read the kit's libraries of one corner,
+  ``fcs.v`` and ``fcs.spef``, then the file of that corner and mode, one
+  corner a session. On the release layout this gave every port the slack
+  that the committed SDC with the script gives, within 0.001 ps.
+- A top that reads the Liberty views gets the block's checks from their
+  arcs, which are measured from the clock pin, and applies none of the port
+  delays to the instance, whose pins are no ports of the top. It takes the
+  clocks, uncertainties and the mode's case analysis (``scan_en`` and
+  ``test_mode``) from the file, and balances its own port registers to the
+  mean arrival under Clocks. The port delays remain the block's budgets at
+  its pins, for the top's own planning. The read-back loads the port and
+  clock commands of the func files onto a wrapper around one instance to
+  check the views against the block.
+
+The kit's ICG cells pass the clock to ``GCLK`` only ``when`` ``ENA`` or
+``SE`` is high, and OpenSTA then passes no rising edge through a gate whose
+``SE`` is held high, as ``scan_en`` is in shift mode. Every gated register
+is then untimed. Sign-off reads that arc without the condition, and the
+generator and the read-back read run-time copies of the sequential
+libraries without it. An integrator who times shift mode in OpenSTA must do
+the same. There is no file for TT, as there is no TT Liberty view.
 
 Pin plan
 --------

@@ -156,6 +156,81 @@ north:
 The pass case on a real layout waits for the first layout placed from the
 plan.
 
+Stand-alone hand-off SDC
+------------------------
+
+Up to release 1.1 the hand-off SDC was a copy of ``constraints/func.sdc`` and
+``constraints/shift.sdc``, which source the sign-off tool's measuring script.
+``flow/handoff_sdc.tcl`` now writes one file for each mode and corner, with
+every port delay as a number (``doc/integration.rst``, Hand-off SDC). The
+read-back times the block from ``fcs.v`` and ``fcs.spef`` with these files in
+both modes, and reads the func files onto the Liberty wrapper, with
+``source`` refused in every session. We ran it on the release 1.1 build (the
+release run of ``runs/release_1_1.rst``), whose final database, SPEF,
+netlist, GDS and views were copied unchanged into a scratch build folder:
+
+::
+
+   make views BUILD=<scratch folder>   (the four hand-off SDC rules; the release's Liberty views kept)
+   make views-check BUILD=<scratch folder>
+   make views-check-sdc-broken BUILD=<scratch folder>
+
+Each generator session took 68 to 95 s with 1.2 GB of peak memory. The
+registers it noted are the ones in sign-off's own SDC of the release run,
+for both modes at SS and FF. Two details had to follow sign-off for that:
+
+- The measuring script finds the SRAMs through the OpenROAD database. The
+  read-back times the block in ``sta``, where the script counts the six SRAM
+  clock pins as registers. In the release 1.1 read-back, which ran the
+  script there, ``pix_clk`` counted at SS from ``u_confidence.curve_q[379]``
+  (late 271.396 ps) in place of ``gen_direction[1].u_detector.operand_q[75]``
+  (271.775 ps), and the block's port slacks were up to 0.39 ps off at SS and
+  0.14 ps at FF. The generator runs in OpenROAD on ``final.odb``.
+- In shift mode ``scan_en`` holds every ICG's ``SE`` high, and with the
+  kit's sequential libraries OpenSTA passes no edge through the gate, whose
+  ``CLK`` to ``GCLK`` arc has a ``when`` condition. Our first shift-mode
+  sessions took the mean over the ungated registers only (248.607 ps at SS,
+  from ``u_frame.current_row_q[3]``). With run-time copies of the libraries
+  without that condition, as sign-off reads them, shift mode picks the
+  registers of func mode, and the read-back times the gated registers too.
+
+The views stage also keeps each port's slack with the committed SDC and
+the script. The read-back compares it with the block's slack from the
+hand-off SDC:
+
+====== ====== ================ ================== ====================
+mode   corner slacks compared  largest difference at
+====== ====== ================ ================== ====================
+func   SS     371              0.0005 ps          ``out_cb[7]`` setup
+shift  SS     404              0.0009 ps          ``hready`` setup
+func   FF     371              0.0004 ps          ``hresetn`` setup
+shift  FF     404              0.0009 ps          ``haddr[6]`` setup
+====== ====== ================ ================== ====================
+
+The differences are the rounding of the figures to 0.001 ps. The read-back
+passed on every part:
+
+====== ====== ========================= ========================= =====================
+mode   corner worst port setup          worst port hold           Liberty against block
+====== ====== ========================= ========================= =====================
+func   SS     41.1 ps (``out_ready``)   25.1 ps (``scan_in[12]``) +0.6 ps at most, PASS
+func   FF     210.4 ps (``out_ready``)  5.4 ps (``in_valid``)     +0.4 ps at most, PASS
+shift  SS     3653.3 ps (``out_valid``) 25.1 ps (``scan_in[12]``) no Liberty view
+shift  FF     3797.8 ps (``out_valid``) 5.4 ps (``in_valid``)     no Liberty view
+====== ====== ========================= ========================= =====================
+
+``make views-check-sdc-broken`` adds ``source /opt/signoff/sdc.tcl`` as the
+second line of a copy of each hand-off SDC. Every session failed on it:
+
+::
+
+   FAIL fcs_func_slow.sdc not read: Error: fcs_func_slow.sdc, 2 source /opt/signoff/sdc.tcl refused: the hand-off SDC must stand alone
+   FAIL fcs_func_slow.sdc: source /opt/signoff/sdc.tcl: source /opt/signoff/sdc.tcl refused: the hand-off SDC must stand alone
+   views-check-sdc-broken: failed as expected on the source line
+
+The three other broken targets ran on the same build and failed as
+expected.
+
 Not checked
 -----------
 
@@ -163,6 +238,9 @@ Not checked
   early file as a min library was seen in OpenSTA only.
 - The margin of 8 ps was derived at SS on one layout. A layout whose port
   nets are longer can need more, which the read-back will show.
-- The shift SDC and the netlist in shift mode were not read back.
+- Shift mode is read back from the netlist and SPEF only, since the Liberty
+  views hold func arcs.
+- The hand-off SDC files were read by OpenSTA only, and the comparison is
+  with the script on ``final.spef``, not with sign-off's own extraction.
 - The SRAM's Liberty is typical only, so every path through an SRAM in
   these views is an estimate.
