@@ -24,7 +24,8 @@ Pixel input
 
 - while ``pix_rst_n`` is asserted, and after its release until the pixel domain
   has copied the settings,
-- while ``CTRL.ENABLE`` is clear in the pixel domain,
+- while ``CTRL.ENABLE`` is clear in the pixel domain, and while a commit that
+  clears it is armed and no frame is open (specification, section Commit),
 - while the output is stalled and the skid buffer is full,
 - at a ``sof`` that waits for a phantom flush line to end, for the owed flush
   lines to run at the old width (the new frame has another STRIPE_WIDTH), or for
@@ -83,8 +84,7 @@ AHB-Lite slave
   ``hreadyout`` high with ``hresp`` high. A transfer that gets ERROR changes
   nothing.
 - ERROR is given for ``hsize`` other than 3'b010, ``haddr[1:0]`` not 0, an
-  unmapped word, a write to a setting or to COMMIT while PENDING is high, and a
-  setting write whose address phase meets the data phase of a COMMIT write.
+  unmapped word, and the writes that a commit refuses (Requests that meet).
 - IDLE and BUSY transfers get OKAY and do nothing.
 - ``hreadyout`` and ``hresp`` leave registers, and ``hrdata`` is selected from
   registers by the registered address. No bus input therefore reaches a bus
@@ -106,8 +106,14 @@ case                                           outcome
 ============================================== ================================================
 write to a setting while PENDING               ERROR; the setting keeps its value
 COMMIT while PENDING                           ERROR; the pending commit goes on unchanged
-setting write in the cycle after a COMMIT      ERROR; the COMMIT is taken
-write (address phase meets its data phase)
+write to a setting or to COMMIT in the cycle   ERROR; the COMMIT is taken
+after a write to COMMIT with bit 0 set
+(address phase meets its data phase)
+write to COMMIT with bit 0 clear               OKAY and nothing changes; a setting write that
+                                               meets its data phase is taken
+COMMIT write that meets an accepted ``sof``    the frame keeps the old settings or takes the
+                                               new ones as a whole set, by the edge count in
+                                               the specification, section Commit
 pixel reset during a commit                    the pixel side starts over: after its reset it
                                                asks for the settings, PENDING stays high, and
                                                it copies the hclk registers (the committed
@@ -122,7 +128,7 @@ rises
 ``sof`` during a phantom flush line            see Frame rules
 change of STRIPE_WIDTH between frames          see Frame rules
 stall at a line end                            see Frame rules
-read in the cycle after a write to the same    the read returns the written value
+read in the cycle after a write to the same    the read returns the value that the write stored
 register (address phase meets its data phase)
 COMMIT write that meets a pixel reset          order free: the COMMIT is either refused
                                                (ERROR), or taken and served by the copy that
@@ -130,8 +136,6 @@ COMMIT write that meets a pixel reset          order free: the COMMIT is either 
                                                settings; PENDING falls after that copy
 DIR_GAIN past NUM_DIRECTIONS written while     ERROR, like every setting
 PENDING
-ALPHA_OVERRIDE written while PENDING           ERROR, like every setting; the override keeps
-                                               its value
 STATUS write 1 to clear in the same cycle as   the new event wins: the bit stays set
 a new event of that bit
 IRQ_STATUS write 1 to clear with a new event   the new event wins: the bit stays set
@@ -141,27 +145,27 @@ Alpha override
 --------------
 
 Revision 0x11 adds ALPHA_OVERRIDE at 0x28 (in revision 0x10, release 1.1, the
-word is unmapped and gets ERROR). It is a setting like CTRL: written in the
-``hclk`` domain, frozen while PENDING, and used by the pixel domain only after
-a commit, with the same frame as the CURVE and ``CTRL.BYPASS`` values of that
-commit. Reset and fabric reset give 0 (off), as for the other settings.
+word is unmapped and gets ERROR). It is a setting like CTRL, and the pixel
+domain takes it in the same copy and for the same frames as the CURVE and
+``CTRL.BYPASS`` values. After a fabric reset alone the register reads 0 while
+frames keep the override of the last copy, and after a pixel reset alone the
+pixel domain copies the register's value again (Resets).
 
 ========================================== ==================================================
 settings of the output pixel's frame       alpha of the blend
 ========================================== ==================================================
 ``CTRL.BYPASS`` set                        0, whatever ALPHA_OVERRIDE holds
 BYPASS clear, ALPHA_OVERRIDE.ENABLE set    ALPHA_OVERRIDE.ALPHA (0 to 32)
-BYPASS clear, ENABLE clear                 the curve's alpha
+BYPASS clear, ALPHA_OVERRIDE.ENABLE clear  the curve's alpha
 ========================================== ==================================================
 
 - ALPHA 0 gives ``out = orig`` and ALPHA 32 gives ``out = new``, the selected
   replacement (median or low-pass by ``CTRL.MODE``). The blend formula,
   rounding and saturation are unchanged, and ``out_y``, throughput and latency
   do not depend on the override.
-- A write of ALPHA from 33 to 63 stores 32. Bits other than [5:0] and [8] read
-  0 and ignore writes.
-- With the override off, every output equals that of revision 0x10 for the
-  same input and settings.
+- With ALPHA_OVERRIDE.ENABLE clear in the settings of the output pixel's
+  frame, every pixel output equals that of revision 0x10 for the same input and
+  settings. At the AHB port only ID and the word 0x28 differ.
 
 Resets
 ------

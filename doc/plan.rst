@@ -314,15 +314,15 @@ Confidence and curve
   ``alpha = a_n + (((a_(n+1) - a_n) * delta + ((1 << s_n) >> 1)) >>> s_n)``,
   which ramps from ``a_n`` to ``a_(n+1)`` over ``2^s_n`` steps from ``x_n`` and
   then holds ``a_(n+1)`` up to ``x_(n+1)``,
-- with ``CTRL.BYPASS`` set, alpha is 0,
-- otherwise, with ``ALPHA_OVERRIDE.ENABLE`` set, alpha is ``ALPHA_OVERRIDE.ALPHA``
-  (revision 0x11 on). The curve is then not used, and the replacement, the
-  blend, Y, throughput and latency are as with the curve's alpha.
+- ``CTRL.BYPASS`` and ``ALPHA_OVERRIDE`` can replace this alpha, as the table
+  in fcs interface (Alpha override) gives.
 
-BYPASS, the override and the curve are copied together, when the first pixel of
-a new output frame reaches the level register, so each output pixel is blended
-with the alpha of one settings set. With ``CTRL.ENABLE`` clear no pixel is
-accepted, and the owed flush lines of the last frame keep that frame's set.
+Only the curve segment step reads BYPASS, the override and the curve, on the
+pixel in the level register. Its stage group copies the three together when
+the first pixel of new settings enters that register (Commit below), and the
+segment's alpha, next alpha and ramp shift then travel with the pixel through
+the ramp and alpha steps. Every output pixel is therefore blended with the
+alpha of its own frame's settings.
 
 Replacement
 ~~~~~~~~~~~
@@ -428,9 +428,6 @@ offset name            access fields                                            
   8,191, and a CURVE alpha or an ALPHA_OVERRIDE.ALPHA above 32 is stored as 32.
   Reads return the stored value.
 - CURVE[n] resets to position ``1024*n``, alpha ``min(32, 3*n)`` and ramp shift 10.
-- Revision 0x10 (release 1.1) has no ALPHA_OVERRIDE: there 0x28 is an unmapped
-  word and gets ERROR. With ALPHA_OVERRIDE.ENABLE clear, revision 0x11 gives
-  exactly the outputs of revision 0x10.
 - FRAME_COUNT counts frames whose last output pixel has been taken, and wraps.
   A pixel reset drops the events still on their way to the ``hclk`` domain, so
   a frame whose last pixel was taken in the 8 pixel cycles before ``pix_rst_n``
@@ -450,39 +447,66 @@ Commit
 ~~~~~~
 
 Writing COMMIT with bit 0 set raises PENDING and a toggle request to the pixel
-domain. While PENDING is high the settings are frozen: a write to a setting, or
-to COMMIT, gets ERROR and changes nothing. This holds also for a setting write
-whose address phase meets the data phase of the COMMIT write.
+domain. While PENDING is high the settings are frozen. The writes that are
+refused meanwhile, and around the COMMIT write itself, are listed in fcs
+interface (Requests that meet).
 
 The pixel domain holds a settings bank, a copy of the whole settings word. A
 copy starts at the next accepted ``sof``, or at once while no frame is in
-progress. The bank and the input side (counters, ENABLE, width and height) take
-the frozen registers at the end of the cycle in which the copy starts, which
-never waits for the pipeline to advance. The acknowledge toggles at the same
-edge, and PENDING falls when it reaches the ``hclk`` domain. PENDING can
-therefore fall before the frame that uses the new settings has reached the
-later stages, or, after a copy made while idle, before that frame starts.
+progress. No frame is in progress once every frame that has started has closed
+(after FRAME_HEIGHT lines, or at the next ``sof``), has run its flush lines and
+has had its last output pixel taken, which is the state that STATUS.BUSY
+shows. A ``sof`` held at the input (below) has not started its frame. The bank
+and the input side (counters, ENABLE, width and height) take the frozen
+registers at the end of the cycle in which the copy starts, which never waits
+for the pipeline to advance. The acknowledge toggles at the same edge, and
+PENDING falls when it reaches the ``hclk`` domain. PENDING can therefore fall
+before the frame that uses the new settings has reached the later stages, or,
+after a copy made while idle, before that frame starts.
+
+The request toggles at the ``hclk`` edge that ends the COMMIT data phase, and
+``frozen`` rises one ``hclk`` cycle later. The request is armed in the pixel
+domain at the fourth ``pix_clk`` edge after that rise, or at the fifth if the
+synchronizer resolves a cycle late, because ``frozen``'s two synchronizer
+stages, the pixel side's armed register and the frame control's view of it
+take one edge each. A ``sof`` accepted at the third of those pixel edges or
+earlier (within 2.5 + 3 x 0.889 = 5.2 ns of the end of the data phase in
+``func``) keeps the old settings. One accepted at the fifth edge or later (more
+than 6.1 ns after it) takes the new settings, and one accepted at the fourth
+takes either, always as a whole set. This holds when no earlier copy is still
+switching (below) and the pipeline advances in the cycle after the ``sof`` is
+accepted. A stall there can only move the ``sof`` to the new settings.
 
 A frame bit travels with every output pixel in the pipeline. Each later stage
-group copies the settings it uses from the bank when the first pixel of the
-next output frame reaches it, so the tail of the old frame finishes on the old
-settings. After a copy made while idle, all groups copy from the bank in the
-next cycle. A copy that was started at a ``sof`` is also finished at once when
-the pipeline is empty and no row of an older frame is owed.
+group copies the settings it uses from the bank when the first output pixel of
+the new settings reaches it. That is the first output pixel of the frame whose
+``sof`` started the copy or, if that frame has no complete line, of the next
+frame that has one. The tail of the old frame, including the rows that the new
+frame's first lines carry, therefore finishes on the old settings. After a copy
+made while idle, all groups copy from the bank in the next cycle. A copy that
+was started at a ``sof`` is also finished at once when the pipeline is empty
+and no row of an older frame is owed.
 
 New settings take effect with the frame whose ``sof`` started the copy, or with
-the first frame after a copy made while idle. A COMMIT whose request reaches the
-pixel domain in the cycles around an accepted ``sof`` is taken by that frame or
-by the next one, and always as a whole set. No copy starts again until every
-group has switched, which is when that frame's first output pixel reaches the
-output stage or the copy is finished at once. A COMMIT written before then
-stays PENDING and is taken at the first ``sof`` after the switch, or at once if
-no frame is in progress.
+the first frame after a copy made while idle. No copy starts again until every
+group has switched, which is when the first output pixel of the new settings
+reaches the output stage or the copy is finished at once. A COMMIT written
+before then stays PENDING and is taken at the first ``sof`` after the switch,
+or at once if no frame is in progress.
 
 A frame whose output rows wait for the next frame's lines (a frame ended early
 with fewer than three lines) can hold the switch until the next ``sof``
 arrives, so a COMMIT written during it is taken one frame later. Software must
 then send the next frame without waiting for PENDING to fall.
+
+A commit that clears ``CTRL.ENABLE`` is never copied at a ``sof``, since that
+would start a frame with ENABLE clear. Once it is armed, ``in_ready`` falls as
+soon as no frame is open. A ``sof`` accepted right after the last pixel of the
+open frame, or one that ends that frame early, is held in the input register,
+and a later one waits at the port. The flush lines that the ended frame owes
+run as phantom lines on its own settings, and the copy is made once no frame
+is in progress. A held ``sof`` starts its frame with the next commit that sets
+ENABLE, which is copied at that ``sof``.
 
 Resets
 ~~~~~~
