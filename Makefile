@@ -91,14 +91,14 @@ $(BUILD)/6_stitch.odb: $(BUILD)/6_stitch.hash
 # DETAILED PLACEMENT
 detail: $(BUILD)/7_dpl.odb
 $(BUILD)/7_dpl.hash: $(BUILD)/6_stitch.odb FORCE
-	@$(call digest,$< $(COMMON) flow/detail.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+	@$(call digest,$< $(COMMON) flow/detail.tcl flow/mirror.tcl $(SDC_FUNC),$(THREADS),openroad -version)
 $(BUILD)/7_dpl.odb: $(BUILD)/7_dpl.hash
 	@$(call run,7_dpl,$(OPENROAD) flow/detail.tcl)
 
 # CLOCK TREE AND TIMING REPAIR
 cts: $(BUILD)/8_cts.odb
 $(BUILD)/8_cts.hash: $(BUILD)/7_dpl.odb FORCE
-	@$(call digest,$< $(COMMON) flow/cts.tcl flow/clock_leaves.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+	@$(call digest,$< $(COMMON) flow/cts.tcl flow/clock_leaves.tcl flow/mirror.tcl $(SDC_FUNC),$(THREADS),openroad -version)
 $(BUILD)/8_cts.odb: $(BUILD)/8_cts.hash
 	@$(call run,8_cts,$(OPENROAD) flow/cts.tcl)
 

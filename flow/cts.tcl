@@ -400,7 +400,8 @@ record "BEFORE REPAIR"
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -28,7 +28,8 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 # SLVT SHARE
