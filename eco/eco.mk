@@ -6,8 +6,13 @@
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_REPORTS := $(ECO_BUILD)/reports
 
-.PHONY: eco-src eco-bench
+# Run time and peak memory of each ECO stage go into its log.
+eco_run = mkdir -p $(ECO_REPORTS) $(ECO_BUILD)/logs; /usr/bin/time -f 'STAGE $(1) elapsed %e s, peak memory %M kB' \
+  $(2) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }; tail -1 $(ECO_BUILD)/logs/$(1).log
+
+.PHONY: eco-src eco-bench eco-synth
 
 # The copy is remade from scratch whenever a patch or a copied file changes.
 eco-src: $(ECO_SRC)/design.json
@@ -42,3 +47,70 @@ eco-bench-run:
 	@mkdir -p $(ECO_BUILD)/bench
 	@$(call bench_build,$(ECO_BUILD)/bench,$(ECO_SRC)/tb/fcs_tb.sv)
 	@$(call bench_runs,$(ECO_BUILD)/bench,+cases=$(ECO_SRC)/tests/cases)
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as release 1.1, on the patched copy.
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+eco-synth: $(ECO_BUILD)/1_synth.v
+$(ECO_BUILD)/1_synth.hash: $(ECO_SRC)/design.json FORCE
+	@$(call digest,flow/synth.tcl $(ECO_RTL) $(wildcard $(ECO_SRC)/rtl/*.vh),$(TOP) $(SYNTH_PERIOD_PS),yosys -V)
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.hash
+	@$(call eco_run,1_synth,env BUILD=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) RTL_FILES="$(ECO_RTL)" \
+	  RTL_INCLUDES=$(ECO_SRC)/rtl yosys -c flow/synth.tcl)
+
+# CONES
+# The registers, gates and outputs whose fan-in cones differ from release
+# 1.1, and their cones from the patched netlist (see eco/netlist_cones.py).
+ECO_START := $(BUILD)/final.odb
+ECO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+ECO_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavor,LVT RVT SLVT, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_TT_nldm_*.lib.gz)))
+ECO_PROOF_SECONDS ?= 60
+eco-cones: $(ECO_BUILD)/cones.tcl
+$(ECO_BUILD)/cones.hash: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/final.v FORCE
+	@$(call digest,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/final.v eco/netlist_cones.py,$(ECO_PROOF_SECONDS) $(THREADS),yosys -V)
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.hash
+	@rm -rf $(ECO_BUILD)/proofs
+	@$(call eco_run,cones,python3 eco/netlist_cones.py --old $(BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v \
+	  --database $(BUILD)/final.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --work $(ECO_BUILD)/proofs --jobs $(THREADS) \
+	  --seconds $(ECO_PROOF_SECONDS) --out $@.tmp --summary $(ECO_REPORTS)/cones.txt)
+	@mv $@.tmp $@
+	@grep -v '^  ' $(ECO_REPORTS)/cones.txt
+
+# FUNCTIONAL ECO ON THE ROUTED DATABASE
+# The cones go into release 1.1's final database, the dead cells leave it,
+# only the new cells are placed, and only the nets whose pins changed and
+# their neighbours are routed again (see eco/eco.tcl).
+ECO_OPENROAD = env BUILD=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) $(OPENROAD)
+eco-route: $(ECO_BUILD)/10_eco.odb
+$(ECO_BUILD)/10_eco.hash: $(ECO_START) $(ECO_BUILD)/cones.tcl FORCE
+	@$(call digest,$(ECO_START) $(ECO_BUILD)/cones.tcl $(COMMON) eco/eco.tcl eco/eco_procs.tcl flow/eco_nets.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+$(ECO_BUILD)/10_eco.odb: $(ECO_BUILD)/10_eco.hash
+	@$(call eco_run,10_eco,env ECO_START=$(ECO_START) ECO_CONES=$(ECO_BUILD)/cones.tcl $(ECO_OPENROAD) eco/eco.tcl)
+
+# REPAIR ON THE EXTRACTED ECO LAYOUT
+# Setup, hold, slew and capacitance are repaired with the cells of release
+# 1.1 held as they are, so repair adds buffers and sizes only new cells (see
+# eco/eco_repair.tcl).
+eco-repair: $(ECO_BUILD)/10_eco_local.odb
+$(ECO_BUILD)/10_eco_local.hash: $(ECO_BUILD)/10_eco.odb FORCE
+	@$(call digest,$< $(COMMON) flow/extract.tcl eco/eco_repair.tcl eco/eco_procs.tcl flow/eco_nets.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+$(ECO_BUILD)/10_eco_local.odb: $(ECO_BUILD)/10_eco_local.hash
+	@$(call eco_run,10_extract,env EXTRACT_DB=10_eco.odb EXTRACT_SPEF=10_eco.spef $(ECO_OPENROAD) flow/extract.tcl)
+	@$(call eco_run,10_eco_repair,$(ECO_OPENROAD) eco/eco_repair.tcl)
+
+# FINAL DATABASE, GDS AND VIEWS
+# The stages after the routed ECO are release 1.1's rules, run on the ECO
+# build folder. The routed ECO database is taken as it is, so that make does
+# not follow its rule back into release 1.1's stages there.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RUNS=$(ECO_BUILD)/runs -o $(ECO_BUILD)/10_eco_local.odb
+.PHONY: eco-cones eco-route eco-repair eco-final eco-views
+eco-final: $(ECO_BUILD)/10_eco_local.odb
+	@mkdir -p $(ECO_BUILD)/runs
+	@$(ECO_MAKE) gds
+eco-views: eco-final
+	@$(ECO_MAKE) -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.gds views
+
+# The netlist of the start database comes with it.
+$(BUILD)/final.v: $(BUILD)/final.odb ;

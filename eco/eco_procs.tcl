@@ -1,0 +1,43 @@
+# ECO PROCEDURES
+
+# Fill and decap within a margin (um) of the given instances leave, so that
+# legalization can place them without moving any other cell.
+proc clear_fill_near {insts margin} {
+  global row_height
+  set block [ord::get_db_block]
+  set pitch [to_dbu $row_height]
+  set fill_rows [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+      dict lappend fill_rows [expr {[[$inst getBBox] yMin] / $pitch}] $inst
+    }
+  }
+  set margin [to_dbu $margin]
+  set removed [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    for {set row [expr {([$box yMin] - $margin) / $pitch}]} {$row <= ([$box yMax] + $margin) / $pitch} {incr row} {
+      if {![dict exists $fill_rows $row]} continue
+      foreach fill [dict get $fill_rows $row] {
+        set fill_box [$fill getBBox]
+        if {[$fill_box xMax] >= [$box xMin] - $margin && [$fill_box xMin] <= [$box xMax] + $margin} {
+          dict set removed $fill 1
+        }
+      }
+    }
+  }
+  foreach fill [dict keys $removed] {
+    odb::dbInst_destroy $fill
+  }
+  return [dict size $removed]
+}
+
+# Instances that are not in a placement state taken earlier.
+proc new_instances {before} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
