@@ -155,10 +155,47 @@ note "cone cells added: $added_cells"
 # A changed register or gate takes its new cone at its data pin, and every
 # copy of a changed gate with it. A changed output takes it ahead of its
 # output buffers.
+# A patched root keeps its old cone and takes select ? value : old through an
+# AO22, with inverters where the select or the value is inverted.
+set inverter [$db findMaster INVx1_ASAP7_75t_L]
+set and_or [$db findMaster AO22x1_ASAP7_75t_L]
+set patch_count 0
+proc patch_cell {master pins} {
+  set inst [odb::dbInst_create $::block $master eco_patch_$::patch_count]
+  incr ::patch_count
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  return $inst
+}
+proc inverted {net} {
+  set output [odb::dbNet_create $::block eco_patch_net_$::patch_count]
+  patch_cell $::inverter [list A $net Y $output]
+  return $output
+}
+proc patch {old select select_inverted value value_inverted} {
+  set select [mapped_net $select]
+  set value [mapped_net $value]
+  set other [inverted $select]
+  if {$select_inverted} {
+    lassign [list $other $select] select other
+  }
+  if {$value_inverted} {
+    set value [inverted $value]
+  }
+  set output [odb::dbNet_create $::block eco_patch_net_$::patch_count]
+  patch_cell $::and_or [list A1 $select A2 $value B1 $other B2 $old Y $output]
+  return $output
+}
+
 set released {}
+set patched 0
 foreach entry $eco_roots {
-  lassign $entry kind name pin net
-  set net [mapped_net $net]
+  lassign $entry kind name pin net select select_inverted value value_inverted
+  if {$net ne ""} {
+    set net [mapped_net $net]
+  }
   if {$kind eq "cell"} {
     set iterms [list [[find_inst $name] findITerm $pin]]
     foreach inst [$block getInsts] {
@@ -180,13 +217,18 @@ foreach entry $eco_roots {
   foreach iterm $iterms {
     set old [$iterm getNet]
     $iterm disconnect
+    if {[llength $entry] == 8} {
+      set net [patch $old $select $select_inverted $value $value_inverted]
+      incr patched
+    } else {
+      lappend released $old
+    }
     $iterm connect $net
-    lappend released $old
     touch $old
     touch $net
   }
 }
-note "roots reconnected: [llength $released]"
+note "roots given a new cone: [llength $released], roots patched ahead of their old cone: $patched"
 
 # DEAD LOGIC
 # A net left without loads loses its driver, if that is a logic cell, and the
@@ -433,15 +475,15 @@ dict for {clock numbers} $chain_plan {
 global_connect
 
 # LEGALIZATION
-# Fill and decap within 3 um of each new cell make room for it. Every cell
+# Fill and decap within 1.5 um of each new cell make room for it. Every cell
 # of the start database is locked, so only new cells move.
-note "fill and decap cells removed around the new cells: [clear_fill_near [new_instances $before] 3.0]"
+note "fill and decap cells removed around the new cells: [clear_fill_near [new_instances $before] 1.5]"
 legalize $before
 check_placement -verbose
 
 # ROUTING
 # The nets whose pins changed, the nets of every new cell and the signal
-# nets of every cell within 1 um of one lose their wires and are routed
+# nets of every cell within 0.5 um of one lose their wires and are routed
 # again. Clock nets of neighbours keep theirs.
 set bared 0
 dict for {name net} $changed_nets {
@@ -450,7 +492,7 @@ dict for {name net} $changed_nets {
     incr bared
   }
 }
-set counts [remove_changed_wires $before 1.0]
+set counts [remove_changed_wires $before 0.5]
 note "nets whose pins changed and lost their wires: $bared"
 note "cells added or moved: [lindex $counts 0], further nets whose wires were removed: [lindex $counts 1]"
 global_route -end_incremental

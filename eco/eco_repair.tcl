@@ -80,7 +80,7 @@ if {$setup < 3 || $hold < 2 || $slews > 0 || $capacitances > 0} {
   if {[sta::worst_slack -min] < 6} {
     repair repair_timing -hold -hold_margin 6
   }
-  note "fill and decap cells removed around the new cells: [clear_fill_near [new_instances $before] 3.0]"
+  note "fill and decap cells removed around the new cells: [clear_fill_near [new_instances $before] 1.5]"
   legalize $before
   record "REPAIRED, BEFORE ROUTING"
 

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
+import random
 import concurrent.futures
 import hashlib
 import os
@@ -94,6 +96,69 @@ class Netlist:
 
     def sequential(self, name):
         return bool(SEQUENTIAL.match(self.cells[name][0]))
+
+
+def read_functions(liberty_files):
+    functions = {}
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    if re.search(r"[^\w\s~&|()]", text):
+                        sys.exit(f"unread function {match.group(1)} of {cell}/{pin}")
+                    functions[(cell, pin)] = text
+    return functions
+
+
+def simulate(netlist, functions, values, width):
+    """Net values over the patterns, from the leaf values given by leaf name."""
+    mask = (1 << width) - 1
+    result = {}
+    compiled = {}
+    for net in list(netlist.driver) + list(netlist.inputs):
+        if net in result:
+            continue
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in result:
+                stack.pop()
+                continue
+            if current in netlist.inputs or current not in netlist.driver or \
+                    netlist.sequential(netlist.driver[current][0]):
+                result[current] = values(leaf_name(netlist, current))
+                stack.pop()
+                continue
+            cell, pin = netlist.driver[current]
+            master, pins = netlist.cells[cell]
+            inputs = {name: other for name, other in pins.items() if name in netlist.inputs_of(master)}
+            waiting = [other for other in inputs.values() if other not in result]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            key = (master, pin)
+            if key not in compiled:
+                if key not in functions:
+                    sys.exit(f"no function for {master}/{pin}")
+                compiled[key] = compile(functions[key], key[0], "eval")
+            scope = {name: result[other] for name, other in inputs.items()}
+            text = functions[key].strip()
+            value = mask if text == "1" else 0 if text == "0" else eval(compiled[key], {}, scope)
+            result[current] = value & mask
+            stack.pop()
+    return result
 
 
 def register_key(name):
@@ -198,9 +263,9 @@ def write_cones(path, module, netlist, roots, leaf_names):
         for index in range(len(roots)):
             handle.write(f"  output {identifier(f'root_{index}')};\n")
         local = {}
-        for net in leaves:
+        for net in sorted(leaves):
             local[net] = identifier(leaf_name(netlist, net))
-        for cell in cells:
+        for cell in sorted(cells):
             for net in netlist.cells[cell][1].values():
                 if net not in local:
                     local[net] = identifier(f"{module}_net_{net}")
@@ -213,6 +278,64 @@ def write_cones(path, module, netlist, roots, leaf_names):
             handle.write(f"  assign {identifier(f'root_{index}')} = {local[net]};\n")
         handle.write("endmodule\n")
     return len(cells)
+
+
+def write_rectified(path, old, new, entries, leaf_names):
+    """A module whose outputs are p ? a : old root, for each (old root net, s, s inverted, a, a inverted)."""
+    old_cells, old_leaves = cone_of(old, [entry[0] for entry in entries])
+    new_cells, new_leaves = cone_of(new, [entry[1] for entry in entries] + [entry[3] for entry in entries])
+    with open(path, "w") as handle:
+        ports = [identifier(name) for name in leaf_names] + [identifier(f"root_{index}") for index in range(len(entries))]
+        handle.write("module gate (\n" + ",\n".join("  " + port for port in ports) + "\n);\n")
+        for name in leaf_names:
+            handle.write(f"  input {identifier(name)};\n")
+        for index in range(len(entries)):
+            handle.write(f"  output {identifier(f'root_{index}')};\n")
+        for prefix, netlist, cells, leaves in (("old", old, old_cells, old_leaves), ("new", new, new_cells, new_leaves)):
+            local = {net: identifier(leaf_name(netlist, net)) for net in sorted(leaves)}
+            for cell in sorted(cells):
+                for net in netlist.cells[cell][1].values():
+                    if net not in local:
+                        local[net] = identifier(f"gate_{prefix}_net_{net}")
+                        handle.write(f"  wire {local[net]};\n")
+            for cell in sorted(cells):
+                master, pins = netlist.cells[cell]
+                connections = ", ".join(f".{pin}({local[net]})" for pin, net in sorted(pins.items()))
+                handle.write(f"  {master} {identifier(f'gate_{prefix}_cell_' + cell)} ({connections});\n")
+            if prefix == "old":
+                old_local = local
+            else:
+                new_local = local
+        for index, (root, select, select_inverted, value, value_inverted) in enumerate(entries):
+            condition = ("~" if select_inverted else "") + new_local[select]
+            data = ("~" if value_inverted else "") + new_local[value]
+            handle.write(f"  assign {identifier(f'root_{index}')} = {condition} ? {data} : {old_local[root]};\n")
+        handle.write("endmodule\n")
+
+
+def prove_patch(old, new, key, entry, new_roots, liberty, prefix):
+    """Proves one patched root equal to its cone in the patched netlist, with ABC."""
+    names = set()
+    for netlist, nets in ((new, [new_roots[key], entry[1], entry[3]]), (old, [entry[0]])):
+        _, leaves = cone_of(netlist, nets)
+        names.update(leaf_name(netlist, net) for net in leaves)
+    names = sorted(names)
+    write_cones(f"{prefix}_gold.v", "gold", new, [(key, new_roots[key])], names)
+    write_rectified(f"{prefix}_gate.v", old, new, [entry], names)
+    script = [f"read_liberty -overwrite -ignore_miss_func {lib}" for lib in liberty]
+    script += [f"read_verilog {prefix}_gold.v {prefix}_gate.v", "hierarchy -check", "flatten", "opt_clean",
+               "miter -equiv -flatten gold gate miter", "hierarchy -top miter", "flatten", "opt_clean",
+               "techmap", "opt -fast", "aigmap", f"write_aiger -zinit {prefix}.aig"]
+    with open(f"{prefix}.ys", "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    if subprocess.run(["yosys", "-q", "-l", f"{prefix}.log", "-s", f"{prefix}.ys"],
+                      stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode != 0:
+        sys.exit(f"yosys failed, see {prefix}.log")
+    result = subprocess.run(["yosys-abc", "-c", f"read_aiger {prefix}.aig; iprove"], capture_output=True, text=True,
+                            timeout=600)
+    with open(f"{prefix}.abc.log", "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    return re.search(r"^UNSATISFIABLE", result.stdout, re.M) is not None
 
 
 def prove_group(old, new, group, old_roots, new_roots, liberty, prefix, seconds):
@@ -229,10 +352,19 @@ def prove_group(old, new, group, old_roots, new_roots, liberty, prefix, seconds)
     script = [f"read_liberty -overwrite -ignore_miss_func {lib}" for lib in liberty]
     script += [f"read_verilog {prefix}_gold.v {prefix}_gate.v", "hierarchy -check", "flatten", "opt_clean",
                "equiv_make gold gate equiv", "hierarchy -top equiv", "equiv_simple", "equiv_status"]
+    text = "\n".join(script) + "\n"
+    for suffix in ("_gold.v", "_gate.v"):
+        text += open(prefix + suffix).read()
+    digest = hashlib.sha1(text.encode()).hexdigest()
     with open(f"{prefix}.ys", "w") as handle:
         handle.write("\n".join(script) + "\n")
-    # yosys is a wrapper, so the whole process group is stopped at the limit
+
+    # A group whose proof inputs are unchanged keeps the log of its last run.
     finished = True
+    if os.path.exists(f"{prefix}.done") and open(f"{prefix}.done").read() == digest:
+        return read_outcome(prefix, group, gold, gate, True)
+
+    # yosys is a wrapper, so the whole process group is stopped at the limit
     process = subprocess.Popen(["yosys", "-q", "-l", f"{prefix}.log", "-s", f"{prefix}.ys"],
                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, start_new_session=True)
     try:
@@ -242,6 +374,12 @@ def prove_group(old, new, group, old_roots, new_roots, liberty, prefix, seconds)
         os.killpg(process.pid, signal.SIGKILL)
         process.wait()
         finished = False
+    with open(f"{prefix}.done", "w") as handle:
+        handle.write(digest if finished else "")
+    return read_outcome(prefix, group, gold, gate, finished)
+
+
+def read_outcome(prefix, group, gold, gate, finished):
     log = open(f"{prefix}.log").read()
     outcome = dict((int(index), word) for index, word in
                    re.findall(r"Trying to prove \$equiv for \\root_(\d+):\S*\s+(success|failed)", log))
@@ -324,8 +462,106 @@ def main():
     for net, (cell, pin) in old.driver.items():
         if not old.sequential(cell) and net in database_nets:
             frozen_nets.setdefault(old_signature(net), net)
+
+    # Where the structure differs, a net whose value matches a net of the
+    # frozen netlist over 4,096 random patterns of the leaves is taken as
+    # the same function. Nets that are 0 or 1 in all but 32 patterns are left
+    # out, since rare functions can agree by chance. signoff's equiv check
+    # proves the result.
+    width = 4096
+    functions = read_functions(args.liberty)
+    generator = random.Random(1)
+    leaf_values = {}
+
+    def values(name):
+        if name not in leaf_values:
+            leaf_values[name] = generator.getrandbits(width)
+        return leaf_values[name]
+
+    old_values = simulate(old, functions, values, width)
+    new_values = simulate(new, functions, values, width)
+    frozen_values = {}
+    for net, (cell, pin) in old.driver.items():
+        value = old_values[net]
+        if not old.sequential(cell) and net in database_nets and 32 <= bin(value).count("1") <= width - 32:
+            frozen_values.setdefault(value, net)
+    def stops(net):
+        if net in new.inputs or net not in new.driver or new.sequential(new.driver[net][0]):
+            return True
+        return new_signature(net) in frozen_nets or frozen_values.get(new_values[net]) is not None
+
+    def cut_cone(nets):
+        cells = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if stops(net):
+                continue
+            cell = new.driver[net][0]
+            if cell in cells:
+                continue
+            cells.add(cell)
+            master, pins = new.cells[cell]
+            stack.extend(other for pin, other in pins.items() if pin in new.inputs_of(master))
+        return cells
+
+    # PATCHES AT THE ROOTS
+    # A changed root whose new value equals its old one wherever a net p of
+    # its new cone is low, and a net a of it wherever p is high, keeps its
+    # old cone and takes p ? a : old. p and a may be inverted, and p must be
+    # high in at least 32 patterns. The cheapest candidates that are smaller
+    # than the new cone are proved with ABC in turn, and the first proved is
+    # taken.
+    mask = (1 << width) - 1
+    patches = {}
+    for key in changed:
+        if key not in old_roots:
+            continue
+        new_value = new_values[new_roots[key]]
+        difference = new_value ^ old_values[old_roots[key]]
+        cells, cone_leaves = cone_of(new, [new_roots[key]])
+        nets = set(cone_leaves)
+        for cell in cells:
+            nets.update(new.cells[cell][1].values())
+        nets.discard(new_roots[key])
+        full = len(cut_cone([new_roots[key]]))
+        found = []
+        for select in sorted(nets):
+            for select_inverted in (False, True):
+                high = new_values[select] ^ (mask if select_inverted else 0)
+                if difference & ~high & mask or bin(high).count("1") < 32:
+                    continue
+                target = new_value & high
+                for value in sorted(nets):
+                    for value_inverted in (False, True):
+                        if (new_values[value] ^ (mask if value_inverted else 0)) & high != target:
+                            continue
+                        cost = len(cut_cone([select, value])) + 1 + select_inverted + value_inverted
+                        if cost < full:
+                            found.append((cost, select, select_inverted, value, value_inverted))
+        patches[key] = sorted(found)[:4]
+
+    # The cheapest candidate that ABC proves is taken.
+    def first_proved(item):
+        number, key = item
+        for index, candidate in enumerate(patches[key]):
+            entry = (old_roots[key],) + candidate[1:]
+            if prove_patch(old, new, key, entry, new_roots, args.liberty, f"{args.work}/patch{number}_{index}"):
+                return key, candidate
+        return key, None
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        chosen = list(pool.map(first_proved, enumerate(sorted(key for key in patches if patches[key]))))
+    tried = sum(1 for key in patches if patches[key])
+    patches = {key: candidate for key, candidate in chosen if candidate is not None}
+
     cone = set()
-    stack = [new_roots[key] for key in changed]
+    stack = []
+    for key in changed:
+        if key in patches:
+            stack += [patches[key][1], patches[key][3]]
+        else:
+            stack.append(new_roots[key])
     leaves = {}
     seen = set()
     while stack:
@@ -339,6 +575,8 @@ def main():
         if net not in new.driver:
             sys.exit(f"undriven net {net} in a cone")
         reused = frozen_nets.get(new_signature(net))
+        if reused is None and not new.sequential(new.driver[net][0]):
+            reused = frozen_values.get(new_values[net])
         if reused is not None:
             leaves[net] = ("net", reused, "")
             continue
@@ -371,10 +609,16 @@ def main():
         handle.write("}\n")
         handle.write("set eco_roots {\n")
         for kind, name, pin in changed:
-            if kind == "cell" and name in old_cells:
-                handle.write(f"  {{cell {tcl(old_cells[name])} {pin} {tcl(new_roots[(kind, name, pin)])}}}\n")
-            elif kind == "port":
-                handle.write(f"  {{port {tcl(name)} {{}} {tcl(new_roots[(kind, name, pin)])}}}\n")
+            key = (kind, name, pin)
+            if kind == "cell" and name not in old_cells:
+                continue
+            target = tcl(old_cells[name]) if kind == "cell" else tcl(name)
+            if key in patches:
+                _, select, select_inverted, value, value_inverted = patches[key]
+                handle.write(f"  {{{kind} {target} {{{pin}}} {{}} {tcl(select)} {int(select_inverted)} "
+                             f"{tcl(value)} {int(value_inverted)}}}\n")
+            else:
+                handle.write(f"  {{{kind} {target} {{{pin}}} {tcl(new_roots[key])}}}\n")
         handle.write("}\n")
         handle.write("set eco_cells {\n")
         for cell in sorted(cone):
@@ -402,6 +646,11 @@ def main():
         for kind, name, pin in undecided:
             handle.write(f"  undecided {kind} {name} {pin}\n")
         handle.write(f"roots whose cone changed or is new: {len(changed)}\n")
+        handle.write(f"changed roots with a patch candidate: {tried}, "
+                     f"that keep their old cone and take a proved patch: {len(patches)}\n")
+        for key, (cost, select, select_inverted, value, value_inverted) in sorted(patches.items()):
+            handle.write(f"  patch {key[1]} {key[2]}: {'!' if select_inverted else ''}{select} ? "
+                         f"{'!' if value_inverted else ''}{value} : old, {cost} cells\n")
         for kind, name, pin in changed:
             handle.write(f"  {kind} {name} {pin}\n")
         handle.write(f"cone cells from the patched netlist: {len(cone)}\n")
