@@ -243,7 +243,7 @@ signoff:
 	$(MAKE) --no-print-directory -j2 signoff-release-1-1 signoff-eco
 signoff-release-1-1: views
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh release-1-1
-signoff-eco: eco-views
+signoff-eco: eco-views views
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh eco
 
 # TESTBENCH

@@ -267,3 +267,80 @@ the plan did not rule out, and the plan now states the rule.
        stage gate opens at the first edge of a reset. The gate copies carry
        the same enable.
      - ``resets`` and the four-state reset check on the final netlist
+
+Review of the alpha override
+----------------------------
+
+ALPHA_OVERRIDE (revision 0x11, release 1.2) adds a setting and a path into
+the blend, so the revised specification was reviewed in the same way, from
+the requirements and the specification alone. Twenty-eight cases were
+worked, among them commits at frame boundaries, ALPHA 0 and 32 through the
+blend, BYPASS with the override, each reset during a commit and the new
+setting's crossing. Seventeen held as written and eleven findings were
+raised. Each finding was then run against the RTL
+with a directed simulation of the reviewer's exact case, on release 1.1 and
+on the patched RTL. None is a fault of the design: the three serious ones are
+commit rules of release 1.1 that the specification did not state exactly, and
+it now does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - "No frame is in progress" was not defined. A commit armed just after
+       the last pixel of a frame, with the input paused, could be read as a
+       copy made at once, so the tail of that frame and its flush lines would
+       take the new alpha source.
+     - serious
+     - The RTL copies only once every started frame is closed, its flush
+       lines have run and its last output pixel is taken (the state that
+       STATUS.BUSY shows); all 40 pixels of the reviewer's frame kept the old
+       set. The Commit section now defines the term.
+     - the directed simulation of the case (outside the bench); ``commits``
+       switches the override between frames with late commits and blanking
+   * - A2
+     - A commit that clears CTRL.ENABLE, taken at a back-to-back sof, could
+       strand the flush rows of the frame before and leave the next commit
+       pending for ever.
+     - serious
+     - Such a commit never starts a frame at a sof: the sof waits at the
+       input, the owed rows run as phantom flush lines on the old settings,
+       and the copy is made when idle. 120 directed runs with the commit
+       swept across the sof gave every output and no hang, on 1.1 and on the
+       patched RTL. The Commit section now states this.
+     - the directed simulation only: no bench run clears ENABLE by a commit
+       at a back-to-back sof
+   * - A3
+     - After a frame with no complete line, a commit written while frames run
+       back to back could stay PENDING until the input pauses.
+     - serious
+     - The groups switch on the first output pixel of the new settings, from
+       the copying frame or, where it has no complete line, from the next
+       frame that has one, and the next copy is armed from there. PENDING
+       fell about 37 pixel cycles after the commit. The Commit section now
+       says so.
+     - the directed simulation only
+   * - A4
+     - No bound was given for a COMMIT that meets a sof, so a testbench could
+       not tell a late copy from a lost one.
+     - minor
+     - The copy is armed at the fourth ``pix_clk`` edge after the ``hclk``
+       edge that follows the data phase, or the fifth when the first
+       synchronizer stage resolves late; the specification gives the bound
+       and its derivation, and Requests that meet has a row for it.
+     - the directed simulation (252 runs); the sweep of commit times in
+       ``commits`` checks that each frame takes one whole set, not the bound
+   * - A5 to A11
+     - Wording: a read right after a write, the bit-exact claim, the reset
+       values, an unqualified ENABLE, a COMMIT write with bit 0 clear, the
+       switch point and repeated rules.
+     - minor
+     - Each rule is stated once, in the specification or in the interface
+       notes, with the exact outcome.
+     - ``registers``, ``resets``, ``modes``

@@ -53,6 +53,7 @@ proc input_loads {net} {
 
 set before [placement_state]
 set changed_nets [dict create]
+set repinned [dict create]
 proc touch {net} {
   if {$net ne "NULL"} {
     dict set ::changed_nets [$net getName] $net
@@ -216,6 +217,7 @@ foreach entry $eco_roots {
   }
   foreach iterm $iterms {
     set old [$iterm getNet]
+    dict set repinned [$iterm getInst] 1
     $iterm disconnect
     if {[llength $entry] == 8} {
       set net [patch $old $select $select_inverted $value $value_inverted]
@@ -460,6 +462,7 @@ foreach entry [lsort -index 0 $new_flops] {
   [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
   [$flop findITerm SI] disconnect
   [$flop findITerm SI] connect [[$inst findITerm QN] getNet]
+  dict set repinned $flop 1
   touch $scan_input
   touch [[$flop findITerm SE] getNet]
   set flops [dict get $chains $chain]
@@ -493,7 +496,23 @@ dict for {name net} $changed_nets {
   }
 }
 set counts [remove_changed_wires $before 0.5]
+
+# A kept cell whose pin moved to another net needs a fresh access to it, so
+# the signal nets of its neighbours within 1 um lose their wires as well
+# (DRT-1231 on a chain flop's SI, trial 3).
+set near_nets 0
+foreach inst [dict keys $repinned] {
+  foreach near [concat [list $inst] [neighbours $inst [to_dbu 1.0]]] {
+    foreach net [signal_nets $near] {
+      if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr near_nets
+      }
+    }
+  }
+}
 note "nets whose pins changed and lost their wires: $bared"
+note "kept cells with a pin on another net: [dict size $repinned], nets around them whose wires were removed: $near_nets"
 note "cells added or moved: [lindex $counts 0], further nets whose wires were removed: [lindex $counts 1]"
 global_route -end_incremental
 place_fill

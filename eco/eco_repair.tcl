@@ -47,8 +47,8 @@ while {[gets $handle name] >= 0} {
 close $handle
 set held 0
 foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
-    set_dont_touch [sta::sta_to_db_inst $inst]
+  if {![dict exists $new_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
     incr held
   }
 }
@@ -91,6 +91,9 @@ if {$setup < 3 || $hold < 2 || $slews > 0 || $capacitances > 0} {
   route_with_retries $reports/10_eco_repair_drc.rpt $reports/10_eco_repair.txt
   note "routing violations after the repair route: 0"
   global_connect
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
   save_checkpoint 10_eco_local.odb
 } else {
   note "nothing to repair"
