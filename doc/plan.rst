@@ -691,3 +691,55 @@ and the leaf and gate stages are the largest parts. Port budgets count from
 the mean clock arrival at the block's registers, as the integration notes
 (Clocks) state, so the tree's latency does not come out of them. The figures
 that the final layout gives are in the release record.
+
+ECO for revision 0x11
+---------------------
+
+Release 1.2 adds ALPHA_OVERRIDE as an ECO on the routed database of release
+1.1, so that chip integration keeps the layout it has built on. The RTL,
+scripts and database of release 1.1 stay as they are. The patch in ``eco/``
+is applied to a copy of the RTL, synthesized with the flow's own script, and
+brought into the 1.1 database as follows.
+
+- Every register, clock gate and output port is a root. Synthesis maps the
+  whole design again, so many cones change structure without changing
+  function. A root whose fan-in cone differs in structure from the 1.1
+  netlist's is proved equal or different by SAT in Yosys, with the same
+  register outputs and ports as inputs on both sides. Roots that prove equal
+  keep their logic.
+- A changed root keeps its old cone where it can: if its new function is
+  ``p ? a : old`` for two nets ``p`` and ``a`` of the new cone, it takes an
+  ``AO22`` in front of its old logic, once ABC has proved the patch.
+  Otherwise it takes its whole new cone.
+- A new cone stops at every net whose structure, or whose value over 4,096
+  random patterns, equals a net that the 1.1 database still has, and reads
+  that net. The final netlist is proved against the patched synthesis by the
+  sign-off's equivalence check.
+- New flops are scan flops. Each one joins the shortest chain of its clock,
+  so the chains stay balanced within one flop, and hangs on the nearest copy
+  of its clock gate. The new clock gate hangs beside the nearest gate copy of
+  its clock, at the same depth of the tree.
+- Only new cells are placed. Every cell of the start database is locked, and
+  fill within 1.5 um of a new cell makes room for it.
+- Only the nets whose pins changed, and the signal nets of cells within
+  0.5 um of a new cell, lose their wires and are routed again.
+
+The targets of the ECO follow from the patch's synthesized size. The patch
+brings 22 flops and gates and 81 cone cells, and its 19 root patches take an
+``AO22`` and one or two inverters each, 45 cells in all: 148 new cells before
+repair. Repair may add about one buffer for each new cell. Only the five
+roots that take whole new cones can leave old cells dead. Their old cones
+hold 55 cells in the synthesis of release 1.1, to which the layout added some
+repair buffers. Release 1.1 has 57,876 signal
+nets.
+
+====================================== ======================================
+target                                 bound
+====================================== ======================================
+cells added                            at most 250
+cells removed                          at most 80
+start cells moved or resized           none
+nets routed again                      at most 2,900 (5% of the nets), with
+                                       no full route
+timing, slew, IR drop, DRC, LVS        the limits of release 1.1
+====================================== ======================================

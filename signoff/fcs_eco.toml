@@ -84,9 +84,38 @@ output_ns = [0.0, 0.267]
 
 # FROZEN LAYOUT
 # The ECO starts from release 1.1's final database. Its ports, pins, outline,
-# placement and clock tree stay as they are, with these exceptions.
+# placement and clock tree stay as they are, with these exceptions: the four
+# cells that the new read decode and response logic leaves dead are removed,
+# and the 21 new flops and the new clock gate join the clock tree.
 [frozen]
 start = "build/fcs/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "EXCEPTIONS"
+except = ["_80591_", "_80592_", "hold12496", "hold12497",
+  "u_regs.override_q*", "u_regs.u_gate_override.u_cell",
+  "u_regs.u_pixel.bank_q[558]*", "u_regs.u_pixel.bank_q[559]*", "u_regs.u_pixel.bank_q[560]*",
+  "u_regs.u_pixel.bank_q[561]*", "u_regs.u_pixel.bank_q[562]*", "u_regs.u_pixel.bank_q[563]*",
+  "u_regs.u_pixel.bank_q[564]*", "u_confidence.override_q*", "u_confidence.override_alpha_q*"]
+reason = "dead cells of the replaced AHB decode logic leave; the new ALPHA_OVERRIDE flops and their clock gate are new sinks and a new gate of the tree"
+
+# ECO TARGETS
+# Derived in the specification (ECO for revision 0x11) from the patch's
+# synthesized size: 22 flops and gates, 81 cone cells and 45 patch cells.
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_removed"
+max = 80
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2900
+
+[[goal]]
+figure = "cells_resized"
+max = 0
