@@ -709,12 +709,13 @@ brought into the 1.1 database as follows.
   keep their logic.
 - A changed root keeps its old cone where it can: if its new function is
   ``p ? a : old`` for two nets ``p`` and ``a`` of the new cone, it takes an
-  ``AO22`` in front of its old logic, once ABC has proved the patch.
+  ``AO22`` in front of its old logic, once ABC has proved the patch. The
+  candidates for ``p`` and ``a`` are found by simulating both netlists over
+  4,096 random patterns.
   Otherwise it takes its whole new cone.
-- A new cone stops at every net whose structure, or whose value over 4,096
-  random patterns, equals a net that the 1.1 database still has, and reads
-  that net. The final netlist is proved against the patched synthesis by the
-  sign-off's equivalence check.
+- A new cone stops at every net whose structure equals that of a net that
+  the 1.1 database still has, and reads that net. The final netlist is
+  proved against the patched synthesis by the sign-off's equivalence check.
 - New flops are scan flops. Each one joins the shortest chain of its clock,
   so the chains stay balanced within one flop, and hangs on the nearest copy
   of its clock gate. The new clock gate hangs beside the nearest gate copy of
@@ -725,9 +726,9 @@ brought into the 1.1 database as follows.
   0.5 um of a new cell, lose their wires and are routed again.
 
 The targets of the ECO follow from the patch's synthesized size. The patch
-brings 22 flops and gates and 81 cone cells, and its 19 root patches take an
-``AO22`` and one or two inverters each, 45 cells in all: 148 new cells before
-repair. Repair may add about one buffer for each new cell. Only the five
+brings 22 flops and gates and 124 cone cells, and its 19 root patches take an
+``AO22`` and one or two inverters each, 45 cells in all: 191 new cells before
+repair. Repair may add up to one buffer for each new cell. Only the five
 roots that take whole new cones can leave old cells dead. Their old cones
 hold 55 cells in the synthesis of release 1.1, to which the layout added some
 repair buffers. Release 1.1 has 57,876 signal
@@ -736,7 +737,7 @@ nets.
 ====================================== ======================================
 target                                 bound
 ====================================== ======================================
-cells added                            at most 250
+cells added                            at most 400
 cells removed                          at most 80
 start cells moved or resized           none
 nets routed again                      at most 2,900 (5% of the nets), with

@@ -478,10 +478,10 @@ dict for {clock numbers} $chain_plan {
 global_connect
 
 # LEGALIZATION
-# Fill and decap within 1.5 um of each new cell make room for it. Every cell
-# of the start database is locked, so only new cells move.
-note "fill and decap cells removed around the new cells: [clear_fill_near [new_instances $before] 1.5]"
-legalize $before
+# Fill and decap within 1.5 um of each new cell make room for it, or within
+# 3 or 6 um where that is not enough. Every cell of the start database is
+# locked, so only new cells move.
+note "fill and decap cells removed around the new cells: [legalize_new $before {1.5 3.0 6.0}]"
 check_placement -verbose
 
 # ROUTING

@@ -41,3 +41,29 @@ proc new_instances {before} {
   }
   return $found
 }
+
+# Legalization with only the new cells free. Where it fails for want of
+# room, fill within a wider margin (um) of the new cells leaves, and it runs
+# again. Returns the fill cells removed.
+proc legalize_new {before margins} {
+  set removed 0
+  foreach margin $margins {
+    incr removed [clear_fill_near [new_instances $before] $margin]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$failed} {
+      return $removed
+    }
+    puts "legalization failed with fill cleared within $margin um: $message"
+  }
+  error "the new cells found no place with fill cleared within [lindex $margins end] um"
+}

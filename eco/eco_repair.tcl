@@ -80,8 +80,7 @@ if {$setup < 3 || $hold < 2 || $slews > 0 || $capacitances > 0} {
   if {[sta::worst_slack -min] < 6} {
     repair repair_timing -hold -hold_margin 6
   }
-  note "fill and decap cells removed around the new cells: [clear_fill_near [new_instances $before] 1.5]"
-  legalize $before
+  note "fill and decap cells removed around the new cells: [legalize_new $before {1.5 3.0 6.0}]"
   record "REPAIRED, BEFORE ROUTING"
 
   set counts [remove_changed_wires $before 1.0]

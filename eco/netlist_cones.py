@@ -463,11 +463,10 @@ def main():
         if not old.sequential(cell) and net in database_nets:
             frozen_nets.setdefault(old_signature(net), net)
 
-    # Where the structure differs, a net whose value matches a net of the
-    # frozen netlist over 4,096 random patterns of the leaves is taken as
-    # the same function. Nets that are 0 or 1 in all but 32 patterns are left
-    # out, since rare functions can agree by chance. signoff's equiv check
-    # proves the result.
+    # Net values over 4,096 random patterns of the leaves, for the patch
+    # search below. A match of values is no proof: a net of the frozen netlist
+    # that differed from a new net only where five registers agree matched it
+    # over all patterns, so no net is reused on its value alone.
     width = 4096
     functions = read_functions(args.liberty)
     generator = random.Random(1)
@@ -480,15 +479,10 @@ def main():
 
     old_values = simulate(old, functions, values, width)
     new_values = simulate(new, functions, values, width)
-    frozen_values = {}
-    for net, (cell, pin) in old.driver.items():
-        value = old_values[net]
-        if not old.sequential(cell) and net in database_nets and 32 <= bin(value).count("1") <= width - 32:
-            frozen_values.setdefault(value, net)
     def stops(net):
         if net in new.inputs or net not in new.driver or new.sequential(new.driver[net][0]):
             return True
-        return new_signature(net) in frozen_nets or frozen_values.get(new_values[net]) is not None
+        return new_signature(net) in frozen_nets
 
     def cut_cone(nets):
         cells = set()
@@ -575,8 +569,6 @@ def main():
         if net not in new.driver:
             sys.exit(f"undriven net {net} in a cone")
         reused = frozen_nets.get(new_signature(net))
-        if reused is None and not new.sequential(new.driver[net][0]):
-            reused = frozen_values.get(new_values[net])
         if reused is not None:
             leaves[net] = ("net", reused, "")
             continue

@@ -84,14 +84,15 @@ output_ns = [0.0, 0.267]
 
 # FROZEN LAYOUT
 # The ECO starts from release 1.1's final database. Its ports, pins, outline,
-# placement and clock tree stay as they are, with these exceptions: the four
-# cells that the new read decode and response logic leaves dead are removed,
+# placement and clock tree stay as they are, with these exceptions: the 22
+# cells that the new AHB decode and response cones leave dead are removed,
 # and the 21 new flops and the new clock gate join the clock tree.
 [frozen]
 start = "build/fcs/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_80591_", "_80592_", "hold12496", "hold12497",
-  "u_regs.override_q*", "u_regs.u_gate_override.u_cell",
+except = ["_80571_", "_80572_", "_80573_", "_80574_", "_80575_", "_80578_", "_80579_", "_80581_", "_80583_",
+  "_80586_", "_80587_", "_80588_", "_80589_", "_80590_", "_80591_", "_80592_", "_80677_", "_80764_",
+  "_80816_", "_80817_", "hold12496", "hold12497", "u_regs.override_q*", "u_regs.u_gate_override.u_cell",
   "u_regs.u_pixel.bank_q[558]*", "u_regs.u_pixel.bank_q[559]*", "u_regs.u_pixel.bank_q[560]*",
   "u_regs.u_pixel.bank_q[561]*", "u_regs.u_pixel.bank_q[562]*", "u_regs.u_pixel.bank_q[563]*",
   "u_regs.u_pixel.bank_q[564]*", "u_confidence.override_q*", "u_confidence.override_alpha_q*"]
@@ -99,10 +100,11 @@ reason = "dead cells of the replaced AHB decode logic leave; the new ALPHA_OVERR
 
 # ECO TARGETS
 # Derived in the specification (ECO for revision 0x11) from the patch's
-# synthesized size: 22 flops and gates, 81 cone cells and 45 patch cells.
+# synthesized size: 22 flops and gates, 124 cone cells and 45 patch cells,
+# and up to one repair buffer for each.
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 400
 
 [[goal]]
 figure = "cells_removed"
