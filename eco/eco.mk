@@ -1,8 +1,8 @@
 # ECO: ALPHA OVERRIDE
 # Release 1.2 is an ECO on the routed database of release 1.1. The patches
-# in eco/ are applied, in name order, to a copy of the RTL, bench, model and
-# case generator in the build folder; the committed sources stay those of
-# release 1.1, and make still builds its database.
+# in eco/ are applied, in name order, to a copy of the RTL, bench, model,
+# case generator and constraints in the build folder; the committed sources
+# stay those of release 1.1, and make still builds its database.
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -19,11 +19,11 @@ eco-src: $(ECO_SRC)/design.json
 $(ECO_SRC)/source.hash: FORCE
 	@mkdir -p $(ECO_SRC)
 	@$(call digest,$(ECO_PATCHES) eco/copy_design.py $(RTL_FILES) $(wildcard rtl/*.vh) $(wildcard tb/*) \
-	  $(wildcard model/*.py) tests/cases/gen.py $(DESIGN_JSON),,true)
+	  $(wildcard model/*.py) tests/cases/gen.py $(SDC_FUNC) $(SDC_SHIFT) $(DESIGN_JSON),,true)
 $(ECO_SRC)/design.json: $(ECO_SRC)/source.hash
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/constraints
 	@mkdir -p $(ECO_SRC)/tests/cases
-	@cp -r rtl tb model $(ECO_SRC)/
+	@cp -r rtl tb model constraints $(ECO_SRC)/
 	@cp tests/cases/gen.py $(ECO_SRC)/tests/cases/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
@@ -82,10 +82,12 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.hash
 # The cones go into release 1.1's final database, the dead cells leave it,
 # only the new cells are placed, and only the nets whose pins changed and
 # their neighbours are routed again (see eco/eco.tcl).
-ECO_OPENROAD = env BUILD=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) $(OPENROAD)
+ECO_SDC_FUNC := $(ECO_SRC)/constraints/func.sdc
+ECO_SDC_SHIFT := $(ECO_SRC)/constraints/shift.sdc
+ECO_OPENROAD = env BUILD=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT) $(OPENROAD)
 eco-route: $(ECO_BUILD)/10_eco.odb
 $(ECO_BUILD)/10_eco.hash: $(ECO_START) $(ECO_BUILD)/cones.tcl FORCE
-	@$(call digest,$(ECO_START) $(ECO_BUILD)/cones.tcl $(COMMON) eco/eco.tcl eco/eco_procs.tcl flow/eco_nets.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+	@$(call digest,$(ECO_START) $(ECO_BUILD)/cones.tcl $(COMMON) eco/eco.tcl eco/eco_procs.tcl flow/eco_nets.tcl $(ECO_SDC_FUNC),$(THREADS),openroad -version)
 $(ECO_BUILD)/10_eco.odb: $(ECO_BUILD)/10_eco.hash
 	@$(call eco_run,10_eco,env ECO_START=$(ECO_START) ECO_CONES=$(ECO_BUILD)/cones.tcl $(ECO_OPENROAD) eco/eco.tcl)
 
@@ -95,7 +97,7 @@ $(ECO_BUILD)/10_eco.odb: $(ECO_BUILD)/10_eco.hash
 # eco/eco_repair.tcl).
 eco-repair: $(ECO_BUILD)/10_eco_local.odb
 $(ECO_BUILD)/10_eco_local.hash: $(ECO_BUILD)/10_eco.odb FORCE
-	@$(call digest,$< $(COMMON) flow/extract.tcl eco/eco_repair.tcl eco/eco_procs.tcl flow/eco_nets.tcl $(SDC_FUNC),$(THREADS),openroad -version)
+	@$(call digest,$< $(COMMON) flow/extract.tcl eco/eco_repair.tcl eco/eco_procs.tcl flow/eco_nets.tcl $(ECO_SDC_FUNC),$(THREADS),openroad -version)
 $(ECO_BUILD)/10_eco_local.odb: $(ECO_BUILD)/10_eco_local.hash
 	@$(call eco_run,10_extract,env EXTRACT_DB=10_eco.odb EXTRACT_SPEF=10_eco.spef $(ECO_OPENROAD) flow/extract.tcl)
 	@$(call eco_run,10_eco_repair,$(ECO_OPENROAD) eco/eco_repair.tcl)
@@ -104,7 +106,8 @@ $(ECO_BUILD)/10_eco_local.odb: $(ECO_BUILD)/10_eco_local.hash
 # The stages after the routed ECO are release 1.1's rules, run on the ECO
 # build folder. The routed ECO database is taken as it is, so that make does
 # not follow its rule back into release 1.1's stages there.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RUNS=$(ECO_BUILD)/runs -o $(ECO_BUILD)/10_eco_local.odb
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RUNS=$(ECO_BUILD)/runs SDC_FUNC=$(ECO_SDC_FUNC) \
+  SDC_SHIFT=$(ECO_SDC_SHIFT) -o $(ECO_BUILD)/10_eco_local.odb
 .PHONY: eco-cones eco-route eco-repair eco-final eco-views
 eco-final: $(ECO_BUILD)/10_eco_local.odb
 	@mkdir -p $(ECO_BUILD)/runs

@@ -170,10 +170,15 @@ proc patch_cell {master pins} {
   }
   return $inst
 }
+# One inverter serves every patch on the same net.
+set inverted_nets [dict create]
 proc inverted {net} {
-  set output [odb::dbNet_create $::block eco_patch_net_$::patch_count]
-  patch_cell $::inverter [list A $net Y $output]
-  return $output
+  if {![dict exists $::inverted_nets $net]} {
+    set output [odb::dbNet_create $::block eco_patch_net_$::patch_count]
+    patch_cell $::inverter [list A $net Y $output]
+    dict set ::inverted_nets $net $output
+  }
+  return [dict get $::inverted_nets $net]
 }
 proc patch {old select select_inverted value value_inverted} {
   set select [mapped_net $select]

@@ -67,3 +67,45 @@ proc legalize_new {before margins} {
   }
   error "the new cells found no place with fill cleared within [lindex $margins end] um"
 }
+
+# The net of every pin, by instance.
+proc pin_nets_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] $nets
+  }
+  return $state
+}
+
+# A kept cell whose pin moved to another net needs a fresh access to it: the
+# signal nets of its neighbours within the margin (um) lose their wires too,
+# or the router can stop with DRT-1231 on that pin. Needs index_rows.
+proc bare_around_repinned {before_nets margin} {
+  set bared 0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_nets $name]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    if {$nets eq [dict get $before_nets $name]} continue
+    incr count
+    foreach near [concat [list $inst] [neighbours $inst [to_dbu $margin]]] {
+      foreach net [signal_nets $near] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr bared
+        }
+      }
+    }
+  }
+  return [list $count $bared]
+}

@@ -1,7 +1,7 @@
 # REPAIR ROUND ON THE ROUTED ECO
 # Timing, slew and capacitance are read from the extracted ECO layout. The
-# cells of release 1.1 are held as they are, so repair can only add buffers
-# and size the cells that the ECO added, and no start cell moves.
+# cells of release 1.1 keep their masters and places, so repair only adds
+# buffers and sizes the cells that the ECO added.
 set ::corners {slow fast}
 source flow/common.tcl
 load_checkpoint 10_eco.odb
@@ -38,31 +38,43 @@ proc note {text} {
 file delete $reports/10_eco_repair.txt
 record "ROUTED ECO"
 
-# HELD CELLS
+# START CELLS
+# The cells of release 1.1 keep their masters: a start cell that repair
+# resizes gets its own master back before legalization, so only new cells
+# and new buffers change.
 set new_cells [dict create]
 set handle [open $reports/10_eco_new_cells.txt]
 while {[gets $handle name] >= 0} {
   dict set new_cells $name 1
 }
 close $handle
-set held 0
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr held
+set start [placement_state]
+proc restore_start_masters {} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::new_cells $name] || ![dict exists $::start $name]} continue
+    set master [lindex [dict get $::start $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
   }
+  return $restored
 }
-note "cells held: $held, new cells free to size: [dict size $new_cells]"
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
 note "slew violations: $slews, capacitance violations: $capacitances"
-if {$setup < 3 || $hold < 2 || $slews > 0 || $capacitances > 0} {
+# Margins stay small: release 1.1 has endpoints within a few picoseconds of
+# their limits all over the layout, and the ECO repairs only what it broke.
+if {$setup < 0 || $hold < 0 || $slews > 0 || $capacitances > 0} {
   set before [placement_state]
+  set before_nets [pin_nets_state]
   set bare 0
-  foreach name [lsort -unique [concat [path_nets max 8] [path_nets min 6]]] {
+  foreach name [lsort -unique [concat [path_nets max 0] [path_nets min 1]]] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK"} {
       odb::dbWire_destroy [$net getWire]
@@ -72,27 +84,27 @@ if {$setup < 3 || $hold < 2 || $slews > 0 || $capacitances > 0} {
   note "nets on the paths to repair whose wires were removed first: $bare"
   global_route -start_incremental
   if {$slews > 0 || $capacitances > 0} {
-    repair repair_design -slew_margin 10 -cap_margin 10
+    repair repair_design -slew_margin 0 -cap_margin 0
   }
-  if {[sta::worst_slack -max] < 8} {
-    repair repair_timing -setup -setup_margin 8 -repair_tns 100
+  if {[sta::worst_slack -max] < 0} {
+    repair repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning -skip_pin_swap
   }
-  if {[sta::worst_slack -min] < 6} {
-    repair repair_timing -hold -hold_margin 6
+  if {[sta::worst_slack -min] < 1} {
+    repair repair_timing -hold -hold_margin 1
   }
+  note "start cells given their own master back: [restore_start_masters]"
   note "fill and decap cells removed around the new cells: [legalize_new $before {1.5 3.0 6.0}]"
   record "REPAIRED, BEFORE ROUTING"
 
-  set counts [remove_changed_wires $before 1.0]
+  set counts [remove_changed_wires $before 0.5]
   note "cells added, resized or moved: [lindex $counts 0]; nets whose wires were removed: [lindex $counts 1]"
+  set counts [bare_around_repinned $before_nets 1.0]
+  note "kept cells with a pin on another net: [lindex $counts 0], nets around them whose wires were removed: [lindex $counts 1]"
   global_route -end_incremental
   place_fill
   route_with_retries $reports/10_eco_repair_drc.rpt $reports/10_eco_repair.txt
   note "routing violations after the repair route: 0"
   global_connect
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-  }
   save_checkpoint 10_eco_local.odb
 } else {
   note "nothing to repair"

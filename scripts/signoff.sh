@@ -51,7 +51,8 @@ step eco-layout env CHECK_DB="$eco/final.odb" BUILD="$build" openroad -no_init -
 step eco-scan-shift make scan-shift NETLIST="$eco/final.v" CHECKS="$eco/checks"
 step eco-reset-x make reset-x CHECKS_JSON="$eco/src/design.json" CHECKS="$eco/checks"
 step eco-reset-x-netlist make reset-x-netlist NETLIST="$eco/final.v" CHECKS="$eco/checks"
-step eco-views-check make views-check BUILD="$eco"
+step eco-views-check make views-check BUILD="$eco" SDC_FUNC="$eco/src/constraints/func.sdc" \
+  SDC_SHIFT="$eco/src/constraints/shift.sdc"
 step eco-lef-check make eco-lef-check BUILD="$build" ECO_VIEWS="$eco/views"
 step eco-lef-check-broken make eco-lef-check-broken BUILD="$build" ECO_VIEWS="$eco/views"
 fi

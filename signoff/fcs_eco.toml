@@ -10,11 +10,11 @@ gds = "build/eco/final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/eco/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/eco/src/constraints/shift.sdc"]
 
 # MACROS
 [[macro]]
