@@ -26,6 +26,7 @@ bench["data"] = [moved(path) for path in bench.get("data") or []]
 cases = moved("tests/cases")
 bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
 design["model"] = moved(design["model"])
+design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
 
 with open(args.out, "w") as handle:
     json.dump(design, handle, indent=2)
