@@ -159,7 +159,7 @@ note "cone cells added: $added_cells"
 # A patched root keeps its old cone and takes select ? value : old through an
 # AO22, with inverters where the select or the value is inverted.
 set inverter [$db findMaster INVx1_ASAP7_75t_L]
-set and_or [$db findMaster AO22x1_ASAP7_75t_L]
+set and_or [$db findMaster AO22x2_ASAP7_75t_L]
 set patch_count 0
 proc patch_cell {master pins} {
   set inst [odb::dbInst_create $::block $master eco_patch_$::patch_count]
@@ -180,7 +180,7 @@ proc inverted {net} {
   }
   return [dict get $::inverted_nets $net]
 }
-proc patch {old select select_inverted value value_inverted} {
+proc patch {root old select select_inverted value value_inverted} {
   set select [mapped_net $select]
   set value [mapped_net $value]
   set other [inverted $select]
@@ -191,9 +191,11 @@ proc patch {old select select_inverted value value_inverted} {
     set value [inverted $value]
   }
   set output [odb::dbNet_create $::block eco_patch_net_$::patch_count]
-  patch_cell $::and_or [list A1 $select A2 $value B1 $other B2 $old Y $output]
+  set cell [patch_cell $::and_or [list A1 $select A2 $value B1 $other B2 $old Y $output]]
+  dict set ::patch_roots $cell $root
   return $output
 }
+set patch_roots [dict create]
 
 set released {}
 set patched 0
@@ -225,7 +227,7 @@ foreach entry $eco_roots {
     dict set repinned [$iterm getInst] 1
     $iterm disconnect
     if {[llength $entry] == 8} {
-      set net [patch $old $select $select_inverted $value $value_inverted]
+      set net [patch $iterm $old $select $select_inverted $value $value_inverted]
       incr patched
     } else {
       lappend released $old
@@ -275,7 +277,9 @@ close $handle
 
 # FIRST PLACES
 # Each new cell starts at the centre of the placed pins on its nets, a few
-# times over, so that a cone settles between its leaves and its roots.
+# times over, so that a cone settles between its leaves and its roots. A
+# patch stands at its root's pin, so that the old logic keeps its wire and
+# the patch drives the pin from beside it.
 set new_insts {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} { lappend new_insts $inst }
@@ -284,8 +288,13 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set spot [dict create]
+dict for {inst root} $patch_roots {
+  lassign [$root getAvgXY] found x y
+  dict set spot $inst [list $x $y]
+}
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_insts {
+    if {[dict exists $patch_roots $inst]} continue
     set sum_x 0
     set sum_y 0
     set count 0
@@ -422,6 +431,8 @@ proc loads_through_buffers {net} {
   return $found
 }
 set chain_plan {pix_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13} hclk {14 15}}
+set scan_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
+set scan_buffers 0
 set chains [dict create]
 dict for {clock numbers} $chain_plan {
   foreach chain $numbers {
@@ -466,7 +477,23 @@ foreach entry [lsort -index 0 $new_flops] {
   [$inst findITerm SI] connect $scan_input
   [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
   [$flop findITerm SI] disconnect
-  [$flop findITerm SI] connect [[$inst findITerm QN] getNet]
+
+  # A chain flop more than 20 um away is driven through a buffer beside the
+  # new flop, whose own output could not drive that wire within the slew
+  # limit (468 ps at SS over 80 um in trial 6).
+  if {$best_distance > [to_dbu 20.0]} {
+    set buffer [odb::dbInst_create $block $scan_buffer eco_scan_buffer_$scan_buffers]
+    set scan_net [odb::dbNet_create $block eco_scan_net_$scan_buffers]
+    [$buffer findITerm A] connect [[$inst findITerm QN] getNet]
+    [$buffer findITerm Y] connect $scan_net
+    [$flop findITerm SI] connect $scan_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr scan_buffers
+  } else {
+    [$flop findITerm SI] connect [[$inst findITerm QN] getNet]
+  }
   dict set repinned $flop 1
   touch $scan_input
   touch [[$flop findITerm SE] getNet]
@@ -480,6 +507,7 @@ dict for {clock numbers} $chain_plan {
   foreach chain $numbers { lappend counts [llength [dict get $chains $chain]] }
   note "$clock chains: $counts flops"
 }
+note "scan buffers ahead of far chain flops: $scan_buffers"
 global_connect
 
 # LEGALIZATION
