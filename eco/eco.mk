@@ -66,7 +66,10 @@ ECO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asa
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 ECO_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavor,LVT RVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_TT_nldm_*.lib.gz)))
-ECO_PROOF_SECONDS ?= 60
+# The slowest groups, the detector squares, take about 5 minutes alone and
+# more beside other runs. A group stopped at the limit takes its new cones,
+# which is correct but makes the ECO larger.
+ECO_PROOF_SECONDS ?= 1200
 eco-cones: $(ECO_BUILD)/cones.tcl
 $(ECO_BUILD)/cones.hash: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/final.v FORCE
 	@$(call digest,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/final.v eco/netlist_cones.py,$(ECO_PROOF_SECONDS) $(THREADS),yosys -V)
