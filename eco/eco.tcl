@@ -197,6 +197,35 @@ proc patch {root old select select_inverted value value_inverted} {
 }
 set patch_roots [dict create]
 
+# A root that takes a new cone keeps the hold delay that its old one had
+# right ahead of it: the hold buffers in series before its pin are copied in
+# front of the new cone (u_regs.write_q missed hold by 3.7 ps at FF without
+# them, trial 6).
+proc hold_chain {net} {
+  set masters {}
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match hold* [[$driver getInst] getName]] ||
+        [llength [input_loads $net]] != 1} break
+    lappend masters [[$driver getInst] getMaster]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $masters
+}
+set hold_copy_count 0
+proc hold_copies {net masters} {
+  foreach master $masters {
+    set inst [odb::dbInst_create $::block $master eco_hold_$::hold_copy_count]
+    set output [odb::dbNet_create $::block eco_hold_net_$::hold_copy_count]
+    incr ::hold_copy_count
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    touch $net
+    set net $output
+  }
+  return $net
+}
+
 set released {}
 set patched 0
 foreach entry $eco_roots {
@@ -225,12 +254,14 @@ foreach entry $eco_roots {
   foreach iterm $iterms {
     set old [$iterm getNet]
     dict set repinned [$iterm getInst] 1
+    set holds [hold_chain $old]
     $iterm disconnect
     if {[llength $entry] == 8} {
       set net [patch $iterm $old $select $select_inverted $value $value_inverted]
       incr patched
     } else {
       lappend released $old
+      set net [hold_copies $net $holds]
     }
     $iterm connect $net
     touch $old
@@ -238,6 +269,7 @@ foreach entry $eco_roots {
   }
 }
 note "roots given a new cone: [llength $released], roots patched ahead of their old cone: $patched"
+note "hold buffers copied ahead of new cones: $hold_copy_count"
 
 # DEAD LOGIC
 # A net left without loads loses its driver, if that is a logic cell, and the
@@ -519,7 +551,7 @@ check_placement -verbose
 
 # ROUTING
 # The nets whose pins changed, the nets of every new cell and the signal
-# nets of every cell within 0.5 um of one lose their wires and are routed
+# nets of every cell within 1 um of one lose their wires and are routed
 # again. Clock nets of neighbours keep theirs.
 set bared 0
 dict for {name net} $changed_nets {
@@ -528,7 +560,7 @@ dict for {name net} $changed_nets {
     incr bared
   }
 }
-set counts [remove_changed_wires $before 0.5]
+set counts [remove_changed_wires $before 1.0]
 
 # A kept cell whose pin moved to another net needs a fresh access to it, so
 # the signal nets of its neighbours within 1 um lose their wires as well
@@ -549,7 +581,7 @@ note "kept cells with a pin on another net: [dict size $repinned], nets around t
 note "cells added or moved: [lindex $counts 0], further nets whose wires were removed: [lindex $counts 1]"
 global_route -end_incremental
 place_fill
-route_with_retries $reports/10_eco_drc.rpt $reports/10_eco.txt
+route_clean $reports/10_eco_drc.rpt $reports/10_eco.txt
 note "routing violations after the ECO route: 0"
 global_connect
 

@@ -109,3 +109,61 @@ proc bare_around_repinned {before_nets margin} {
   }
   return [list $count $bared]
 }
+
+# Detailed routing that must end clean. A route that ends with violations
+# (157 in the register block in the first release run) goes again, for at
+# most two more rounds, after the nets named in the violations and the
+# signal nets of every cell within 2 um of one lose their wires.
+proc route_clean {drc log} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    if {![catch {route_with_retries $drc $log} message]} return
+    if {$round == 3 || ![regexp {the route ended with (\d+) violations} $message -> count]} {
+      error $message
+    }
+    index_rows
+    set pitch [to_dbu $::row_height]
+    set handle [open $drc]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    set margin [to_dbu 2.0]
+    foreach {all sources x0 y0 x1 y1} [regexp -all -inline \
+        {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+      set left [expr {[to_dbu $x0] - $margin}]
+      set right [expr {[to_dbu $x1] + $margin}]
+      set bottom [expr {[to_dbu $y0] - $margin}]
+      set top [expr {[to_dbu $y1] + $margin}]
+      for {set row [expr {$bottom / $pitch}]} {$row * $pitch <= $top} {incr row} {
+        if {![dict exists $::rows $row]} continue
+        foreach inst [dict get $::rows $row] {
+          set cell [$inst getBBox]
+          if {[$cell xMax] < $left || [$cell xMin] > $right} continue
+          foreach net [signal_nets $inst] {
+            if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+    set bared 0
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr bared
+      }
+    }
+    set handle [open $log a]
+    puts $handle "route round $round ended with $count violations: wires of $bared nets around them removed"
+    close $handle
+  }
+}

@@ -102,7 +102,7 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $capacitances > 0} {
   note "kept cells with a pin on another net: [lindex $counts 0], nets around them whose wires were removed: [lindex $counts 1]"
   global_route -end_incremental
   place_fill
-  route_with_retries $reports/10_eco_repair_drc.rpt $reports/10_eco_repair.txt
+  route_clean $reports/10_eco_repair_drc.rpt $reports/10_eco_repair.txt
   note "routing violations after the repair route: 0"
   global_connect
   save_checkpoint 10_eco_local.odb
