@@ -58,12 +58,26 @@ the final layout (early arrival, late arrival with the 5% derate):
 
 ## Status
 
-Release 1.1 is **signed off**. Its release run, `make signoff` in a clean
-clone of f2e7805 with an empty build folder, ended `SIGNOFF PASS fcs: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
-with the own checks at 11 passed, 0 failed. `signoff run --release` on the
-same build ended `SIGNOFF PASS fcs: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`. `signoff/pending` is empty.
+Release 1.1 is **signed off** and stays the released layout. Its release run,
+`make signoff` in a clean clone of f2e7805 with an empty build folder, ended
+`SIGNOFF PASS fcs: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, with the own checks at 11 passed, 0 failed.
+`signoff run --release` on the same build ended `SIGNOFF PASS fcs: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The 1.2
+release run rebuilt it from an empty folder: the final DEF and netlist equal
+the release build's, and its sign-off passed again with the same figures
+(`runs/release_1_2.rst`).
+
+Release 1.2 (ALPHA_OVERRIDE, revision 0x11) is an ECO on the 1.1 database
+and is **not signed off**; `signoff/pending` lists what stands open. Its
+patch, bench, model and constraints pass lock, design, bench, coverage and
+mutants on the ECO configuration (`signoff/fcs_eco.toml`), and `equiv`
+proved a placed ECO of the same flow equal to the patched synthesis (77
+outputs, 9,491 registers). In the release run the ECO's local route ended
+with 165 routing violations in the register block (x 30 to 70 um, y 90 to
+110 um), after a retry for DRT-1231 on `u_regs.u_pixel.bank_q[533]/SI`; a
+further round with the nets around the violations bared was running at the
+end of the session (`runs/release_1_2.rst`).
 
 What 1.1 changes:
 - The outline is the one fixed at the RTL freeze, and the floorplan stage
