@@ -44,11 +44,21 @@ release_1_1       full-route   +9.5     0         met       +5.1     0          
                   ECO,
                   sign-off,
                   f2e7805
+eco_1_2           ECO trial 6, -43.1    -598      met       -3.7     0          0     not
+                  routed, the  (flow)   (flow)              (flow)                    read
+                  flow's
+                  extraction
+release_1_2       1.1 rebuilt, +9.5     0         met       +5.1     0          0     8,750
+                  sign-off
+release_1_2       ECO route,   not      not       not       not      0          165   not
+                  80cb278      read     read      read      read                    read
 ================= ============ ======== ========= ========= ======== ========== ===== ==========
 
-``release_1_0.rst`` and ``release_1_1.rst`` record the release runs; the
-second also records the 1.1 candidate, which missed pin slew without the
-ECO. ``views_readback.rst`` records
+``release_1_0.rst``, ``release_1_1.rst`` and ``release_1_2.rst`` record the
+release runs; the second also records the 1.1 candidate, which missed pin
+slew without the ECO. ``eco_1_2.rst`` records the trials of the 1.2 ECO flow,
+and ``tree_repeat.rst`` the cause and fix of the tree stage that did not
+repeat. ``views_readback.rst`` records
 the read-back of the hand-off views, and ``own_checks.rst`` each own check
 on a bad input.
 
