@@ -100,6 +100,13 @@ What 1.1 changes:
   share one copy of their procedures.
 
 Known weaknesses:
+- Release 1.2's ECO route ended with violations in the register block in
+  its release run, and its layout checks have not run (`signoff/pending`).
+- Two serious review findings of release 1.2 (a commit that clears ENABLE
+  at a back-to-back sof, a frame with no complete line) rest on a directed
+  simulation outside the bench, not on a bench run.
+- The ECO's fault copies of the override were made after the bench was
+  written, from the patched lines.
 - The routed ECO's first round routes every signal net again (57,876
   nets, 35.9 minutes). Every local route in that round stopped with
   violations in the slice region, where four placement repair buffers drive
@@ -109,10 +116,10 @@ Known weaknesses:
   about 60 ps; the early arrivals spread 53.9 ps. A lone ungated register
   on its own balance buffer is the earliest.
 - Hold at FF has 5.1 ps left, on a detector operand register.
-- One of three builds of the same inputs gave a clock tree database that
-  differed in one cell's orientation, and its routed layout differed from
-  the others. The release build repeated the routed database of the
-  earlier 1.1 candidate build exactly (`runs/release_1_1.rst`).
+- `9_grt.odb`, `10_drt.odb` and `final.odb` differ in bytes between builds
+  of the same inputs, with the same cells, connections and DEF. The tree
+  stage, whose mirroring step was the cause of a changed layout in 1.1,
+  now repeats byte for byte (`runs/tree_repeat.rst`).
 - The Liberty views' 8 ps driver margin was derived on one layout at SS, and
   a top that reads only the late file is optimistic for hold at the outputs.
 - `rtl` rests on random runs for 277 of 29,543 compare points
@@ -122,6 +129,33 @@ Known weaknesses:
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
+
+## Release 1.2
+
+Release 1.2 adds ALPHA_OVERRIDE (0x28): with its ENABLE set in a frame's
+settings, every pixel of that frame is blended with its ALPHA in place of the
+curve's alpha; BYPASS still gives 0, and the ID revision is 0x11. It is an
+ECO on the routed database of release 1.1, which make still builds from the
+committed RTL and scripts:
+
+- `eco/` holds the RTL, model, bench and constraints patches, which
+  `make eco-src` applies to a copy in `build/eco/src/`, and the ECO scripts.
+- `eco/netlist_cones.py` finds the roots whose cones changed by SAT proofs
+  against the 1.1 synthesis, patches a changed root ahead of its old cone
+  where ABC proves `p ? a : old`, and takes whole new cones elsewhere: 124
+  cone cells, 19 patches, 21 flops and a clock gate.
+- `eco/eco.tcl` brings them into the 1.1 database, removes 22 dead cells,
+  puts the new flops on the shortest chains, places only the new cells and
+  routes only the changed nets and their neighbours; `eco/eco_repair.tcl`
+  repairs what extraction shows without changing any start cell.
+- `signoff/fcs_eco.toml` judges the ECO layout with the same limits, a
+  `[frozen]` table against 1.1's final database and the ECO's targets as
+  goals (derived in the specification, section ECO for revision 0x11).
+
+The review of the change and the triage of its findings are in
+`doc/design_review.rst`; the tree stage now repeats byte for byte
+(`runs/tree_repeat.rst`); the hand-off SDC stands alone, one file per mode
+and corner (`doc/integration.rst`, `runs/views_readback.rst`).
 
 ## Release 1.1
 
