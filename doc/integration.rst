@@ -17,6 +17,11 @@ views of that build. Where a figure comes from an earlier layout, the text
 names it. The read-back of the views is recorded in
 ``runs/views_readback.rst``.
 
+Release 1.2 (ALPHA_OVERRIDE, revision 0x11) is an ECO on the release 1.1
+database that keeps its outline, pins, placement and clock tree, so a top
+built on 1.1 takes it without a change of floorplan. It is not released
+yet: its route is open (``runs/release_1_2.rst``).
+
 Release 1.0 (708f83e) is 223.560 x 114.480 um, with its pins where the pin
 placer put them, and its Liberty views were written by
 ``write_timing_model`` alone and read 10 to 60 ps optimistic at the ports.
