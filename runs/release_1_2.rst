@@ -78,23 +78,49 @@ DRT-1231 on ``u_regs.u_pixel.bank_q[533]/SI``, ran again, and ended after 64
 iterations with 157 violations: 51 end-of-line keep-outs, 37 metal
 spacings, 20 shorts and the rest, in the register block at x 30 to 70 um,
 y 90 to 110 um, where the new AHB decode, the override registers and their
-gate sit among the settings registers. The second (80cb278, neighbours
-within 1 um) met the same DRT-1231 and ended with 165 violations in the same
-place, and its route round 2 bared 5,707 nets around them.
+gate sit among the settings registers. The second (80cb278, neighbours within 1 um) met the same DRT-1231 and
+ended with 165 violations in the same place. A second round, with the 5,707
+nets around the violations bared, ended again at 165, and the third and last
+round was still running (6,130 violations after its first iteration) when
+these records were written:
 
-That round had not ended when the session closed, so the ECO layout has no
-final database, GDS or views yet, and none of the ECO's layout checks ran in
-the release run. Release 1.2 is not signed off and is not tagged.
+==================== =====
+violation            count
+==================== =====
+end-of-line keep-out 56
+recheck              47
+metal spacing        27
+short                24
+end-of-line spacing  8
+cut spacing table    3
+==================== =====
+
+Most name nets of the 1.1 layout (``net10500``, ``net10494``, ``net10473``,
+settings nets) beside each other, not the new cells. The bared nets keep the
+guides that global routing gave them in release 1.1, through the same
+crowded channels, so the detailed router has no other way to go; the 165
+did not move between rounds. A fresh global route of the bared nets, or the
+full signal route that ended clean in 1.1's own ECO, is the next step. There
+was no time left in the session for either, so the ECO layout has no final
+database, GDS or views, and none of the ECO's layout checks ran in the
+release run. Release 1.2 is not signed off and is not tagged.
 
 What stands open
 ----------------
 
-- The local route in the register block. The new cells there sit among
-  the settings registers, the AHB decode and the read-data buffers, the
-  densest part of the north strip. Two rounds of baring more nets there were
-  tried; a full route, which ended clean in 1.1's ECO in 36 minutes, would
-  miss the aim of routing under 5% of the nets.
+- The local route in the register block: 165 violations after two rounds.
+  The new cells there sit among the settings registers, the AHB decode and
+  the read-data buffers, the densest part of the north strip. A full route,
+  which ended clean in 1.1's ECO in 36 minutes, would miss the aim of
+  routing under 5% of the nets.
 - DRT-1231 on ``u_regs.u_pixel.bank_q[533]/SI`` in every routed trial since
   the patches, whatever was bared around it; the retry gets past it. Its
   cause was not traced.
-- Nets bared in the first round: 3,465, 6.0% of 57,876, above the aim of 5%.
+- Nets bared in the first round: 3,465, 6.0% of 57,876, above the aim of 5%,
+  and 5,707 more in each later round.
+- The repair round, final database, views and every layout check of the
+  ECO configuration (timing, slew, IR drop, DRC, LVS, frozen, goals) did not
+  run in the release run. Trial 6 of the flow, routed clean, had setup
+  -43.1 ps at SS, hold -3.7 ps at FF and 42 slew pins before the fixes that
+  the release run carries (``eco_1_2.rst``); those fixes were not measured
+  on a routed layout.

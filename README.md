@@ -75,9 +75,8 @@ mutants on the ECO configuration (`signoff/fcs_eco.toml`), and `equiv`
 proved a placed ECO of the same flow equal to the patched synthesis (77
 outputs, 9,491 registers). In the release run the ECO's local route ended
 with 165 routing violations in the register block (x 30 to 70 um, y 90 to
-110 um), after a retry for DRT-1231 on `u_regs.u_pixel.bank_q[533]/SI`; a
-further round with the nets around the violations bared was running at the
-end of the session (`runs/release_1_2.rst`).
+110 um) after two rounds, so the ECO layout was not finished and none of
+its layout checks ran (`runs/release_1_2.rst`).
 
 What 1.1 changes:
 - The outline is the one fixed at the RTL freeze, and the floorplan stage
@@ -100,8 +99,10 @@ What 1.1 changes:
   share one copy of their procedures.
 
 Known weaknesses:
-- Release 1.2's ECO route ended with violations in the register block in
-  its release run, and its layout checks have not run (`signoff/pending`).
+- Release 1.2's ECO route ended with 165 violations in the register block
+  in its release run, and its layout checks have not run
+  (`signoff/pending`). The bared nets keep their 1.1 global-route guides; a
+  fresh global route of them, or a full signal route, was not tried.
 - Two serious review findings of release 1.2 (a commit that clears ENABLE
   at a back-to-back sof, a frame with no complete line) rest on a directed
   simulation outside the bench, not on a bench run.
