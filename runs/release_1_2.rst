@@ -10,7 +10,7 @@ The release run
 ---------------
 
 The run was made in a clean clone with an empty build folder
-(``/var/cache/fcs-rel12``), at 8 threads, and went in three parts:
+(``/var/cache/fcs-rel12``), at 8 threads, and went in four parts:
 
 - ``make gds`` at 81ece51 built release 1.1's stages. Its detailed routing
   was stopped 34 minutes in by a stray ``kill`` meant for an ECO trial, and
