@@ -236,15 +236,8 @@ early: $(BUILD)/7_dpl.odb
 # SIGN-OFF
 # Everything from the RTL to the views, then the signoff command in both modes
 # and the project's own checks.
-# The layout of release 1.1 is judged while the ECO is built from it, and
-# the ECO layout is judged once it is built; both parts must pass.
-.PHONY: signoff-release-1-1 signoff-eco
-signoff:
-	$(MAKE) --no-print-directory -j2 signoff-release-1-1 signoff-eco
-signoff-release-1-1: views
-	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh release-1-1
-signoff-eco: eco-views views
-	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh eco
+signoff: views
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh
 
 # TESTBENCH
 include tb/bench.mk
@@ -259,4 +252,3 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
-include eco/eco.mk

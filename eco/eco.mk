@@ -120,3 +120,25 @@ eco-views: eco-final
 
 # The netlist of the start database comes with it.
 $(BUILD)/final.v: $(BUILD)/final.odb ;
+
+# ECO LEF AGAINST RELEASE 1.1
+# The ECO layout's LEF must have release 1.1's outline and every pin shape.
+# A copy with out_valid one M4 track north must fail on exactly that pin.
+ECO_VIEWS ?= build/eco/views
+.PHONY: eco-lef-check eco-lef-check-broken
+eco-lef-check:
+	@python3 eco/lef_compare.py $(VIEWS)/fcs.lef $(ECO_VIEWS)/fcs.lef
+
+eco-lef-check-broken:
+	@folder=$(VIEWS_CHECK)/eco_lef_broken; \
+	mkdir -p $$folder; \
+	awk '/^  PIN out_valid$$/ { pin = 1 } /^  END out_valid$$/ { pin = 0 } \
+	  pin && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); $$0 = "        " $$0; edits++ } \
+	  { print } END { exit edits != 1 }' $(ECO_VIEWS)/fcs.lef > $$folder/fcs.lef \
+	  || { echo "eco-lef-check-broken: no single out_valid shape to move"; exit 1; }; \
+	if python3 eco/lef_compare.py $(VIEWS)/fcs.lef $$folder/fcs.lef > $$folder/compare.log; then \
+	  cat $$folder/compare.log; echo "eco-lef-check-broken: the moved pin passed"; exit 1; \
+	fi; \
+	[ "$$(grep '^FAIL' $$folder/compare.log)" = "FAIL pin out_valid differs" ] \
+	  || { cat $$folder/compare.log; echo "eco-lef-check-broken: did not fail on out_valid alone"; exit 1; }; \
+	echo "eco-lef-check-broken: failed as expected on out_valid"

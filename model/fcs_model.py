@@ -51,6 +51,7 @@ def sat12(value):
 CTRL = 0x04
 STRIPE_WIDTH = 0x20
 FRAME_HEIGHT = 0x24
+ALPHA_OVERRIDE = 0x28
 CHROMA_GAIN = 0x30
 SELECT_RATIO = 0x34
 DISPARITY_FLOOR = 0x38
@@ -60,6 +61,9 @@ CURVE = 0x80
 
 MAX_DIRECTIONS = 8
 KNOTS = 16
+
+IDENTITY = 0x0FC5
+REVISION = 0x11
 
 MODE_AUTO = 0
 MODE_MEDIAN = 1
@@ -91,6 +95,8 @@ class Settings:
     variance_floor: int
     dir_gain: tuple
     curve: tuple
+    override_enable: int
+    override_alpha: int
 
 
 def reset_settings(num_directions):
@@ -107,7 +113,13 @@ def reset_settings(num_directions):
         variance_floor=64,
         dir_gain=tuple(64 if d < num_directions else 0 for d in range(MAX_DIRECTIONS)),
         curve=tuple(Knot(1024 * n, min(32, 3 * n), 10) for n in range(KNOTS)),
+        override_enable=0,
+        override_alpha=0,
     )
+
+
+def id_word(num_directions):
+    return (IDENTITY << 16) | (REVISION << 8) | num_directions
 
 
 def curve_word(knot):
@@ -128,6 +140,10 @@ def write_setting(settings, num_directions, offset, data):
         return replace(settings, stripe_width=max(8, min(1024, width)))
     if offset == FRAME_HEIGHT:
         return replace(settings, frame_height=max(5, data & 0x1FFF))
+    if offset == ALPHA_OVERRIDE:
+        return replace(settings,
+                       override_enable=(data >> 8) & 1,
+                       override_alpha=min(32, data & 0x3F))
     if offset == CHROMA_GAIN:
         return replace(settings, chroma_gain=data & 0xFF)
     if offset == SELECT_RATIO:
@@ -326,6 +342,14 @@ def median_chosen(mode, gmin, gmax, select_ratio):
 
 # BLEND
 
+def blend_alpha(settings, curve_alpha):
+    if settings.bypass:
+        return 0
+    if settings.override_enable:
+        return settings.override_alpha
+    return curve_alpha
+
+
 def blend(alpha, new, orig):
     return sat12((alpha * new + (32 - alpha) * orig + 16) >> 5)
 
@@ -375,7 +399,7 @@ def evaluate_pixel(window, row, column, settings, num_directions):
     total = confidence_sum(chroma, [unit.score for unit in detectors], settings)
     level = confidence_level(total)
     point = curve_alpha(level, settings.curve)
-    alpha = 0 if settings.bypass else point.alpha
+    alpha = blend_alpha(settings, point.alpha)
 
     best, gmin, gmax = choose_direction([unit.grad for unit in detectors])
     taps = detectors[best].taps
@@ -658,6 +682,7 @@ def print_trace(frame, row, column, num_directions, out=sys.stdout):
          f"{'early sof' if frame.early else 'complete'}"
          f"{', padded line after ' + str(len(frame.partial)) + ' pixels' if frame.padded else ''}")
     line(f"settings: bypass {settings.bypass} cfa_phase {settings.cfa_phase} mode {settings.mode} "
+         f"override enable {settings.override_enable} alpha {settings.override_alpha} "
          f"chroma_gain {settings.chroma_gain} select_ratio {settings.select_ratio} "
          f"disparity_floor {settings.disparity_floor} variance_floor {settings.variance_floor}")
     line(f"dir_gain {list(settings.dir_gain[:num_directions])}")

@@ -1,4 +1,6 @@
+import random
 import unittest
+from dataclasses import replace
 
 from model import fcs_model as model
 
@@ -208,6 +210,111 @@ class FrameRules(unittest.TestCase):
         self.assertEqual(len(result.outputs), 40 + 60)
         self.assertEqual([frame.width for frame in result.frames], [8, 10])
 
+
+
+def random_frame(width, lines, seed):
+    rng = random.Random(seed)
+    stream = []
+    for row in range(lines):
+        for column in range(width):
+            stream.append(model.InputPixel(int(row == 0 and column == 0), int(column == width - 1), 0,
+                                           rng.randrange(4096), rng.randrange(4096),
+                                           rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)))
+    return stream
+
+
+class AlphaOverride(unittest.TestCase):
+    def write(self, data, settings=None):
+        settings = settings or model.reset_settings(4)
+        return model.write_setting(settings, 4, model.ALPHA_OVERRIDE, data)
+
+    def test_reset_is_off(self):
+        settings = model.reset_settings(4)
+        self.assertEqual((settings.override_enable, settings.override_alpha), (0, 0))
+
+    def test_identity_revision(self):
+        self.assertEqual(model.id_word(2), 0x0FC5_1102)
+        self.assertEqual(model.id_word(8), 0x0FC5_1108)
+
+    def test_write_rules(self):
+        # ALPHA in [5:0], 33 to 63 stored as 32, ENABLE in [8], other bits ignored
+        cases = {
+            0x0000_0120: (1, 32),
+            0x0000_0121: (1, 32),
+            0x0000_013F: (1, 32),
+            0x0000_001F: (0, 31),
+            0x0000_0021: (0, 32),
+            0x0000_0100: (1, 0),
+            0xFFFF_FEC0: (0, 0),
+            0xFFFF_FFFF: (1, 32),
+            0xA5A5_A5A5: (1, 32),
+            0x5A5A_5A5A: (0, 26),
+            0x0000_0240: (0, 0),
+        }
+        for data, expected in cases.items():
+            settings = self.write(data)
+            self.assertEqual((settings.override_enable, settings.override_alpha), expected, hex(data))
+
+    def test_other_settings_untouched(self):
+        settings = model.write_setting(model.reset_settings(4), 4, model.CTRL, 0x13)
+        written = self.write(0xFFFF_FFFF, settings)
+        self.assertEqual(written, replace(settings, override_enable=1, override_alpha=32))
+        self.assertEqual(model.write_setting(written, 4, model.CTRL, 0x1).override_alpha, 32)
+
+    def test_alpha_order(self):
+        base = model.reset_settings(4)
+        for bypass, word, expected in ((1, 0x120, 0), (1, 0x011, 0), (1, 0x000, 0),
+                                       (0, 0x100, 0), (0, 0x120, 32), (0, 0x107, 7),
+                                       (0, 0x011, 21), (0, 0x000, 21)):
+            settings = self.write(word, replace(base, bypass=bypass))
+            self.assertEqual(model.blend_alpha(settings, 21), expected, (bypass, hex(word)))
+
+    def test_ends_give_orig_and_replacement(self):
+        stream = random_frame(8, 5, 11)
+        for mode in (model.MODE_AUTO, model.MODE_MEDIAN, model.MODE_LOWPASS):
+            frames, _ = model.split_frames(stream, settings_writes(8, 5, control=1 | (mode << 4)), 4)
+            frame = frames[0]
+            for alpha, pick in ((0, "orig"), (32, "new")):
+                settings = self.write(0x100 | alpha, frame.settings)
+                for row, column in ((0, 0), (2, 3), (4, 7)):
+                    window = model.operand_window(frame, row, column)
+                    result = model.evaluate_pixel(window, row, column, settings, 4)
+                    centre = window[2][2]
+                    cb, cr = (centre.cb, centre.cr) if pick == "orig" else (result.new_cb, result.new_cr)
+                    self.assertEqual((result.alpha, result.out_y, result.out_cb, result.out_cr),
+                                     (alpha, centre.y, cb, cr), (mode, alpha, row, column))
+
+    def spread(self):
+        # Knots 4,096 levels apart with alphas 0 to 30 spread the curve's alpha
+        return [(0, model.CURVE + 4 * n, (12 << 24) | (2 * n << 16) | 4096 * n) for n in range(model.KNOTS)]
+
+    def test_override_per_frame(self):
+        stream = random_frame(8, 5, 12) + random_frame(8, 5, 13) + random_frame(8, 5, 14) + random_frame(8, 5, 15)
+        curve = model.run(stream, settings_writes(8, 5) + self.spread())
+        writes = settings_writes(8, 5) + self.spread() + [
+            (0, model.ALPHA_OVERRIDE, 0x009),
+            (1, model.ALPHA_OVERRIDE, 0x109),
+            (2, model.CTRL, 0x3), (2, model.ALPHA_OVERRIDE, 0x120),
+            (3, model.CTRL, 0x1),
+        ]
+        result = model.run(stream, writes)
+        self.assertGreater(len(set(curve.alphas[:40])), 2)
+        self.assertEqual(result.alphas[:40], curve.alphas[:40])
+        self.assertEqual(result.alphas[40:80], [9] * 40)
+        self.assertEqual(result.alphas[80:120], [0] * 40)
+        self.assertEqual(result.alphas[120:], [32] * 40)
+
+    def test_off_is_release_1_1(self):
+        # ENABLE clear leaves every output as without the register, whatever ALPHA holds
+        stream = random_frame(8, 5, 16) + random_frame(8, 5, 17)
+        plain = model.run(stream, settings_writes(8, 5) + self.spread())
+        self.assertGreater(len(set(plain.alphas)), 2)
+        for word in (0x000, 0x011, 0x020, 0xFFFF_FEFF):
+            writes = settings_writes(8, 5) + self.spread() + [(0, model.ALPHA_OVERRIDE, word),
+                                                               (1, model.ALPHA_OVERRIDE, 0x0FF)]
+            written = model.run(stream, writes)
+            self.assertEqual(written.outputs, plain.outputs, hex(word))
+            self.assertEqual(written.alphas, plain.alphas, hex(word))
 
 if __name__ == "__main__":
     unittest.main()

@@ -46,9 +46,10 @@ module fcs_confidence (
 
   // SETTINGS COPY
 
-  // The gains are read by the logic after the input register, the curve and
-  // BYPASS by the logic after the level register, three stages later. Each
-  // copy is taken as the first pixel of a new frame enters that register.
+  // The gains are read by the logic after the input register, the curve,
+  // BYPASS and the override by the logic after the level register, three
+  // stages later. Each copy is taken as the first pixel of a new frame enters
+  // that register.
   reg [3:1] switch_q;                              // in_switch at stages 1 to 3
 
   always @(posedge clk)
@@ -77,6 +78,8 @@ module fcs_confidence (
   reg [8*TERMS-1:0] gain_q;                        // DIR_GAIN[0..N-1], CHROMA_GAIN
   reg [16*26-1:0]   curve_q;
   reg               bypass_q;
+  reg               override_q;
+  reg [5:0]         override_alpha_q;
 
   always @(posedge gain_clk)
     gain_q <= {8*TERMS{rst_n}} & {settings[SET_CHROMA_GAIN +: 8], settings[SET_DIR_GAIN +: 8*NUM_DIRECTIONS]};
@@ -84,6 +87,8 @@ module fcs_confidence (
   always @(posedge curve_clk) begin
     curve_q  <= {16*26{rst_n}} & settings[SET_CURVE +: 16*SET_CURVE_ENTRY];
     bypass_q <= rst_n & settings[SET_BYPASS];
+    override_q <= rst_n & settings[SET_OVERRIDE_ENABLE];
+    override_alpha_q <= {6{rst_n}} & settings[SET_OVERRIDE_ALPHA +: 6];
   end
 
   // STAGE 1: INPUT
@@ -226,11 +231,13 @@ module fcs_confidence (
   reg [3:0]  curve_shift_q;
   reg        curve_hold_q;
 
+  // The override gives both knots its alpha, so the ramp step is 0 and the
+  // alpha stage passes it exactly.
   always @(posedge pipeline_clk) begin
     curve_level_q    <= (level_q[21:16] != 6'd0) ? 16'hFFFF : level_q[15:0];
     curve_position_q <= segment_position;
-    curve_alpha_q    <= bypass_q ? 6'd0 : segment_alpha;
-    curve_next_q     <= bypass_q ? 6'd0 : segment_next;
+    curve_alpha_q    <= bypass_q ? 6'd0 : override_q ? override_alpha_q : segment_alpha;
+    curve_next_q     <= bypass_q ? 6'd0 : override_q ? override_alpha_q : segment_next;
     curve_shift_q    <= segment_shift;
     curve_hold_q     <= hold;
   end

@@ -19,4 +19,8 @@ localparam SET_DIR_GAIN       = 78;   // 8 entries of 8 bits
 localparam SET_CURVE          = 142;  // 16 entries of 26 bits: {shift[3:0], alpha[5:0], position[15:0]}
 localparam SET_CURVE_ENTRY    = 26;
 
-localparam SETTINGS_BITS      = 558;
+// ALPHA OVERRIDE
+localparam SET_OVERRIDE_ALPHA  = 558;  // 6 bits
+localparam SET_OVERRIDE_ENABLE = 564;
+
+localparam SETTINGS_BITS      = 565;

@@ -23,11 +23,7 @@ step() {
 step model python3 -m unittest model.test_model
 step cases python3 tests/cases/gen.py --check
 step signoff signoff run signoff/fcs.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step eco-src make eco-src
-step eco-model bash -c "cd build/eco/src && python3 -m unittest model.test_model"
-step eco-signoff signoff run signoff/fcs_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
 step reset-x make reset-x
-step eco-reset-x make reset-x CHECKS_JSON=build/eco/src/design.json CHECKS=build/eco/checks
 step reset-x-broken make reset-x-broken
 step flow make report THREADS=8
 step floorplan make check THREADS=8

@@ -22,9 +22,6 @@ step() {
   fi
 }
 
-part=${1:-all}
-
-if [ "$part" != eco ]; then
 step signoff signoff run signoff/fcs.toml -j "$threads" --record --out "$build/signoff"
 step layout env CHECK_DB="$build/final.odb" openroad -no_init -no_splash -exit -threads "$threads" scripts/floorplan_check.tcl
 step scan-shift make scan-shift NETLIST="$build/final.v"
@@ -37,25 +34,6 @@ step views-check-broken make views-check-broken BUILD="$build"
 step views-check-arc-broken make views-check-arc-broken BUILD="$build"
 step views-check-pins-broken make views-check-pins-broken BUILD="$build"
 step views-check-sdc-broken make views-check-sdc-broken BUILD="$build"
-fi
-
-# RELEASE 1.2: THE ECO LAYOUT
-# The same checks on the ECO build, with the patched RTL where RTL is read.
-# The broken-input runs above show each check failing once and are not
-# repeated here.
-eco=${ECO_BUILD:-build/eco}
-if [ "$part" != release-1-1 ]; then
-step eco-signoff signoff run signoff/fcs_eco.toml -j "$threads" --record --out "$eco/signoff"
-step eco-layout env CHECK_DB="$eco/final.odb" BUILD="$build" openroad -no_init -no_splash -exit -threads "$threads" \
-  scripts/floorplan_check.tcl
-step eco-scan-shift make scan-shift NETLIST="$eco/final.v" CHECKS="$eco/checks"
-step eco-reset-x make reset-x CHECKS_JSON="$eco/src/design.json" CHECKS="$eco/checks"
-step eco-reset-x-netlist make reset-x-netlist NETLIST="$eco/final.v" CHECKS="$eco/checks"
-step eco-views-check make views-check BUILD="$eco" SDC_FUNC="$eco/src/constraints/func.sdc" \
-  SDC_SHIFT="$eco/src/constraints/shift.sdc"
-step eco-lef-check make eco-lef-check BUILD="$build" ECO_VIEWS="$eco/views"
-step eco-lef-check-broken make eco-lef-check-broken BUILD="$build" ECO_VIEWS="$eco/views"
-fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

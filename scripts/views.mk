@@ -148,25 +148,3 @@ floorplan-picture:
 	$(PYTHON_EXE) flow/floorplan_image.py --def $(FLOORPLAN_DEF) --image $(RUNS)/fcs_floorplan.png \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-
-# ECO LEF AGAINST RELEASE 1.1
-# The ECO layout's LEF must have release 1.1's outline and every pin shape.
-# A copy with out_valid one M4 track north must fail on exactly that pin.
-ECO_VIEWS ?= build/eco/views
-.PHONY: eco-lef-check eco-lef-check-broken
-eco-lef-check:
-	@python3 scripts/lef_compare.py $(VIEWS)/fcs.lef $(ECO_VIEWS)/fcs.lef
-
-eco-lef-check-broken:
-	@folder=$(VIEWS_CHECK)/eco_lef_broken; \
-	mkdir -p $$folder; \
-	awk '/^  PIN out_valid$$/ { pin = 1 } /^  END out_valid$$/ { pin = 0 } \
-	  pin && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); $$0 = "        " $$0; edits++ } \
-	  { print } END { exit edits != 1 }' $(ECO_VIEWS)/fcs.lef > $$folder/fcs.lef \
-	  || { echo "eco-lef-check-broken: no single out_valid shape to move"; exit 1; }; \
-	if python3 scripts/lef_compare.py $(VIEWS)/fcs.lef $$folder/fcs.lef > $$folder/compare.log; then \
-	  cat $$folder/compare.log; echo "eco-lef-check-broken: the moved pin passed"; exit 1; \
-	fi; \
-	[ "$$(grep '^FAIL' $$folder/compare.log)" = "FAIL pin out_valid differs" ] \
-	  || { cat $$folder/compare.log; echo "eco-lef-check-broken: did not fail on out_valid alone"; exit 1; }; \
-	echo "eco-lef-check-broken: failed as expected on out_valid"

@@ -205,6 +205,10 @@ def ctrl(enable=1, bypass=0, cfa_phase=0, mode=0):
     return enable | (bypass << 1) | (cfa_phase << 2) | (mode << 4)
 
 
+def override(enable, alpha):
+    return (enable << 8) | alpha
+
+
 def knot(position, alpha, shift):
     return (shift << 24) | (alpha << 16) | position
 
@@ -738,6 +742,62 @@ def gains(case):
             index += 1
 
 
+# ALPHA OVERRIDE
+# Each frame changes the override against the frame before, so a stage that
+# takes it from the wrong frame or without a commit changes the output. The
+# words include 33, 63 with bits set outside the fields, and ALPHA set with
+# ENABLE clear.
+OVERRIDE_FRAMES = (
+    (ctrl(mode=0), override(0, 17)),
+    (ctrl(mode=1), override(1, 32)),
+    (ctrl(mode=2), override(1, 0)),
+    (ctrl(mode=3), override(1, 33)),
+    (ctrl(mode=1, bypass=1), override(1, 32)),
+    (ctrl(mode=2), 0xA5A5_A000 | override(1, 63)),
+    (ctrl(mode=0, cfa_phase=1), override(1, 13)),
+    (ctrl(mode=0, cfa_phase=1), override(0, 13)),
+)
+
+
+def override_case(case):
+    for index, (control, word) in enumerate(OVERRIDE_FRAMES):
+        case.configure({**full_settings(32, 6, **BASE), model.CTRL: control, model.ALPHA_OVERRIDE: word})
+        seed = 2300 + index
+        case.scene_frame(false_colour(32, seed), seed=seed)
+
+
+def override_timing(case):
+    # As commit_timing, with only MODE and the override changing: off, 32,
+    # 0 on the frame that follows at the same width, then 9
+    words = ((ctrl(mode=0), override(0, 32)), (ctrl(mode=1), override(1, 32)),
+             (ctrl(mode=1), override(1, 0)), (ctrl(mode=2), override(1, 9)))
+    for index, width in enumerate((256, 240, 240, 256)):
+        control, word = words[index]
+        case.configure({**full_settings(width, 5, **BASE), model.CTRL: control, model.ALPHA_OVERRIDE: word})
+        seed = 2320 + index
+        case.scene_frame(false_colour(width, seed), seed=seed)
+
+
+def override_modes(case):
+    # ALPHA 32 gives the replacement of each MODE, BYPASS gives the original
+    frames = ((ctrl(mode=0), override(1, 32)), (ctrl(mode=1, cfa_phase=1), override(1, 32)),
+              (ctrl(mode=2, cfa_phase=2), override(1, 32)), (ctrl(mode=3, cfa_phase=3), override(1, 32)),
+              (ctrl(mode=1), override(1, 1)), (ctrl(mode=2), override(1, 31)), (ctrl(mode=3), override(1, 16)),
+              (ctrl(mode=0, bypass=1), override(1, 32)), (ctrl(mode=2, bypass=1), 0xFFFF_FFFF),
+              (ctrl(mode=0), override(0, 0)))
+    scene = bands(16, zone_plate(16, -4, 24), chirp(0, 40, vertical=1))
+    for index, (control, word) in enumerate(frames):
+        case.configure({**full_settings(32, 6, **BASE), model.CTRL: control, model.ALPHA_OVERRIDE: word})
+        case.scene_frame(scene, seed=2340 + index)
+
+
+def reset_override(case):
+    # reset_frame with the override at 32 and the low-pass, so that a frame
+    # on a mix of the two sets differs from both
+    case.configure({**full_settings(16, 6, **BASE), model.CTRL: ctrl(mode=2), model.ALPHA_OVERRIDE: override(1, 32)})
+    case.scene_frame(false_colour(16, 1000), seed=1000)
+
+
 CASE_LIST = [
     ("workload", workload),
     ("blanking", blanking),
@@ -768,6 +828,10 @@ CASE_LIST = [
     ("early_narrow", early_narrow),
     ("edge_narrow", edge_narrow),
     ("edge_wide", edge_wide),
+    ("override", override_case),
+    ("override_timing", override_timing),
+    ("override_modes", override_modes),
+    ("reset_override", reset_override),
 ]
 
 
