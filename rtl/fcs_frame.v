@@ -342,7 +342,10 @@ module fcs_frame (
                   ((trail_q != 2'd0) & (trail_row_q[ROW_ROUND] != round_q));
   wire drained = (in_flight_q == 6'd0) & ~old_rows & ~result_now;
   wire idle = ~frame_open_q & ~line_active_q & (debt_count_q == 2'd0) & (trail_q == 2'd0) & (in_flight_q == 6'd0);
-  wire copy_fire = ((armed & idle & ~(input_sof & enable_effective)) | (token_q & drained)) & ~copy_all_q;
+  // A sof in the input register has started its frame, unless a commit
+  // that clears ENABLE holds it there.
+  wire sof_waiting = input_sof & enable_effective;
+  wire copy_fire = ((armed & idle & ~sof_waiting) | (token_q & drained)) & ~copy_all_q;
   wire copy_frame = start_frame & armed;
   wire copy_load = copy_frame | (copy_fire & armed);
 
@@ -461,7 +464,7 @@ module fcs_frame (
         edge_read_q <= edge_read_q + 2'd1;
       in_flight_q     <= in_flight_q + {5'd0, result_now} - {5'd0, pixel_taken};
       copy_all_q      <= copy_fire;
-      busy_q          <= ~idle;
+      busy_q          <= ~idle | sof_waiting;
       early_sof_q     <= close_early;
       extra_line_q    <= drop;
       eol_mismatch_q  <= (start_real | (issue_middle & line_real & input_data)) &

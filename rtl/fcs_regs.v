@@ -161,6 +161,7 @@ module fcs_regs #(
   reg        hold_q;
   reg        pending_last_q;
   reg        copying_last_q;
+  reg        commit_open_q;          // COMMIT taken, its copy not seen yet
 
   wire [5:0] word = haddr[7:2];
   wire       transfer = hsel & hready & htrans[1];
@@ -184,6 +185,12 @@ module fcs_regs #(
 
   wire pending = request_q ^ acknowledge_sync;
 
+  // A pixel reset clears the acknowledge, which can end pending before the
+  // reload has crossed on its own synchronizer. A COMMIT therefore stays
+  // open until pending has been low for two cycles without a reload, so the
+  // copy that follows the reset still counts as its own.
+  wire committing = pending | commit_open_q;
+
   // The settings and the request stay as they are after a fabric reset
   // until the pixel side shows no copy in progress for two cycles. By then
   // the acknowledge, launched with the rise of copying, has arrived too.
@@ -198,7 +205,7 @@ module fcs_regs #(
   // A setting write whose address phase meets the data phase of a COMMIT
   // is refused as well. One that meets the restart after a fabric reset is
   // taken, since its data phase comes after the reset values are loaded.
-  wire refused = hwrite & word_frozen & (((pending | hold_q) & ~restart) | commit_landing);
+  wire refused = hwrite & word_frozen & (((committing | hold_q) & ~restart) | commit_landing);
   wire error = (hsize != 3'b010) | (haddr[1:0] != 2'b00) | ~word_mapped | refused;
 
   always @(posedge hclk) begin
@@ -251,6 +258,14 @@ module fcs_regs #(
 
   always @(posedge hclk) begin
     copying_last_q <= copying_sync;
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      commit_open_q <= 1'b0;
+    end else begin
+      commit_open_q <= commit_landing | (commit_open_q & (pending | pending_last_q | reload_sync));
+    end
   end
 
   // REQUEST AND FROZEN
@@ -517,7 +532,7 @@ module fcs_regs #(
     case (addr_q)
       WORD_ID:           read_data = IDENTITY;
       WORD_CTRL:         read_data[5:0] = ctrl_q;
-      WORD_COMMIT:       read_data[0] = pending | hold_q;
+      WORD_COMMIT:       read_data[0] = committing | hold_q;
       WORD_STATUS:       read_data = {5'd0, errors_q, 7'd0, busy_sync, frame_count_q};
       WORD_IRQ_ENABLE:   read_data[1:0] = irq_enable_q;
       WORD_IRQ_STATUS:   read_data[1:0] = irq_status_q;
