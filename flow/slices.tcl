@@ -3,10 +3,18 @@
 
 namespace eval slices {
   # SLICE GROUPS, WEST TO EAST
+  # The window, operand and detector columns stand side by side east of the
+  # macros. Each replacement column is centred where the free placement put
+  # its registers, so the logic between two stages keeps room on both sides
+  # of it and the register nets cross both fence edges, not one.
   variable groups {
-    window   {*u_window.window_q*}
-    operand  {*u_window.operand_q*}
-    detector {*u_detector*.operand_q*}
+    window          packed {*u_window.window_q*}
+    operand         packed {*u_window.operand_q*}
+    detector        packed {*u_detector*.operand_q*}
+    replace_operand placed {*u_replace.operand_q*}
+    replace_tap     placed {*u_replace.column_q* *u_replace.tap_q*}
+    replace_select  placed {*u_replace.chosen_q* *u_replace.lowpass_q* *u_replace.lowest_q* *u_replace.highest_q*}
+    replace_result  placed {*u_replace.median_q* *u_replace.take_median_q* *u_replace.replacement_q*}
   }
   variable fill 0.55         ;# registers over register places in a fence
   variable clearance 3.0     ;# um east of the macro halo, and between fences
@@ -23,6 +31,15 @@ namespace eval slices {
 
   proc is_register {inst} {
     return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+  }
+
+  proc matches {inst patterns} {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        return 1
+      }
+    }
+    return 0
   }
 
   proc create {} {
@@ -79,11 +96,11 @@ namespace eval slices {
     set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
     set table {}
     set taken {}
-    foreach {name pattern} $groups {
+    foreach {name where patterns} $groups {
       set members {}
       set area 0.0
       foreach inst [$block getInsts] {
-        if {![string match $pattern [$inst getName]] || ![is_register $inst]} continue
+        if {![matches $inst $patterns] || ![is_register $inst]} continue
         if {[dict exists $taken [$inst getName]]} continue
         dict set taken [$inst getName] $name
         lappend members $inst
@@ -91,7 +108,7 @@ namespace eval slices {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
       }
       if {![llength $members]} {
-        error "slices: no register matches $pattern"
+        error "slices: no register matches $patterns"
       }
       # Registers per row at the fill, whole registers only, plus two sites
       # for a tap cell in the row.
@@ -102,6 +119,17 @@ namespace eval slices {
       set rows [expr {($high - $low) / $row_height}]
       set per_row [expr {int(ceil([llength $members] / ($rows * $fill)))}]
       set width [expr {int(ceil(double($per_row * $widest) / $site_width) + 2) * $site_width}]
+      if {$where eq "placed"} {
+        set centres {}
+        foreach inst $members {
+          set box [$inst getBBox]
+          lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        set centre [lindex [lsort -integer $centres] [expr {[llength $centres] / 2}]]
+        set west [expr {$centre - $width / 2}]
+        set west [expr {$origin + (($west - $origin + $site_width / 2) / $site_width) * $site_width}]
+        set x [expr {max($x, min($west, [$core xMax] - $width))}]
+      }
       if {$x + $width > [$core xMax]} {
         error "slices: the $name fence runs past the east core edge"
       }

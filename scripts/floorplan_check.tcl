@@ -154,8 +154,8 @@ set fenced 0
 foreach region [$block getRegions] {
   if {[string match slice_* [$region getName]]} { incr fenced }
 }
-if {$fenced != [expr {[llength $slices::groups] / 2}]} {
-  fail "$fenced slice fences, not [expr {[llength $slices::groups] / 2}]"
+if {$fenced != [expr {[llength $slices::groups] / 3}]} {
+  fail "$fenced slice fences, not [expr {[llength $slices::groups] / 3}]"
 } elseif {$outside} {
   fail "$outside slice registers outside their fences"
 } else {
@@ -165,7 +165,7 @@ if {$fenced != [expr {[llength $slices::groups] / 2}]} {
 # SLICE COUNTS
 # Every register that a slice group's pattern matches, fenced or not, is
 # counted against the region of its group.
-foreach {name pattern} $slices::groups {
+foreach {name where patterns} $slices::groups {
   set region [$block findRegion slice_$name]
   if {$region eq "NULL"} {
     fail "slice group $name has no region"
@@ -175,7 +175,7 @@ foreach {name pattern} $slices::groups {
   set total 0
   set inside 0
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {![slices::matches $inst $patterns] || ![slices::is_register $inst]} continue
     incr total
     set cell [$inst getBBox]
     if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
@@ -183,7 +183,7 @@ foreach {name pattern} $slices::groups {
       incr inside
     }
   }
-  set text [format "slice group %-8s %5d of %5d registers inside slice_%s" $name $inside $total $name]
+  set text [format "slice group %-15s %5d of %5d registers inside slice_%s" $name $inside $total $name]
   if {$total == 0 || $inside != $total} { fail $text } else { pass $text }
 }
 
