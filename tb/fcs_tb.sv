@@ -20,13 +20,14 @@ module fcs_tb;
   localparam logic [7:0] ADDR_CURVE           = 8'h80;
 
   localparam logic [31:0] STICKY_MASK = 32'h0700_0000;
+  localparam logic [31:0] STATUS_EARLY_SOF = 32'h0100_0000;
   localparam int NUM_SETTINGS = 32;
 
   // SIZES AND MODES
   localparam int IN_MAX = 65536;
   localparam int OUT_MAX = 65536;
   localparam int REG_MAX = 4096;
-  localparam int T_MAX = 128;
+  localparam int T_MAX = 256;
   localparam int NO_LIMIT = 1 << 30;
   localparam logic [63:0] LIST_END = 64'hFFFF_FFFF_FFFF_FFFF;
 
@@ -195,8 +196,11 @@ module fcs_tb;
     end
   end
 
+  realtime hclk_rise_time = 0;
+
   always @(posedge pix_clk) pix_cycle <= pix_cycle + 1;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+  always @(posedge hclk) hclk_rise_time = $realtime;
 
   task automatic wait_hclk(input int cycles);
     repeat (cycles) @(negedge hclk);
@@ -204,6 +208,35 @@ module fcs_tb;
 
   task automatic wait_pix(input int cycles);
     repeat (cycles) @(negedge pix_clk);
+  endtask
+
+  // Returns just before the one of the next 16 falling edges of pix_clk
+  // that lies nearest to phase_ns after a rising edge of hclk
+  task automatic wait_hclk_phase(input real phase_ns);
+    real period;
+    real edge_ns;
+    real offset;
+    real miss;
+    real best_miss;
+    real best_edge;
+    period = 2.0 * hclk_half_ns;
+    @(negedge pix_clk);
+    best_miss = period;
+    best_edge = $realtime + pix_period_ns;
+    for (int k = 1; k <= 16; k++) begin
+      edge_ns = $realtime + real'(k) * pix_period_ns;
+      offset = edge_ns - hclk_rise_time;
+      offset -= period * $floor(offset / period);
+      miss = offset - phase_ns;
+      miss -= period * $floor(miss / period + 0.5);
+      if (miss < 0.0)
+        miss = -miss;
+      if (miss < best_miss) begin
+        best_miss = miss;
+        best_edge = edge_ns;
+      end
+    end
+    #(best_edge - $realtime - 0.1);
   endtask
 
   // WATCHDOG
@@ -429,6 +462,7 @@ module fcs_tb;
   int px_stop_index = NO_LIMIT;  // offer nothing from this pixel on
   bit px_offering = 1'b0;
   int px_first_accept = -1;
+  realtime px_first_time = 0;   // rising edge that took the pass's first pixel
   int px_last_accept = -1;
   int px_probe_cycles = 0;
   int px_frame_gaps = 0;        // frame gaps so far, to walk through every kind
@@ -471,6 +505,7 @@ module fcs_tb;
   int      reset_taken_count = 0;   // taken_count where pix_rst_n fell
   realtime reset_taken_time = 0;
   realtime reset_fall_time = 0;
+  realtime reset_rise_time = 0;
 
   always @(posedge pix_clk) begin
     if (out_valid && out_ready) begin
@@ -484,6 +519,9 @@ module fcs_tb;
     reset_taken_count = taken_count;
     reset_taken_time = taken_time;
   end
+
+  always @(posedge pix_rst_n)
+    reset_rise_time = $realtime;
 
   // A frame whose last pixel was taken in the last COUNT_WINDOW pixel
   // cycles before pix_rst_n fell may go uncounted. Two picoseconds of
@@ -733,8 +771,10 @@ module fcs_tb;
         in_valid = 1'b1;
         if (in_ready) begin
           in_accept_cycle[px_idx] = pix_cycle + 1;
-          if (px_first_accept < 0)
+          if (px_first_accept < 0) begin
             px_first_accept = pix_cycle + 1;
+            px_first_time = $realtime + pix_low_ns;
+          end
           px_last_accept = pix_cycle + 1;
           if (in_is_sof(px_idx)) begin
             if (px_sof_bound && px_sofs > 0)
@@ -778,6 +818,7 @@ module fcs_tb;
   int          t_gap [T_MAX];
   logic        t_resp [T_MAX];
   logic [31:0] t_rdata [T_MAX];
+  realtime     t_time [T_MAX];          // end of the data phase, at the hclk falling edge
   bit          t_release_reset = 1'b0;  // raise hresetn with the first address phase
   realtime     fabric_release_time = 0; // last rise of hresetn
   int          t_reset_index = -1;      // lower hresetn t_reset_delay cycles into this data phase
@@ -871,6 +912,7 @@ module fcs_tb;
               error($sformatf("OKAY after a first ERROR cycle on 0x%02h", t_addr[phase]));
             t_resp[phase] = seen_resp;
             t_rdata[phase] = hrdata;
+            t_time[phase] = $realtime;
             progress_time = $realtime;
           end
         end else if (!seen_ready || (seen_resp && hresetn)) begin
@@ -1766,6 +1808,221 @@ module fcs_tb;
     end
   endtask
 
+  // BUSY ACROSS SHORT FRAMES
+  // Streams put together from the frames of one case at one width: its
+  // last frame, which is whole, its last frame of two complete lines that
+  // ends in mid-line, and the first pixels of a frame, short of a complete
+  // line. A frame's output rows are built from its own lines alone, so
+  // each frame gives the case's output for it wherever it is sent.
+  localparam int BUILT_MAX = 1024;
+  localparam int BUILT_FRAMES = 16;
+  localparam int BUSY_ROUNDS = 12;
+  localparam int BUSY_READS = 200;
+
+  logic [63:0] built_in [BUILT_MAX];
+  logic [63:0] built_out [BUILT_MAX];
+  int          built_in_count = 0;
+  int          built_out_count = 0;
+  int          built_frames = 0;
+  int          built_start [BUILT_FRAMES];
+  int          built_out_start [BUILT_FRAMES];
+  int          built_lines [BUILT_FRAMES];
+  int          built_width = 0;
+  int          built_height = 0;
+  int          whole_frame = 0;
+  int          two_line_frame = 0;
+
+  function automatic int source_length(input int frame);
+    return (frame + 1 < pass_sofs) ? frame_in_start[frame + 1] - frame_in_start[frame]
+                                   : pass_in_count - frame_in_start[frame];
+  endfunction
+
+  task automatic short_frames_source(input string name);
+    int pixels;
+    pass_clear();
+    pass_append(name);
+    whole_frame = pass_sofs - 1;
+    built_width = frame_widths[whole_frame];
+    built_height = frame_heights[whole_frame];
+    two_line_frame = -1;
+    for (int f = 0; f < whole_frame; f++) begin
+      pixels = source_length(f);
+      if (frame_widths[f] == built_width && pixels % built_width != 0 && frame_lines[f] == 2)
+        two_line_frame = f;
+    end
+    if (frame_lines[whole_frame] != built_height || source_length(whole_frame) != built_width * built_height)
+      error($sformatf("%s does not end with a whole frame", name));
+    built_in_count = 0;
+    built_out_count = 0;
+    built_frames = 0;
+  endtask
+
+  // The first pixels of a frame of the source, or all of it where pixels
+  // is negative. A frame sent without a complete line gives no output.
+  task automatic short_frames_add(input int source, input int pixels);
+    int length;
+    int lines;
+    if (source < 0) begin
+      error($sformatf("%s has no frame for this stream", pass_names));
+      return;
+    end
+    length = source_length(source);
+    if (pixels < 0)
+      pixels = length;
+    lines = (pixels / built_width < built_height) ? pixels / built_width : built_height;
+    if (pixels > length || (lines != 0 && lines != frame_lines[source]) || built_frames == BUILT_FRAMES
+        || built_in_count + pixels > BUILT_MAX) begin
+      error($sformatf("frame %0d of %s cannot be sent as %0d pixels", source, pass_names, pixels));
+      return;
+    end
+    built_start[built_frames] = built_in_count;
+    built_out_start[built_frames] = built_out_count;
+    built_lines[built_frames] = lines;
+    for (int i = 0; i < pixels; i++)
+      built_in[built_in_count + i] = in_mem[frame_in_start[source] + i];
+    for (int i = 0; i < lines * built_width; i++)
+      built_out[built_out_count + i] = out_mem[frame_out_start[source] + i];
+    built_in_count += pixels;
+    built_out_count += lines * built_width;
+    built_frames++;
+  endtask
+
+  // Makes the frames added so far the pass, on the settings that the
+  // source's last frame runs on
+  task automatic short_frames_pass(input string name);
+    int  count;
+    bit  later;
+    count = 0;
+    for (int i = 0; i < pass_reg_count; i++) begin
+      later = 1'b0;
+      for (int k = i + 1; k < pass_reg_count; k++)
+        if (reg_mem[k][47:40] == reg_mem[i][47:40])
+          later = 1'b1;
+      if (!later) begin
+        reg_mem[count] = {16'd0, reg_mem[i][47:0]};
+        count++;
+      end
+    end
+    pass_reg_count = count;
+    for (int i = 0; i < built_in_count; i++)
+      in_mem[i] = built_in[i];
+    for (int i = 0; i < built_out_count; i++)
+      out_mem[i] = built_out[i];
+    pass_in_count = built_in_count;
+    pass_out_count = built_out_count;
+    pass_sofs = built_frames;
+    pass_frame_count = 0;
+    pass_sticky = '0;
+    pass_status_known = 1'b1;
+    pass_names = name;
+    for (int f = 0; f < built_frames; f++) begin
+      frame_in_start[f] = built_start[f];
+      frame_out_start[f] = built_out_start[f];
+      frame_lines[f] = built_lines[f];
+      frame_widths[f] = built_width;
+      frame_heights[f] = built_height;
+      frame_repeat[f] = 1'b0;
+      commit_at[f] = -1;
+      if (built_lines[f] > 0)
+        pass_frame_count++;
+      if (f + 1 < built_frames && built_start[f + 1] - built_start[f] < built_width * built_height)
+        pass_sticky |= STATUS_EARLY_SOF;
+    end
+  endtask
+
+  // Runs the pass with STATUS read in every hclk cycle and the first pixel
+  // offered phase_ns after a rising edge of hclk. Where pause_at is not
+  // negative the input stops there for pause cycles. BUSY must read 1 from
+  // four cycles of each clock after the first sof is taken, which covers
+  // its synchronizer, until the last output pixel is taken.
+  task automatic busy_pass(input real phase_ns, input int pause_at, input int pause, input bit settings);
+    string   label;
+    realtime from_ns;
+    realtime loaded;
+    realtime first_low;
+    int      low;
+    label = $sformatf("%s, first pixel %0.2f ns after hclk", pass_names, phase_ns);
+    px_stop_index = 0;
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0, settings);
+    wait_pending_clear();
+    wait_pix(8);
+    fork
+      begin
+        t_clear();
+        for (int i = 0; i < BUSY_READS; i++)
+          t_add(ADDR_STATUS, 1'b0, 32'h0, 0);
+        ahb_batch();
+      end
+      begin
+        wait_hclk(2);
+        wait_hclk_phase(phase_ns);
+        px_stop_index = (pause_at >= 0) ? pause_at : NO_LIMIT;
+        if (pause_at >= 0) begin
+          while (px_idx < pause_at && px_run)
+            wait_pix(1);
+          wait_pix(pause);
+          px_stop_index = NO_LIMIT;
+        end
+      end
+    join
+    pass_wait_done();
+
+    from_ns = px_first_time + 4.0 * pix_period_ns + 8.0 * hclk_half_ns;
+    low = 0;
+    first_low = 0;
+    for (int i = 0; i < BUSY_READS; i++) begin
+      loaded = t_time[i] - hclk_half_ns;
+      if (loaded > from_ns && loaded < taken_time && !t_rdata[i][16]) begin
+        if (low == 0)
+          first_low = loaded - px_first_time;
+        low++;
+      end
+    end
+    if (t_time[BUSY_READS - 1] - hclk_half_ns < taken_time)
+      error($sformatf("%s: the STATUS reads ended before the last output pixel was taken", label));
+    if (low > 0)
+      error($sformatf("%s: %0d STATUS reads with BUSY 0 while frames are in progress, the first %0.1f ns after the first sof was taken",
+                      label, low, first_low));
+    pass_check_status();
+    pass_report(label);
+  endtask
+
+  task automatic busy_short_frames();
+    real phase;
+    int  twos;
+    for (int round = 0; round < BUSY_ROUNDS; round++) begin
+      phase = 2.0 * hclk_half_ns * real'(round) / real'(BUSY_ROUNDS);
+
+      // Two frames of no complete line, then a frame that pauses after two lines
+      short_frames_source("early_narrow");
+      short_frames_add(whole_frame, 7);
+      short_frames_add(whole_frame, 7);
+      short_frames_add(whole_frame, -1);
+      short_frames_pass("two frames of 7 pixels, then a frame paused after two lines");
+      busy_pass(phase, 14 + 2 * built_width, 60, 1'b1);
+
+      // Whole frame, a frame ended after two lines, frames of two pixels
+      twos = 5 + round % 3;
+      short_frames_source("early_narrow");
+      short_frames_add(whole_frame, -1);
+      short_frames_add(two_line_frame, -1);
+      for (int i = 0; i < twos; i++)
+        short_frames_add(whole_frame, 2);
+      short_frames_add(whole_frame, -1);
+      short_frames_pass($sformatf("a whole frame, one ended after two lines, %0d of two pixels, a whole frame", twos));
+      busy_pass(phase, -1, 0, 1'b1);
+
+      // Pixel reset, then a frame of ten pixels ended by the next sof
+      short_frames_source("reset_frame");
+      short_frames_add(whole_frame, 10);
+      short_frames_add(whole_frame, -1);
+      short_frames_pass("a frame of ten pixels after a pixel reset, then a whole frame");
+      settings_batch(0, 0, pass_reg_count);
+      pixel_reset_min();
+      busy_pass(phase, -1, 0, 1'b0);
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     int pixels;
@@ -1934,6 +2191,9 @@ module fcs_tb;
     end
     px_fixed_gap = -1;
     px_sof_bound = 1'b0;
+
+    // BUSY with STATUS read in every hclk cycle
+    busy_short_frames();
   endtask
 
   task automatic test_commits();
@@ -3135,6 +3395,18 @@ module fcs_tb;
     for (int step = 0; step < 8 * (crossing + 3); step++)
       pixel_reset_in_crossing(0.3125 * real'(step) + real'(main_range(0, 300)) / 1000.0, step[3]);
     override_resets(crossing);
+
+    // Pixel reset during a COMMIT that waits for a sof, from 5 to 15 ns into
+    // reads of COMMIT in every hclk cycle, for the first and the second
+    // COMMIT after a pixel reset
+    override_words();
+    override_settle(1'b0);
+    pixel_reset_min();
+    wait_pending_clear();
+    for (int step = 0; step < 24; step++)
+      pixel_reset_in_waiting_commit(5.0 + 9.75 * real'(step / 2) / 11.0 + real'(main_range(0, 250)) / 1000.0,
+                                    step[0] ^ step[2], !step[0]);
+    override_settle(1'b0);
     run_case("reset_frame", "reset_frame at the end", GAP_FULL, OUT_ALWAYS);
   endtask
 
@@ -3375,6 +3647,116 @@ module fcs_tb;
       mismatches = 0;
     either_outcome = 1'b0;
     pass_report($sformatf("reset_frame after a %s, on the %s set", label, completed ? "committed" : "old"));
+  endtask
+
+  // PIXEL RESET DURING A COMMIT THAT WAITS FOR A SOF
+  // A frame on the held set stops after two lines, so the COMMIT of the
+  // other set waits for a sof. COMMIT is then read in every hclk cycle,
+  // with a CHROMA_GAIN write in every third transfer, and pix_rst_n falls
+  // delay_ns after the first read for the minimum length. PENDING must
+  // read 1 until the copy that follows the reset and every write before
+  // that copy must get ERROR. A refused write holds the bus for the two
+  // cycles of its ERROR response, so a fall of PENDING that short can pass
+  // unseen at some delays, and the delays step across that pattern. The
+  // first COMMIT after a pixel reset and the second move the request
+  // toggle in opposite directions, so where second is set an idle COMMIT
+  // goes first.
+  localparam int PENDING_TRANSFERS = 96;
+
+  task automatic pixel_reset_in_waiting_commit(input real delay_ns, input bit second, input bit on);
+    string       label;
+    string       which;
+    string       side;
+    logic [31:0] data;
+    logic [31:0] gain;
+    realtime     copy_from;
+    realtime     address_ns;
+    int          copied;
+    int          wrong;
+    which = second ? "second" : "first";
+    label = $sformatf("pixel reset %0.2f ns into the reads after the %s COMMIT of the override %s",
+                      delay_ns, which, on_off(on));
+    if (second) begin
+      write_expect(ADDR_COMMIT, 32'h1, 1'b0, "idle COMMIT");
+      wait_pending_clear();
+    end
+    pass_clear();
+    pass_append(override_case(!on));
+    px_stop_index = 2 * frame_widths[0];
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0, 1'b0);
+    wait_accepted(px_stop_index);
+    wait_pix(20);
+    override_commit(on, -1, label);
+    wait_hclk(main_range(8, 28));
+    read_value(ADDR_COMMIT, data);
+    if (!data[0])
+      error($sformatf("%s: PENDING clear while the COMMIT waits for a sof", label));
+
+    gain = shadow[ADDR_CHROMA_GAIN >> 2];
+    t_clear();
+    for (int i = 0; i < PENDING_TRANSFERS; i++)
+      if (i % 3 == 2)
+        t_add(ADDR_CHROMA_GAIN, 1'b1, gain ^ 32'(i), 0);
+      else
+        t_add(ADDR_COMMIT, 1'b0, 32'h0, 0);
+    @(negedge hclk);
+    fork
+      ahb_batch();
+      begin
+        #(2.0 * hclk_half_ns + delay_ns);
+        px_abort = 1'b1;
+        pix_resets++;
+        pix_rst_n = 1'b0;
+        #(reset_min_ns());
+        pix_rst_n = 1'b1;
+        pixel_reset_end();
+      end
+    join
+
+    // The copy shows as the first read of 0 taken after the reset
+    // synchronizer has let the pixel side go
+    copy_from = reset_rise_time + 2.0 * pix_period_ns;
+    copied = t_count;
+    for (int i = 0; i < t_count; i++)
+      if (copied == t_count && !t_write[i] && !t_rdata[i][0] && t_time[i] - hclk_half_ns >= copy_from)
+        copied = i;
+    wrong = 0;
+    for (int i = 0; i < t_count; i++) begin
+      address_ns = t_time[i] - real'((t_write[i] && t_resp[i]) ? 3 : 1) * hclk_half_ns - reset_fall_time;
+      if (t_write[i] && !t_resp[i]) begin
+        shadow[ADDR_CHROMA_GAIN >> 2] = stored_value(ADDR_CHROMA_GAIN, t_wdata[i]);
+        if (i < copied) begin
+          wrong++;
+          if (wrong <= 3)
+            error($sformatf("%s: CHROMA_GAIN write at %0.1f ns from the fall of pix_rst_n got OKAY before the copy",
+                            label, address_ns));
+        end
+      end
+      if (!t_write[i] && t_rdata[i][0] != (i < copied)) begin
+        side = (i < copied) ? "before" : "after";
+        wrong++;
+        if (wrong <= 3)
+          error($sformatf("%s: PENDING reads %0d at %0.1f ns from the fall of pix_rst_n, %s the copy after the reset",
+                          label, t_rdata[i][0], address_ns, side));
+      end
+    end
+    if (copied < t_count)
+      $display("%s: PENDING fell %0.1f ns after pix_rst_n rose", label,
+               t_time[copied] - hclk_half_ns - reset_rise_time);
+    else
+      $display("%s: PENDING still set at the last read", label);
+
+    // The frame after the reset must run on the committed set. The writes
+    // taken after the copy are undone for the next commit.
+    pass_clear();
+    pass_append(override_case(on));
+    pass_start(GAP_FULL, OUT_ALWAYS, 1'b0, 1'b0, 1'b0);
+    wait_pending_clear();
+    check_settings(label);
+    write_expect(ADDR_CHROMA_GAIN, gain, 1'b0, "CHROMA_GAIN back to the committed value");
+    pass_wait_done();
+    pass_check_status(1'b0);
+    pass_report({pass_names, " after a ", label});
   endtask
 
   // MAIN SEQUENCE
