@@ -254,6 +254,13 @@ clock       edge   period, func  period, shift setup uncertainty hold uncertaint
 ``hclk``    south  2.5 ns        10 ns         75 ps             10 ps
 =========== ====== ============= ============= ================= ================
 
+In func mode both clocks run at all times at their rated periods of 889 ps
+and 2.5 ns, and in shift mode both run at 10 ns. The status crossings and
+the minimum reset lengths rely on these periods, and a fabric reset waits
+until the pixel side shows that it is not copying, which a stopped
+``pix_clk`` can prevent. Other periods and stopped clocks are therefore
+outside the specification.
+
 The two clocks are asynchronous. Every crossing between them is inside the
 register block, through two-flop synchronizers and settings that are held
 while a request is in flight, so the top needs no timed path between the
@@ -265,7 +272,7 @@ arrival. The Liberty gives only the spread of the insertion delay behind each
 clock pin, from the pin, without the port driver.
 
 =========== ====== ========================= ====================================
-clock       corner insertion delay, Liberty mean arrival at registers, sign-off
+clock       corner insertion delay, Liberty  mean arrival at registers, sign-off
 =========== ====== ========================= ====================================
 ``pix_clk`` SS     183 to 284 ps             249 ps
 ``pix_clk`` TT     no view                   189 ps
@@ -340,8 +347,8 @@ func mode (17.5 ns) and 11 in shift mode (110 ns).
   and ``in_ready`` and ``out_valid`` fall at once. After the release the
   pixel side asks for the settings again, PENDING reads 1 and setting writes
   get ERROR until the copy is done, and ``in_ready`` stays low until then.
-  A frame whose last pixel left in the 8 pixel cycles before the reset may
-  go uncounted in FRAME_COUNT.
+  A frame that ended just before the reset may go uncounted in FRAME_COUNT,
+  as the specification (Registers) states.
 - A fabric reset alone clears STATUS, IRQ_ENABLE, IRQ_STATUS and the AHB
   state at the first ``hclk`` edge. The settings take their reset values once
   the pixel side has confirmed that it is not copying them. The pixel stream

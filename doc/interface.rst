@@ -27,9 +27,10 @@ Pixel input
 - while ``CTRL.ENABLE`` is clear in the pixel domain, and while a commit that
   clears it is armed and no frame is open (specification, section Commit),
 - while the output is stalled and the skid buffer is full,
-- at a ``sof`` that waits for a phantom flush line to end, for the owed flush
-  lines to run at the old width (the new frame has another STRIPE_WIDTH), or for
-  a partial line to be padded (an early ``sof`` in mid-line).
+- while a phantom flush line or the padding of a partial line runs, whatever
+  pixel is offered,
+- at a ``sof`` that waits for the owed flush lines to run at the old width (the
+  new frame has another STRIPE_WIDTH).
 
 Pixel output
 ------------
@@ -101,45 +102,56 @@ specification, section Registers.
 Requests that meet
 ------------------
 
-============================================== ================================================
-case                                           outcome
-============================================== ================================================
-write to a setting while PENDING               ERROR; the setting keeps its value
-COMMIT while PENDING                           ERROR; the pending commit goes on unchanged
-write to a setting or to COMMIT in the cycle   ERROR; the COMMIT is taken
-after a write to COMMIT with bit 0 set
-(address phase meets its data phase)
-write to COMMIT with bit 0 clear               OKAY and nothing changes; a setting write that
-                                               meets its data phase is taken
-COMMIT write that meets an accepted ``sof``    the frame keeps the old settings or takes the
-                                               new ones as a whole set, by the edge count in
-                                               the specification, section Commit
-pixel reset during a commit                    the pixel side starts over: after its reset it
-                                               asks for the settings, PENDING stays high, and
-                                               it copies the hclk registers (the committed
-                                               values) once they are frozen; PENDING then falls
-fabric reset during a commit not yet started   the commit is cancelled; the settings take their
-by the pixel side                              reset values once the pixel side confirms it is
-                                               not copying; PENDING falls
-fabric reset during a commit that the pixel    the commit completes with the committed values;
-side has started                               then the settings take their reset values
-AHB access in the first cycle after hresetn    taken normally
-rises
-``sof`` during a phantom flush line            see Frame rules
-change of STRIPE_WIDTH between frames          see Frame rules
-stall at a line end                            see Frame rules
-read in the cycle after a write to the same    the read returns the value that the write stored
-register (address phase meets its data phase)
-COMMIT write that meets a pixel reset          order free: the COMMIT is either refused
-                                               (ERROR), or taken and served by the copy that
-                                               follows the reset, which copies the newest
-                                               settings; PENDING falls after that copy
-DIR_GAIN past NUM_DIRECTIONS written while     ERROR, like every setting
-PENDING
-STATUS write 1 to clear in the same cycle as   the new event wins: the bit stays set
-a new event of that bit
-IRQ_STATUS write 1 to clear with a new event   the new event wins: the bit stays set
-============================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - write to a setting while PENDING
+     - ERROR; the setting keeps its value
+   * - write to COMMIT while PENDING, with bit 0 set or clear
+     - ERROR; the pending commit goes on unchanged
+   * - write to a setting or to COMMIT in the cycle after a write to COMMIT
+       with bit 0 set (address phase meets its data phase)
+     - ERROR; the COMMIT is taken
+   * - write to COMMIT with bit 0 clear while PENDING is low
+     - OKAY and nothing changes; a setting write that meets its data phase is
+       taken
+   * - COMMIT write that meets an accepted ``sof``
+     - the frame keeps the old settings or takes the new ones as a whole set,
+       by the edge count in the specification, section Commit
+   * - pixel reset during a commit
+     - the pixel side starts over: after its reset it asks for the settings,
+       PENDING stays high, and it copies the hclk registers once they are
+       frozen; PENDING then falls
+   * - fabric reset during a commit not yet started by the pixel side
+     - the commit is cancelled; the settings take their reset values once the
+       pixel side confirms it is not copying; PENDING falls
+   * - fabric reset during a commit that the pixel side has started
+     - the commit completes with the committed values; then the settings take
+       their reset values
+   * - AHB access in the first cycle after hresetn rises
+     - taken normally
+   * - ``sof`` during a phantom flush line
+     - see Frame rules
+   * - change of STRIPE_WIDTH between frames
+     - see Frame rules
+   * - stall at a line end
+     - see Frame rules
+   * - read in the cycle after a write to the same register (address phase
+       meets its data phase)
+     - the read returns the value that the write stored
+   * - COMMIT write that meets a pixel reset
+     - order free: the COMMIT is either refused (ERROR), or taken and served by
+       the copy that follows the reset, which copies the newest settings;
+       PENDING falls after that copy
+   * - DIR_GAIN past NUM_DIRECTIONS written while PENDING
+     - ERROR, like every setting
+   * - STATUS write 1 to clear in the same cycle as a new event of that bit
+     - the new event wins: the bit stays set
+   * - IRQ_STATUS write 1 to clear with a new event
+     - the new event wins: the bit stays set
 
 Alpha override
 --------------
@@ -173,7 +185,9 @@ Resets
 - ``pix_rst_n`` is asserted asynchronously and released through a two-stage
   synchronizer. While it is asserted, and until the first settings copy after
   it, ``in_ready`` and ``out_valid`` are low. Frames in flight are lost. The
-  register block is not reset by it.
+  register block is not reset by it. The copy after a pixel reset takes the
+  ``hclk`` registers as they stand, so settings written since the last COMMIT
+  take effect without one.
 - ``hresetn`` is synchronous to ``hclk``. It resets STATUS, IRQ_ENABLE,
   IRQ_STATUS and the AHB state at the first ``hclk`` edge. The settings take
   their reset values as described above. The pixel stream is not disturbed:

@@ -24,9 +24,10 @@ window from a four-line buffer of six ``fakeram_256x128`` macros, and from it:
   Y gradient or a separable 1-4-6-4-1 low-pass,
 - the blend of the replacement with the original chroma.
 
-All arithmetic is integer. Rounding is half up, written ``(v + 2^(n-1)) >>> n``
-with an arithmetic shift. The output is bit-exact to the reference model in
-``model/``.
+All arithmetic is integer. Where a formula rounds, it rounds half up, written
+``(v + 2^(n-1)) >>> n`` with an arithmetic shift. The plain shifts of ``var_d``,
+``chroma`` and ``level`` truncate. The output is bit-exact to the reference
+model in ``model/``.
 
 Ports
 -----
@@ -197,12 +198,13 @@ that has started always completes. A pixel with ``in_sof`` that arrives in the
 middle of one waits (``in_ready`` low) until it ends, and its frame then carries
 whatever flush line is still owed.
 
-``in_ready`` is low at a ``sof`` in three cases only:
+``in_ready`` leaves a register and cannot see ``in_sof``. At frame ends it is
+low in two cases only:
 
-- a phantom flush line is in progress,
-- the new frame has another ``STRIPE_WIDTH`` than the owed flush lines: they all
-  run as phantom lines at the old width first,
-- an early ``sof`` in mid-line (below) is padding the partial line.
+- while a phantom flush line or the padding of a partial line (below) runs,
+  whatever pixel is offered,
+- at a ``sof`` whose frame has another ``STRIPE_WIDTH`` than the owed flush
+  lines, which all run as phantom lines at the old width first.
 
 Early sof
 ~~~~~~~~~
@@ -289,7 +291,9 @@ For the taps of direction ``d``, with ``x_k`` the operand at ``t[d][k]``:
 - Y gradient ``grad_d = 2*|y_1 - y_3| + |y_0 - y_2| + |y_2 - y_4|`` (14 bits),
 - green disparity ``disp_d = |sum_k g_k * e_k|`` (15 bits),
 - colour-difference variance ``var_d = (5 * sum_k e_k^2 - (sum_k e_k)^2) >> 13``
-  (the bracket is 0 to 419,225,625, so ``var_d`` is 16 bits),
+  (the bracket is 0 to 419,225,625, so ``var_d`` is 16 bits), over the five
+  taps of the direction whatever their Bayer phases (two for directions 0 to 3,
+  three for 4 to 7),
 - aliasing score ``score_d = min(65535, max(0, disp_d - DISPARITY_FLOOR) +
   max(0, var_d - VARIANCE_FLOOR))`` (16 bits).
 
@@ -393,8 +397,8 @@ ERROR response and changes nothing. IDLE and BUSY transfers get OKAY.
 
 The settings (CTRL, STRIPE_WIDTH, FRAME_HEIGHT, ALPHA_OVERRIDE, CHROMA_GAIN,
 SELECT_RATIO, DISPARITY_FLOOR, VARIANCE_FLOOR, DIR_GAIN, CURVE) are written in the ``hclk``
-domain and used by the pixel domain only after a commit. Fields not listed read
-as 0 and ignore writes.
+domain and used by the pixel domain only after a commit or a pixel reset
+(fcs interface, Resets). Fields not listed read as 0 and ignore writes.
 
 ====== =============== ====== =================================================== ============
 offset name            access fields                                              reset
@@ -430,15 +434,25 @@ offset name            access fields                                            
 - CURVE[n] resets to position ``1024*n``, alpha ``min(32, 3*n)`` and ramp shift 10.
 - FRAME_COUNT counts frames whose last output pixel has been taken, and wraps.
   A pixel reset drops the events still on their way to the ``hclk`` domain, so
-  a frame whose last pixel was taken in the 8 pixel cycles before ``pix_rst_n``
+  a frame whose last pixel was taken in the 10 pixel cycles before ``pix_rst_n``
   is asserted may go uncounted.
-  BUSY is high from a frame's ``sof`` until its last output pixel is taken. It
-  is read through a synchronizer from the pixel side, so after a fabric reset
-  alone it reads 1 again within three ``hclk`` cycles while a frame is in
-  progress.
-- IRQ_STATUS.FRAME_DONE is set with each FRAME_COUNT step and IRQ_STATUS.ERROR
-  whenever a STATUS error bit is set. ``irq`` is the OR of IRQ_STATUS and
-  IRQ_ENABLE bit by bit.
+  BUSY is high while a frame is in progress (Commit below). It is read
+  through a synchronizer from the pixel side, so after a fabric reset alone it
+  reads 1 again within three ``hclk`` cycles while a frame is in progress.
+- An input error is flagged when the pipeline advances with its pixel in the
+  input register, so an output stall delays it.
+- IRQ_STATUS.FRAME_DONE is set with each FRAME_COUNT step. IRQ_STATUS.ERROR is
+  set by every error event, also while its STATUS bit is already set. ``irq``
+  is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit.
+- Each event reaches STATUS and IRQ_STATUS within 5 pixel cycles plus 4
+  ``hclk`` cycles of the ``pix_clk`` edge that takes the frame's last output
+  pixel or flags the error. BUSY follows the state it shows within 3 pixel
+  cycles plus 2 ``hclk`` cycles. BUSY and FRAME_COUNT cross separately, so a
+  read can show BUSY 0 before FRAME_COUNT has counted the frame.
+- The figures for FRAME_COUNT, STATUS, BUSY, PENDING and ``in_ready`` in this
+  section hold at the rated clocks for any delay of the crossing paths, and of
+  the path from ``pix_rst_n`` to its synchronizer, up to their bound D of one
+  pixel period (Resets below).
 - With ``CTRL.ENABLE`` clear in the pixel domain, ``in_ready`` is low. Owed flush
   lines still run as phantom lines.
 - ID and the read-only fields ignore writes, with OKAY.
@@ -452,17 +466,23 @@ refused meanwhile, and around the COMMIT write itself, are listed in fcs
 interface (Requests that meet).
 
 The pixel domain holds a settings bank, a copy of the whole settings word. A
-copy starts at the next accepted ``sof``, or at once while no frame is in
-progress. No frame is in progress once every frame that has started has closed
-(after FRAME_HEIGHT lines, or at the next ``sof``), has run its flush lines and
-has had its last output pixel taken, which is the state that STATUS.BUSY
-shows. A ``sof`` held at the input (below) has not started its frame. The bank
-and the input side (counters, ENABLE, width and height) take the frozen
-registers at the end of the cycle in which the copy starts, which never waits
-for the pipeline to advance. The acknowledge toggles at the same edge, and
-PENDING falls when it reaches the ``hclk`` domain. PENDING can therefore fall
-before the frame that uses the new settings has reached the later stages, or,
-after a copy made while idle, before that frame starts.
+copy starts when a ``sof`` leaves the input register to start its frame, or at
+once while no frame is in progress. A ``sof`` still waiting in the input
+register when a commit is armed (while a partial line is padded, while owed
+flush lines run at the old width, or behind a stall) therefore takes the new
+settings, or is held there if the commit clears ENABLE (below). No frame is in
+progress once no accepted ``sof`` waits in the input register and every frame
+that has started has closed (after FRAME_HEIGHT lines, or at the next
+``sof``), has run its flush lines and has had its last output pixel taken,
+which is the state that STATUS.BUSY shows. A ``sof`` held by a commit that
+clears ENABLE does not count. The bank and the input side (counters, ENABLE,
+width and height) take the frozen registers at the end of the cycle in which
+the copy starts, which never waits for the pipeline to advance. The
+acknowledge toggles at the same edge. PENDING falls once the acknowledge has
+matched the request in the ``hclk`` domain for two cycles with no reload from
+the pixel side, so it stays high across a pixel reset during a commit. PENDING
+can therefore fall before the frame that uses the new settings has reached
+the later stages, or, after a copy made while idle, before that frame starts.
 
 The request toggles at the ``hclk`` edge that ends the COMMIT data phase, and
 ``frozen`` rises one ``hclk`` cycle later. The request is armed in the pixel
@@ -475,7 +495,9 @@ earlier (within 2.5 + 3 x 0.889 = 5.2 ns of the end of the data phase in
 than 6.1 ns after it) takes the new settings, and one accepted at the fourth
 takes either, always as a whole set. This holds when no earlier copy is still
 switching (below) and the pipeline advances in the cycle after the ``sof`` is
-accepted. A stall there can only move the ``sof`` to the new settings.
+accepted. A stall there can only move the ``sof`` to the new settings. While
+no frame is in progress, PENDING falls within 5 ``hclk`` cycles plus 7 pixel
+cycles of the end of the COMMIT data phase.
 
 A frame bit travels with every output pixel in the pipeline. Each later stage
 group copies the settings it uses from the bank when the first output pixel of
@@ -524,7 +546,9 @@ Every flop but the reset synchronizer's has a synchronous reset or none.
   settings through the request toggle. The ``hclk`` side answers it like a
   COMMIT (PENDING high, writes refused), and ``in_ready`` stays low until the
   copy is done. The copy waits until the ``hclk`` side confirms, through a
-  synchronizer, that the settings are frozen.
+  synchronizer, that the settings are frozen. After a pixel reset of at least
+  the minimum length, with no fabric reset in progress and ``CTRL.ENABLE``
+  set, ``in_ready`` rises within 9 pixel cycles of the release.
 - A fabric reset alone clears STATUS, IRQ_ENABLE, IRQ_STATUS and the AHB state
   at once. The settings and the request keep their values until the pixel side
   has confirmed, through its synchronizer, that it is not copying (or is itself
