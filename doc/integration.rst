@@ -8,7 +8,8 @@ to the tone stage, at one pixel per cycle of ``pix_clk`` (1.125 GHz). An
 output pixel leaves two lines and 21 cycles after its input, within the
 bound of two lines and 36 cycles. The settings are written over an AHB-Lite
 slave on ``hclk`` (400 MHz). What the ports do is specified in
-``doc/interface.rst``, and the design in ``doc/plan.rst``.
+the fcs interface, and the design in the specification (fcs: false-color and
+moire suppression).
 
 The released macro is release 1.1. The figures below come from its release
 run: ``make signoff`` from a clean clone of f2e7805, on the layout of the RTL

@@ -3,7 +3,7 @@ fcs interface
 
 This note gives what is seen at the ports and registers of ``fcs``, fully
 enough to verify the block from. The arithmetic behind the output values is in
-the specification (``doc/plan.rst``, section Arithmetic), and the reference
+the specification (fcs: false-color and moire suppression, section Arithmetic), and the reference
 model in ``model/`` computes them.
 
 Pixel input

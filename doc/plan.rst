@@ -437,8 +437,8 @@ offset name            access fields                                            
   a frame whose last pixel was taken in the 10 pixel cycles before ``pix_rst_n``
   is asserted may go uncounted.
   BUSY is high while a frame is in progress (Commit below). It is read
-  through a synchronizer from the pixel side, so after a fabric reset alone it
-  reads 1 again within three ``hclk`` cycles while a frame is in progress.
+  through a synchronizer that the fabric reset does not clear, so a fabric
+  reset alone leaves BUSY as the pixel side shows it.
 - An input error is flagged when the pipeline advances with its pixel in the
   input register, so an output stall delays it.
 - IRQ_STATUS.FRAME_DONE is set with each FRAME_COUNT step. IRQ_STATUS.ERROR is
@@ -626,13 +626,18 @@ be placed. The six macros with 1 um halos take 6 x 18.72 x 85 = 9,547 um2. At
   the AHB pins, and at its east end the confidence unit and the centre-pixel
   delay line, folded west and back. We aim at about 70% density in the datapath
   region at global placement.
-- In the datapath region the window, operand and detector operand registers
-  stand in bit-slice columns whose row order follows the SRAM data pins, so read
-  data run east without crossing. ``flow/slices.tcl`` finds them by name, takes
-  each column's box from the macro pin positions, and fences them. The replace
-  unit's registers are placed freely with their logic east of the fences: fenced,
-  all of their 1,425 nets crossed the fence's east edge and overflowed the
-  horizontal layers there at global routing.
+- In the datapath region the window, operand, detector operand and replacement
+  datapath registers stand in bit-slice columns whose row order follows the
+  SRAM data pins, so read data run east without crossing. ``flow/slices.tcl``
+  finds them by name, takes each column's box from the macro pin positions,
+  and fences them. The window, operand and detector columns stand side by side
+  east of the macros. The replace unit has one column for each pipeline stage
+  (operands, low-pass columns and taps, chosen taps and bounds, median and
+  replacement delay), centred at the median x that the free placement gave its
+  registers, so that the logic between two stages lies on both sides of a
+  column. In one column with the logic east of it, every register net crossed
+  that column's east edge, and global routing overflowed the horizontal layers
+  there.
 - Signals use M1 to M7, with pins on M4 at the west and east edges and on M5 at
   the north and south edges. Every pin has a fixed place from the pin plan
   (fcs integration notes, Pin plan). The pixel input is on the west edge at
@@ -663,7 +668,9 @@ core                     219.672    110.160     24,199
 The starting utilization, measured by the floorplan check on the scan netlist
 before placement, is 55.9% of the core area that macros and halos leave free.
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, given in its commit.
+failing test, given in its commit. Three have come since: ALPHA_OVERRIDE
+(revision 0x11), BUSY held while a taken sof waits in the input register,
+and PENDING held across a pixel reset during a commit. They fit the outline.
 
 Clock trees
 -----------
@@ -715,56 +722,3 @@ and the leaf and gate stages are the largest parts. Port budgets count from
 the mean clock arrival at the block's registers, as the integration notes
 (Clocks) state, so the tree's latency does not come out of them. The figures
 that the final layout gives are in the release record.
-
-ECO for revision 0x11
----------------------
-
-Release 1.2 adds ALPHA_OVERRIDE as an ECO on the routed database of release
-1.1, so that chip integration keeps the layout it has built on. The RTL,
-scripts and database of release 1.1 stay as they are. The patch in ``eco/``
-is applied to a copy of the RTL, synthesized with the flow's own script, and
-brought into the 1.1 database as follows.
-
-- Every register, clock gate and output port is a root. Synthesis maps the
-  whole design again, so many cones change structure without changing
-  function. A root whose fan-in cone differs in structure from the 1.1
-  netlist's is proved equal or different by SAT in Yosys, with the same
-  register outputs and ports as inputs on both sides. Roots that prove equal
-  keep their logic.
-- A changed root keeps its old cone where it can: if its new function is
-  ``p ? a : old`` for two nets ``p`` and ``a`` of the new cone, it takes an
-  ``AO22`` in front of its old logic, once ABC has proved the patch. The
-  candidates for ``p`` and ``a`` are found by simulating both netlists over
-  4,096 random patterns.
-  Otherwise it takes its whole new cone.
-- A new cone stops at every net whose structure equals that of a net that
-  the 1.1 database still has, and reads that net. The final netlist is
-  proved against the patched synthesis by the sign-off's equivalence check.
-- New flops are scan flops. Each one joins the shortest chain of its clock,
-  so the chains stay balanced within one flop, and hangs on the nearest copy
-  of its clock gate. The new clock gate hangs beside the nearest gate copy of
-  its clock, at the same depth of the tree.
-- Only new cells are placed. Every cell of the start database is locked, and
-  fill within 1.5 um of a new cell makes room for it.
-- Only the nets whose pins changed, and the signal nets of cells within
-  0.5 um of a new cell, lose their wires and are routed again.
-
-The targets of the ECO follow from the patch's synthesized size. The patch
-brings 22 flops and gates and 124 cone cells, and its 19 root patches take an
-``AO22`` and one or two inverters each, 45 cells in all: 191 new cells before
-repair. Repair may add up to one buffer for each new cell. Only the five
-roots that take whole new cones can leave old cells dead. Their old cones
-hold 55 cells in the synthesis of release 1.1, to which the layout added some
-repair buffers. Release 1.1 has 57,876 signal
-nets.
-
-====================================== ======================================
-target                                 bound
-====================================== ======================================
-cells added                            at most 400
-cells removed                          at most 80
-start cells moved or resized           none
-nets routed again                      at most 2,900 (5% of the nets), with
-                                       no full route
-timing, slew, IR drop, DRC, LVS        the limits of release 1.1
-====================================== ======================================
