@@ -38,7 +38,7 @@ run = mkdir -p $(REPORTS) $(LOGS); /usr/bin/time -f 'STAGE $(1) elapsed %e s, pe
 COMMON := flow/common.tcl flow/macros.tcl
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn scan place stitch detail cts grt route eco eco-local final gds pictures views signoff report check early ci clean FORCE
+.PHONY: all synth floorplan pdn scan place stitch detail cts grt route eco eco-local eco-split final gds pictures views signoff report check early ci clean FORCE
 all: report
 
 # SYNTHESIS
@@ -145,9 +145,19 @@ $(BUILD)/10_eco_local.odb: $(BUILD)/10_eco_local.hash
 	@$(call run,10_extract_eco,env EXTRACT_DB=10_eco.odb EXTRACT_SPEF=10_eco.spef $(OPENROAD) flow/extract.tcl)
 	@$(call run,10_eco_local,$(OPENROAD) flow/eco_local.tcl)
 
+# THIRD ECO ROUND
+# Splits the nets whose wire keeps them near the slew limit (see
+# flow/eco_split.tcl), and routes again only the touched nets.
+eco-split: $(BUILD)/10_eco_split.odb
+$(BUILD)/10_eco_split.hash: $(BUILD)/10_eco_local.odb FORCE
+	@$(call digest,$< $(COMMON) flow/extract.tcl flow/eco_nets.tcl flow/eco_split.tcl $(SDC_FUNC),$(THREADS) $(ECO_REPAIR),openroad -version)
+$(BUILD)/10_eco_split.odb: $(BUILD)/10_eco_split.hash
+	@$(call run,10_extract_local,env EXTRACT_DB=10_eco_local.odb EXTRACT_SPEF=10_eco_local.spef $(OPENROAD) flow/extract.tcl)
+	@$(call run,10_eco_split,$(OPENROAD) flow/eco_split.tcl)
+
 # EXTRACTION, NETLIST AND DEF
 final: $(BUILD)/final.odb
-$(BUILD)/final.hash: $(BUILD)/10_eco_local.odb FORCE
+$(BUILD)/final.hash: $(BUILD)/10_eco_split.odb FORCE
 	@$(call digest,$< $(COMMON) flow/extract.tcl flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl $(SDC_FUNC),,openroad -version)
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	@$(call run,11_final,$(OPENROAD) flow/final.tcl)

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_checkpoint 10_eco_local.odb
+load_checkpoint 10_eco_split.odb
 
 # NAMES
 # The scan_out gates and their nets were named with plain brackets

@@ -45,7 +45,7 @@ reason = "NONSEQ and SEQ transfers are answered alike, so only htrans[1] is read
 # the synchronized request and frozen level arm.
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.ctrl_q", "u_regs.stripe_width_q", "u_regs.frame_height_q", "u_regs.chroma_gain_q",
+from = ["u_regs.ctrl_q", "u_regs.override_q", "u_regs.stripe_width_q", "u_regs.frame_height_q", "u_regs.chroma_gain_q",
   "u_regs.select_ratio_q", "u_regs.disp_floor_q", "u_regs.var_floor_q",
   "u_regs.gen_dir_gain[*].gen_stored.gain_q", "u_regs.gen_curve[*].knot_q"]
 reason = "settings held while the request is in flight, loaded at a copy that the synchronized request and frozen level arm"

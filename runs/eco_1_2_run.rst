@@ -1,5 +1,5 @@
-Release 1.2: the ALPHA_OVERRIDE ECO on the 1.1 layout
-=====================================================
+The ALPHA_OVERRIDE ECO on the 1.1 layout: its release run
+=========================================================
 
 Release 1.2 adds the ALPHA_OVERRIDE setting (revision 0x11) as an ECO on the
 routed database of release 1.1. The ECO flow and the trials that shaped it

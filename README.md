@@ -189,12 +189,6 @@ Its outline, pins and views differ from release 1.1's.
 | four-state reset | Icarus simulation from an all-X state with both resets at their minimum length; no control output may be X or Z afterwards. Runs on the RTL (also in CI) and on the final netlist | `make reset-x-broken`: the reset of `out_valid`'s register removed |
 | floorplan and layout | `scripts/floorplan_check.tcl` on the final database: starting utilization, macro places and keep-outs, slice registers inside their fences with a count per slice group, density, pin sides, routing layers, supply connections, chains, SLVT share at most 25% | the SLVT share on a database with a third of its LVT cells swapped and a window register moved out of its fence (`runs/own_checks.rst`) |
 | views read-back | the block timed from the hand-off netlist, SPEF and stand-alone hand-off SDC (read with `source` refused), and the LEF with each corner's late and early Liberty around one instance, with the same port budgets: fails where the Liberty reads more than 2 ps better than the block at any port; the GDS in KLayout against the LEF; every LEF pin at its place in the pin plan | `make views-check-broken` (a pin renamed), `make views-check-arc-broken` (the `out_ready` setup arc 10 ps faster), `make views-check-pins-broken` (`out_valid` moved one track), `make views-check-sdc-broken` (a hand-off SDC that still sources the measuring script) |
-| ECO LEF against 1.1 | the outline and every pin shape of the ECO layout's LEF equal release 1.1's | `make eco-lef-check-broken`: `out_valid` moved one track |
-
-For release 1.2 `make signoff` runs the scan shift, the four-state reset check
-(on the patched RTL and the ECO netlist), the floorplan and slice check, the
-views read-back and the LEF comparison on the ECO layout as well; the runs
-on a broken input are not repeated there.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script of our own
 is needed; the clock-pin slew limit of the `signoff` command applies.
@@ -205,7 +199,7 @@ The project needs these tools on the machine, where they are not installed by
 `.ci/run`: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
 signs the design off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
 Verilog 13, KLayout and Python 3.11. `.ci/run` installs make, Python, git,
-Tcl, GNU time, patch and Debian's Icarus Verilog, which the newer one on the
+Tcl, GNU time and Debian's Icarus Verilog, which the newer one on the
 path overrides. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`; nothing of the kit is copied here.
 
@@ -213,16 +207,13 @@ path overrides. The ASAP7 platform is read from
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's unit tests, the check of the generated cases, the lock, design, bench, coverage and mutants sign-off checks of both configurations (release 1.1's and the ECO's, on the patched copy), the four-state reset check on both RTLs and its broken input, the flow through detailed placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: the model's unit tests, the check of the generated cases, the lock, design, bench, coverage and mutants sign-off checks, the four-state reset check on the RTL and its broken input, the flow through detailed placement, the floorplan check and `signoff run --early` on the placed database |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-directions` | the same bench at NUM_DIRECTIONS 2 to 8 |
-| `make report` | synthesis, floorplan, power grid, scan flops, placement with bit-slice fences, chain stitching, placed timing and picture |
+| `make report` | synthesis, floorplan, power grid, scan flops, placement with the seven bit-slice fences, chain stitching, placed timing and picture |
 | `make gds` | clock tree, global and detailed routing, the two rounds of the routed ECO (by default `ECO_REPAIR=1` and `ECO_ROUTE=full`, which routes every signal net again; `ECO_ROUTE=local` routes only the changed cells' nets and their neighbours, and `ECO_REPAIR=0` keeps the routed database), extraction, netlist, DEF and GDS |
 | `make views` | the hand-off views under `build/fcs/views/`: GDS, LEF, a late and an early Liberty view per corner, netlist, SPEF and a stand-alone SDC for each mode and corner |
-| `make eco-src` | the ECO's patched copy of the RTL, bench, model, cases and constraints under `build/eco/src/` |
-| `make eco-bench` | the bench of the patched copy |
-| `make eco-final`, `make eco-views` | the ECO on release 1.1's final database (synthesis of the patched RTL, cones, placement and route of the new cells, repair round), then its final database, GDS and views under `build/eco/` |
-| `make signoff` | everything above, then `signoff run` of release 1.1's configuration and of the ECO's, and the own checks on both layouts |
+| `make signoff` | everything above, then `signoff run` in both modes and the own checks on the final layout |
 | `make views-check` | the read-back of the hand-off views |
 | `make floorplan-picture` | the floorplan picture `runs/fcs_floorplan.png` |
 | `python3 tests/cases/gen.py` | regenerates the test cases with the reference model |
