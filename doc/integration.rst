@@ -11,23 +11,36 @@ slave on ``hclk`` (400 MHz). What the ports do is specified in
 the fcs interface, and the design in the specification (fcs: false-color and
 moire suppression).
 
-The released macro is release 1.1. The figures below come from its release
-run: ``make signoff`` from a clean clone of f2e7805, on the layout of the RTL
-at 4157067 (``runs/release_1_1.rst``), and from the flow reports and the
-views of that build. Where a figure comes from an earlier layout, the text
-names it. The read-back of the views is recorded in
+The released macro is release 1.2 (revision 0x11). It adds ALPHA_OVERRIDE,
+holds BUSY while a taken ``sof`` waits in the input register, and holds
+PENDING across a pixel reset during a commit. Release 1.2 is a layout of its
+own, built from the RTL, and its replacement datapath registers also stand
+in bit-slice columns. The figures below come from its release run and from
+the flow reports and the views of that build. Where a figure comes from an
+earlier layout, the text names it.
+
+The release run was one ``make signoff`` from an empty build folder at 8
+threads, in a clean clone of 6026075. A fix of the flow and the sign-off
+configuration (27e0021), which adds the third ECO round and puts the
+override register in the settings crossing list, was then pulled, and
+``make signoff`` ran again in the same build from the third ECO round on.
+That round's stage (``10_eco_split``) was taken from a trial build whose
+input hashes matched. The sign-off of that second run ended SIGNOFF PASS
+(28 checks passed), and our own checks passed, 12 of 12
+(``runs/release_1_2.rst``). The read-back of the views is recorded in
 ``runs/views_readback.rst``.
 
-Release 1.2 (ALPHA_OVERRIDE, revision 0x11) is an ECO on the release 1.1
-database that keeps its outline, pins, placement and clock tree, so a top
-built on 1.1 takes it without a change of floorplan. It is not released
-yet: its route is open (``runs/release_1_2.rst``).
+Release 1.1 (f2e7805) has the same outline and pin plan, so a top built on
+1.1 takes release 1.2's views without a change of floorplan. Placement,
+clock tree and routing are new, and so is every measured figure, so such a
+top must take release 1.2's Liberty, LEF, netlist and SPEF, together with
+its GDS and hand-off SDC.
 
 Release 1.0 (708f83e) is 223.560 x 114.480 um, with its pins where the pin
 placer put them, and its Liberty views were written by
 ``write_timing_model`` alone and read 10 to 60 ps optimistic at the ports.
-A top planned on release 1.0 must take release 1.1's outline, pins and
-views.
+A top planned on release 1.0 must take the outline and pins that releases
+1.1 and 1.2 share, and release 1.2's views.
 
 Views
 -----
@@ -110,9 +123,9 @@ the hand-off SDC of each mode, one corner a session, and the Liberty files
 around one instance with the port and clock commands of the func-mode
 hand-off SDC. It prints both slacks for every port and corner, and fails where
 the Liberty reads more than 2 ps better than the block in setup or hold. On
-the release 1.1 layout no port's Liberty read more than 0.6 ps better
-than the block. The figures of the views' derivation are in
-``runs/views_readback.rst``.
+the release 1.2 layout no port's Liberty reads more than 0.7 ps better than
+the block, and the closest are input holds at SS. The figures of the views'
+derivation are in ``runs/views_readback.rst``.
 
 Hand-off SDC
 ~~~~~~~~~~~~
@@ -139,25 +152,25 @@ block's clock pin, ahead of the port driver that the file sets:
 The rest of the file is the committed SDC, with the clocks propagated and
 the script's ``source`` line removed. Its header names the reference
 registers and their arrivals. A single file cannot serve both corners,
-because the arrival differs by about 100 ps between SS and FF, and between
-early and late by about 45 ps at SS. We wrote no reference pins into the
+because the arrival differs by 62 to 105 ps between SS and FF, and between
+early and late by 38 to 46 ps at SS. We wrote no reference pins into the
 file either, since a top that reads the Liberty views has no inner pins to
 name.
 
 =========== ====== =================================================== ======== ========
 clock       corner reference register                                    early    late
 =========== ====== =================================================== ======== ========
-``pix_clk`` SS     ``gen_direction[1].u_detector.operand_q[75]``       226.9 ps 271.8 ps
-``hclk``    SS     ``u_regs.gen_curve[13].knot_q[3]``                  173.6 ps 208.9 ps
-``pix_clk`` FF     ``gen_direction[0].u_detector.sum_square_q[2][21]`` 141.5 ps 167.9 ps
-``hclk``    FF     ``u_regs.gen_curve[14].knot_q[5]``                  114.1 ps 135.2 ps
+``pix_clk`` SS     ``u_regs.u_pixel.bank_q[526]``                      230.0 ps 275.6 ps
+``hclk``    SS     ``u_regs.error_first_q``                            191.9 ps 229.9 ps
+``pix_clk`` FF     ``u_regs.u_pixel.bank_q[492]``                      144.2 ps 170.3 ps
+``hclk``    FF     ``u_regs.var_floor_q[7]``                           129.4 ps 152.0 ps
 =========== ====== =================================================== ======== ========
 
 The registers and arrivals above come from ``flow/handoff_sdc.tcl`` on the
-release 1.1 build. They are the same registers that sign-off picked in its
+release 1.2 build. They are the same registers that sign-off picked in its
 release run, in both modes, and both modes share them. With the pixel input
 budget of 355 ps, for example, ``fcs_func_slow.sdc`` sets an input delay of
-626.775 ps for ``-max`` and 226.872 ps for ``-min``.
+630.647 ps for ``-max`` and 229.976 ps for ``-min``.
 
 A top applies the files in one of two ways:
 
@@ -221,13 +234,16 @@ We derived the plan from the data flow:
   the input strip. The 54 pins run south from y 84.012 to 33.132 um, with
   ``in_valid`` and ``in_ready`` first and then the fields in bit order, so
   the handshake is shortest and the bits of each field stay together.
-- The pixel output leaves on the east edge beside the output unit. The
-  output registers sit near the north-east corner, around y 72 to 83 um, and
-  the 42 pins run south from y 98.028 to 58.668 um across that band, with
-  ``out_valid`` and ``out_ready`` first.
+- The pixel output leaves on the east edge beside the output unit. The 42
+  pins run south from y 98.028 to 58.668 um, with ``out_valid`` and
+  ``out_ready`` first. In release 1.2 the output registers sit near the
+  north-east corner, at y 88.6 to 106.1 um in the final DEF, so they face
+  the north end of the pin band and reach above it.
 - AHB-Lite, ``hresetn`` and ``irq`` take the north edge over the register
-  block, which sits in the strip north of the SRAM row at its west end
-  (x about 3 to 86 um). The 84 pins span x 4.044 to 83.724 um.
+  block, which sits in the strip north of the SRAM row at its west end.
+  The 84 pins span x 4.044 to 83.724 um. In release 1.2 the register
+  block's cells lie at x about 2 to 103 um in the final DEF, and its
+  ``hclk`` registers at x about 2 to 74 um.
 - The clocks, ``pix_rst_n``, ``test_mode``, ``scan_en`` and the scan ports
   take the south edge east of the SRAM row, which ends at x 136.48 um plus
   its 1 um halo. The 37 pins span x 150.012 to 184.572 um, and the clock
@@ -238,7 +254,7 @@ M5 the same, so every first pin lies on a track and the pitch of 0.960 um
 is 20 tracks. The read-back checks every LEF pin against the plan, within
 1 nm in its centre and size and on its layer, and fails on a pin that is
 off its place or missing from either side. The LEF of release 1.0 was
-placed before the plan and fails this check; that of release 1.1 passes,
+placed before the plan and fails this check. The LEF of release 1.2 passes,
 with all 217 signal pins at their places.
 
 The abstract obstructs M1 to M9 and the threshold-voltage layers over the
@@ -275,12 +291,12 @@ clock pin, from the pin, without the port driver.
 =========== ====== ========================= ====================================
 clock       corner insertion delay, Liberty  mean arrival at registers, sign-off
 =========== ====== ========================= ====================================
-``pix_clk`` SS     183 to 284 ps             249 ps
-``pix_clk`` TT     no view                   189 ps
-``pix_clk`` FF     117 to 181 ps             155 ps
-``hclk``    SS     159 to 211 ps             191 ps
-``hclk``    TT     no view                   149 ps
-``hclk``    FF     106 to 137 ps             125 ps
+``pix_clk`` SS     191 to 288 ps             253 ps
+``pix_clk`` TT     no view                   191 ps
+``pix_clk`` FF     118 to 181 ps             157 ps
+``hclk``    SS     172 to 233 ps             211 ps
+``hclk``    TT     no view                   166 ps
+``hclk``    FF     117 to 157 ps             141 ps
 =========== ====== ========================= ====================================
 
 The insertion delays are the clock-tree arcs of the Liberty views that
@@ -288,11 +304,11 @@ The insertion delays are the clock-tree arcs of the Liberty views that
 the rising edge with the early derate to the latest with the late derate,
 over the registers of the clock. The mean arrivals come from the release
 run, with the ``BUFx2_ASAP7_75t_R`` port driver and the 5% derates. In that
-run the registers at the ports sit within 29.2 ps of the mean for
-``pix_clk`` and 9.9 ps for ``hclk`` at SS, against limits of 44.45 ps
+run the registers at the ports sit within 34.9 ps of the mean for
+``pix_clk`` and 13.0 ps for ``hclk`` at SS, against limits of 44.45 ps
 and 125 ps. The flow's latency report of the same build, which reads every
-clock pin with the clock gates and their subtrees, gives 190 to 294 ps for
-``pix_clk`` and 166 to 221 ps for ``hclk`` at SS.
+clock pin with the clock gates and their subtrees, gives 199 to 299 ps for
+``pix_clk`` and 179 to 244 ps for ``hclk`` at SS.
 
 Port budgets
 ------------
@@ -350,7 +366,7 @@ func mode (17.5 ns) and 11 in shift mode (110 ns).
   get ERROR until the copy is done, and ``in_ready`` stays low until then.
   A frame that ended just before the reset may go uncounted in FRAME_COUNT,
   as the specification (Registers) states.
-- A fabric reset alone clears STATUS, IRQ_ENABLE, IRQ_STATUS and the AHB
+- A fabric reset alone clears STATUS (BUSY aside), IRQ_ENABLE, IRQ_STATUS and the AHB
   state at the first ``hclk`` edge. The settings take their reset values once
   the pixel side has confirmed that it is not copying them. The pixel stream
   is not disturbed, because the pixel side runs on its own copy of the
@@ -380,22 +396,24 @@ shared between the block and the top.
 ==== ========================= =============================
 rail block's drop (release)    left for the top of the 3%
 ==== ========================= =============================
-VDD  2.31% (16.1 mV)           0.69%
-VSS  1.24% (8.65 mV)           1.76%
+VDD  0.97% (6.79 mV)           2.03%
+VSS  1.29% (9.05 mV)           1.71%
 ==== ========================= =============================
 
 The drops come from the release run. The worst VDD drop is at the
-clock-tree load cell ``clkload16``, just north of the SRAM row (x 101.5 um,
-y 87.2 um); release 1.0 had 1.98% at ``u_frame.toggle_q`` (x 52.9 um,
-y 87.2 um). The block's figures take every M9 strap as an ideal supply along
-its whole length, so a top that feeds the straps at a few points adds more
-drop on M9 itself.
+repair buffer ``place11523``, just north of the SRAM row (x 104.7 um,
+y 87.2 um). The worst VSS drop is at the clock-tree leaf
+``clkbuf_leaf_41_pix_clk``, just east of the SRAM row (x 138.1 um,
+y 52.9 um). Release 1.0 had a VDD drop of 1.98% at ``u_frame.toggle_q``
+(x 52.9 um, y 87.2 um). The block's figures take every M9 strap as an ideal
+supply along its whole length, so a top that feeds the straps at a few
+points adds more drop on M9 itself.
 
 Power
 -----
 
 In the testbench's sustained workload (one pixel per cycle for 24.3 us),
-the release run gives 59.7 mW at TT for one instance, so about 119 mW
+the release run gives 60.1 mW at TT for one instance, so about 120 mW
 for the two. Activity comes from a simulation without cell delays, so
 glitch power is left out.
 
@@ -403,10 +421,10 @@ glitch power is left out.
 part                  power (mW)
 ===================== ==========
 SRAMs (six)           19.1
-clock tree            7.4
-registers             17.1
-other logic           16.1
-total                 59.7
+clock tree            7.3
+registers             17.3
+other logic           16.4
+total                 60.1
 ===================== ==========
 
 Leakage is 0.9 mW of the total at TT.
@@ -426,11 +444,11 @@ length delivers its data inverted at ``scan_out``. The chains are stitched
 by location after placement, so their lengths can change with each layout.
 
 ======== ================ ========================================= ================
-clock    flops (1.1)      chains                                    data at scan_out
+clock    flops (1.2)      chains                                    data at scan_out
 ======== ================ ========================================= ================
-pix_clk  636              2, 4, 6, 9, 11, 13                        as shifted in
-pix_clk  635              0, 1, 3, 5, 7, 8, 10, 12                  inverted
-hclk     286              14, 15                                    as shifted in
+pix_clk  636              0, 1, 3, 5, 7, 8, 10, 12                  as shifted in
+pix_clk  637              2, 4, 6, 9, 11, 13                        inverted
+hclk     290              14, 15                                    as shifted in
 ======== ================ ========================================= ================
 
 The shift simulation of the final netlist of the release layout passes on
@@ -451,10 +469,12 @@ SRAMs count in that instance's power and IR figures.
 Slice placement script
 ----------------------
 
-``flow/slices.tcl`` places the window, operand and detector operand
-registers in bit-slice columns in line with the SRAM data pins. It finds the
-registers by name and the SRAMs by master, so it runs on any database of the
-block. Its procedures are called in order in ``flow/place.tcl``, between the
+``flow/slices.tcl`` places the window, operand, detector operand and
+replacement datapath registers in bit-slice columns in line with the SRAM
+data pins. The replace unit has one column for each of its four pipeline
+stages, each centred where the first, free global placement put that
+stage's registers. The script finds the registers by name and the SRAMs by
+master, so it runs on any database of the block. Its procedures are called in order in ``flow/place.tcl``, between the
 first and second global placement passes:
 
 - ``slices::create`` makes one exclusive fence per group, with each box taken
@@ -466,23 +486,38 @@ first and second global placement passes:
 - ``slices::check``, after routing, returns the number of fenced registers
   outside their box.
 
-On the release layout the fences hold 1,056 window, 816 operand and 240
-detector registers, and the floorplan check finds every one inside its fence
-on the final database. To run the script again, rebuild placement with
-``make place``, which starts from the scan database
-(``build/fcs/4_scan.odb``), or source it in an OpenROAD session that holds a
-floorplanned or placed database and call the procedures above before a
-global placement with ``-skip_initial_place``. The floorplan check in
-``make signoff`` runs ``slices::check`` on the final database.
+On the release layout the seven fences hold these registers, and the
+floorplan check finds every one inside its fence on the final database:
+
+=================== =========
+slice group         registers
+=================== =========
+``window``          1,056
+``operand``         816
+``detector``        240
+``replace_operand`` 600
+``replace_tap``     376
+``replace_select``  196
+``replace_result``  241
+=================== =========
+
+To run the script again, rebuild placement with ``make place``, which
+starts from the scan database (``build/fcs/4_scan.odb``), or source it in
+an OpenROAD session that holds a placed database and call the procedures
+above before a global placement with ``-skip_initial_place``. The database
+must be placed, because the replace columns are centred on their
+registers' placed positions. The floorplan check in ``make signoff`` runs
+``slices::check`` on the final database.
 
 Sign-off, and estimates
 -----------------------
 
-The release run, ``make signoff`` from a clean clone of f2e7805, ended
-SIGNOFF PASS with an empty pending list, and our own checks passed
-(``runs/release_1_1.rst``). Slack there: setup +9.5 ps at SS, +151 ps at TT and +210 ps at FF in func mode; hold
-+17.1 ps at SS, +11.5 ps at TT and +5.1 ps at FF in both modes. The FF hold figure leaves a top little room for
-clock skew of its own at the block's ports.
+The sign-off of the release 1.2 run ended SIGNOFF PASS with an empty
+pending list, and our own checks passed (``runs/release_1_2.rst``). In func
+mode the worst setup slack is +2.9 ps at SS, +165 ps at TT and +219 ps at
+FF. In both modes the worst hold slack is +15.1 ps at SS, +9.2 ps at TT
+and +4.5 ps at FF. The FF hold figure leaves a top little room for clock
+skew of its own at the block's ports.
 
 Every figure that rests on the SRAM's typical-only Liberty is an estimate:
 

@@ -549,7 +549,7 @@ Every flop but the reset synchronizer's has a synchronous reset or none.
   synchronizer, that the settings are frozen. After a pixel reset of at least
   the minimum length, with no fabric reset in progress and ``CTRL.ENABLE``
   set, ``in_ready`` rises within 9 pixel cycles of the release.
-- A fabric reset alone clears STATUS, IRQ_ENABLE, IRQ_STATUS and the AHB state
+- A fabric reset alone clears STATUS (BUSY aside), IRQ_ENABLE, IRQ_STATUS and the AHB state
   at once. The settings and the request keep their values until the pixel side
   has confirmed, through its synchronizer, that it is not copying (or is itself
   in reset). ``copying`` is high only in the cycle after a bank load. A commit
@@ -696,7 +696,7 @@ pin behind a buffer of its own at the same depth.
   sits at the same depth.
 - Each clock gate of the RTL is copied once for every cluster of up to 20 of
   its registers within a 12 um box, and each copy (``ICGx5``) stands at its
-  cluster's centre. The 56 gates of the RTL become 834 cells. A gate's clock
+  cluster's centre. The 57 gates of the RTL become 861 cells. A gate's clock
   then arrives one cell ahead of its registers, and an enable loses only that
   cell's delay and the skew between leaves. With one gate for each group, as
   in release 1.0, a gate's clock arrived about 160 ps ahead of its registers,

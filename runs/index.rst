@@ -51,10 +51,15 @@ eco_1_2           ECO trial 6, -43.1    -598      met       -3.7     0          
 eco_1_2_run       1.1 rebuilt, +9.5     0         met       +5.1     0          0     8,750
                   sign-off
 eco_1_2_run       ECO route,   not      not       not       not      0          165   not
-                  80cb278      read     read      read      read                    read
+                  80cb278      read     read      read      read                      read
 slices_replace    global       -0.4     -0.4      met       +1.5     0          not   not
                   route,       (flow)   (flow)              (flow)              run   read
                   6026075
+release_1_2       routed,      +2.9     0         met       +4.5     0          0     8,771
+                  three-round
+                  ECO,
+                  sign-off,
+                  27e0021
 ================= ============ ======== ========= ========= ======== ========== ===== ==========
 
 ``release_1_0.rst``, ``release_1_1.rst`` and ``release_1_2.rst`` record the
@@ -62,9 +67,8 @@ release runs; the second also records the 1.1 candidate, which missed pin
 slew without the ECO. ``eco_1_2.rst`` records the trials of the ECO that
 first carried revision 0x11 on the 1.1 layout, and ``eco_1_2_run.rst`` its
 release run, which stopped at routing. ``slices_replace.rst`` records the
-replacement slice columns at global route,
-and ``tree_repeat.rst`` the cause and fix of the tree stage that did not
-repeat. ``views_readback.rst`` records
+replacement slice columns at global route, and ``tree_repeat.rst`` the cause
+and fix of the tree stage that did not repeat. ``views_readback.rst`` records
 the read-back of the hand-off views, and ``own_checks.rst`` each own check
 on a bad input.
 

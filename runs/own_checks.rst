@@ -35,6 +35,12 @@ Each check of our own was then run once on a bad input, and failed there.
        ``u_window.window_q[0]`` moved to (200, 60) um, outside its fence
      - ``FAIL slice group window 1055 of 1056 registers inside
        slice_window``; the operand (816) and detector (240) groups pass
+   * - slice counts with the replacement columns (floorplan check)
+     - the release 1.2 final database with ``u_replace.tap_q[10][0]`` moved
+       from (200.2, 62.6) to (60, 100) um, outside its column
+     - ``FAIL slice group replace_tap 375 of 376 registers inside
+       slice_replace_tap``; the six other groups pass. The moved cell left
+       its rail, so the two grid checks failed as well
    * - views read-back (``make views-check-broken``)
      - a LEF copy with ``out_eol`` renamed to ``out_eop``
      - both timing sessions fail on that pin (``runs/views_readback.rst``)
