@@ -146,7 +146,7 @@ Its outline, pins and views differ from release 1.1's.
 |---|---|---|
 | scan shift | Icarus simulation of the final netlist in shift mode: a pattern through each of the 16 chains, checked at every `scan_out` with the inversion that the chain's SDFH count gives; chain lengths traced from the netlist | `make scan-shift-broken`: two SI nets swapped, chains 2 and 5 must fail |
 | four-state reset | Icarus simulation from an all-X state with both resets at their minimum length; no control output may be X or Z afterwards. Runs on the RTL (also in CI) and on the final netlist | `make reset-x-broken`: the reset of `out_valid`'s register removed |
-| floorplan and layout | `scripts/floorplan_check.tcl` on the final database: starting utilization, macro places and keep-outs, slice registers inside their fences with a count per slice group, density, pin sides, routing layers, supply connections, chains, SLVT share at most 25% | the SLVT share on a database with a third of its LVT cells swapped and a window register moved out of its fence (`runs/own_checks.rst`) |
+| floorplan and layout | `scripts/floorplan_check.tcl` on the final database: starting utilization, macro places and keep-outs, slice registers inside their fences with a count per slice group, density, pin sides, routing layers, supply connections, chains, SLVT share at most 25% | the SLVT share on a database with a third of its LVT cells swapped, a window register moved out of its fence, and a replacement register moved out of its column on the 1.2 layout (`runs/own_checks.rst`) |
 | views read-back | the block timed from the hand-off netlist, SPEF and stand-alone hand-off SDC (read with `source` refused), and the LEF with each corner's late and early Liberty around one instance, with the same port budgets: fails where the Liberty reads more than 2 ps better than the block at any port; the GDS in KLayout against the LEF; every LEF pin at its place in the pin plan | `make views-check-broken` (a pin renamed), `make views-check-arc-broken` (the `out_ready` setup arc 10 ps faster), `make views-check-pins-broken` (`out_valid` moved one track), `make views-check-sdc-broken` (a hand-off SDC that still sources the measuring script) |
 
 The SDC sets no slew limit on clock paths, so no clock-slew script of our own
