@@ -103,8 +103,19 @@ Known weaknesses:
   synchronizer, stuck at 1), which the fcs interface explains.
 - `rtl` rests on random runs for 278 of 29,609 compare points (detector
   squares), not on proof.
-- The Liberty views' 8 ps driver margin was derived on one layout at SS, and
-  a top that reads only the late file is optimistic for hold at the outputs.
+- The Liberty views' 8 ps driver margin was derived on the 1.1 layout at SS,
+  not again on 1.2, and a top that reads only the late file is optimistic
+  for hold at the outputs.
+- The pin plan placed the output pins across the output registers' band of
+  1.1. In 1.2 those registers sit at the band's north end and above it
+  (y 88.6 to 106.1 um), so the pins no longer lie beside them all.
+- The specification's edge counts for when a commit takes effect leave out
+  the crossing delay that its bounds elsewhere allow, so the edge that takes
+  the new settings can be one later than stated.
+- The status and handshake bounds of the specification count the full
+  one-period crossing delay of the SDC, so FRAME_COUNT's window at a pixel
+  reset is given as 10 pixel cycles, where a simulation of the RTL without
+  wire delay lost frames only up to 9.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
