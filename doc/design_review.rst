@@ -330,10 +330,9 @@ it now does.
      - No bound was given for a COMMIT that meets a sof, so a testbench could
        not tell a late copy from a lost one.
      - minor
-     - The copy is armed at the fourth ``pix_clk`` edge after the ``hclk``
-       edge that follows the data phase, or the fifth when the first
-       synchronizer stage resolves late; the specification gives the bound
-       and its derivation, and Requests that meet has a row for it.
+     - The specification, section Commit, gives the edges at which the copy
+       is armed and their derivation, and fcs interface, Requests that meet,
+       has a row for it.
      - the directed simulation (252 runs); the sweep of commit times in
        ``commits`` checks that each frame takes one whole set, not the bound
    * - A5 to A11

@@ -51,24 +51,34 @@ Pixel output
 Frame rules as seen at the ports
 --------------------------------
 
-========================================== ==================================================
-event                                      outcome
-========================================== ==================================================
-``sof`` after exactly FRAME_HEIGHT lines   normal frame end; the next frame carries the flush
-input pauses with flush lines owed         phantom flush lines run; output continues
-``sof`` during a phantom flush line        ``in_ready`` low until that line ends; the new
-                                           frame carries any flush line still owed
-``sof`` with another STRIPE_WIDTH          ``in_ready`` low until every owed flush line has
-                                           run at the old width; then the new width applies
-``sof`` after L < FRAME_HEIGHT lines       frame ends with L output lines; EARLY_SOF set
-``sof`` in mid-line                        ``in_ready`` low while the partial line is padded;
-                                           the partial line gives no output line; EARLY_SOF
-pixel after FRAME_HEIGHT lines, or before  accepted and dropped; EXTRA_LINE set
-the first ``sof``
-``in_eol`` on the wrong column, or missing EOL_MISMATCH set; nothing else changes
-a stall at any point of a line end         output values and order unchanged; trailing and
-                                           phantom shifts wait for the pipeline to advance
-========================================== ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - event
+     - outcome
+   * - ``sof`` after exactly FRAME_HEIGHT lines
+     - normal frame end; the next frame carries the flush
+   * - input pauses with flush lines owed
+     - phantom flush lines run; output continues
+   * - ``sof`` during a phantom flush line
+     - ``in_ready`` low until that line ends; the new frame carries any flush
+       line still owed
+   * - ``sof`` with another STRIPE_WIDTH
+     - ``in_ready`` low until every owed flush line has run at the old width;
+       then the new width applies
+   * - ``sof`` after L < FRAME_HEIGHT lines
+     - frame ends with L output lines; EARLY_SOF set
+   * - ``sof`` in mid-line
+     - ``in_ready`` low while the partial line is padded; the partial line
+       gives no output line; EARLY_SOF set
+   * - pixel after FRAME_HEIGHT lines, or before the first ``sof``
+     - accepted and dropped; EXTRA_LINE set
+   * - ``in_eol`` on the wrong column, or missing
+     - EOL_MISMATCH set; nothing else changes
+   * - a stall at any point of a line end
+     - output values and order unchanged; trailing and phantom shifts wait for
+       the pipeline to advance
 
 The output values of every case follow the specification's formula for the
 operands, with the padded partial line of an early ``sof`` as its one exception.

@@ -439,8 +439,12 @@ offset name            access fields                                            
   BUSY is high while a frame is in progress (Commit below). It is read
   through a synchronizer that the fabric reset does not clear, so a fabric
   reset alone leaves BUSY as the pixel side shows it.
-- An input error is flagged when the pipeline advances with its pixel in the
-  input register, so an output stall delays it.
+- EOL_MISMATCH and EXTRA_LINE are flagged at the edge at which the pipeline
+  takes their pixel from the input register, and EARLY_SOF at the first
+  advance with its ``sof`` there. An output stall delays both, and a ``sof``
+  stays in the input register while a partial line is padded, while owed
+  flush lines run at the old width, and while a commit that clears ENABLE
+  holds it.
 - IRQ_STATUS.FRAME_DONE is set with each FRAME_COUNT step. IRQ_STATUS.ERROR is
   set by every error event, also while its STATUS bit is already set. ``irq``
   is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit.
@@ -486,16 +490,17 @@ the later stages, or, after a copy made while idle, before that frame starts.
 
 The request toggles at the ``hclk`` edge that ends the COMMIT data phase, and
 ``frozen`` rises one ``hclk`` cycle later. The request is armed in the pixel
-domain at the fourth ``pix_clk`` edge after that rise, or at the fifth if the
-synchronizer resolves a cycle late, because ``frozen``'s two synchronizer
-stages, the pixel side's armed register and the frame control's view of it
-take one edge each. A ``sof`` accepted at the third of those pixel edges or
-earlier (within 2.5 + 3 x 0.889 = 5.2 ns of the end of the data phase in
-``func``) keeps the old settings. One accepted at the fifth edge or later (more
-than 6.1 ns after it) takes the new settings, and one accepted at the fourth
-takes either, always as a whole set. This holds when no earlier copy is still
-switching (below) and the pipeline advances in the cycle after the ``sof`` is
-accepted. A stall there can only move the ``sof`` to the new settings. While
+domain at the fourth ``pix_clk`` edge after that rise, or at the fifth or
+sixth where the crossing delay (up to D) or the synchronizer takes an edge
+more, because ``frozen``'s two synchronizer stages, the pixel side's armed
+register and the frame control's view of it take one edge each. A ``sof``
+accepted at the third of those edges or earlier (within 2.5 ns plus three
+pixel periods, 5.1 ns, of the end of the data phase in ``func``) keeps the old
+settings. One accepted at the sixth edge or later (more than 2.5 ns plus five
+pixel periods, 7.0 ns, after it) takes the new settings, and one accepted at
+the fourth or fifth takes either, always as a whole set. This holds when no
+earlier copy is still switching (below) and the pipeline advances in the cycle
+after the ``sof`` is accepted. A stall there can only move the ``sof`` to the new settings. While
 no frame is in progress, PENDING falls within 5 ``hclk`` cycles plus 7 pixel
 cycles of the end of the COMMIT data phase.
 
@@ -665,12 +670,11 @@ die                      223.992    114.480     25,643
 core                     219.672    110.160     24,199
 ======================== ========== =========== ============
 
-The starting utilization, measured by the floorplan check on the scan netlist
-before placement, is 55.9% of the core area that macros and halos leave free.
+The starting utilization is measured on the scan netlist before placement, as
+a share of the core area that macros and halos leave free. The floorplan stage
+fails above 56%; the release run of release 1.2 measured 55.7%.
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, given in its commit. Three have come since: ALPHA_OVERRIDE
-(revision 0x11), BUSY held while a taken sof waits in the input register,
-and PENDING held across a pixel reset during a commit. They fit the outline.
+failing test, given in its commit.
 
 Clock trees
 -----------

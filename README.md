@@ -68,11 +68,10 @@ What 1.2 changes:
   alpha; BYPASS still gives 0. The ID revision is 0x11 (fcs interface,
   Alpha override).
 - BUSY stays high while a sof that was taken waits in the input register,
-  unless a commit that clears ENABLE holds it. It used to read 0 for one
-  pixel cycle before such a sof started its frame.
+  unless a commit that clears ENABLE holds it.
 - A COMMIT stays pending across a pixel reset for both values of the request
-  toggle. With the toggle going from 1 to 0, PENDING used to read 0 for two
-  `hclk` cycles, and setting writes in that time were taken.
+  toggle: PENDING stays high, and setting writes are refused, until the
+  pixel side has copied the settings.
 - The replace unit's 1,413 datapath registers stand in four bit-slice
   columns, one per pipeline stage, each centred on its registers' free
   placement (`runs/slices_replace.rst`). The floorplan check counts every
@@ -95,10 +94,11 @@ Known weaknesses:
 - `pix_clk` clock latency at SS runs from 198.6 to 298.6 ps in the flow's
   latency report of the final layout (1.1: 190 to 294 ps), against the
   plan's aim of about 60 ps of spread.
-- The BUSY test in the bench catches the old fault in 4 to 8 of 12 rounds
-  per stream, and the PENDING test in 9 of 12 first-COMMIT rounds, since
-  both drops are short against the `hclk` reads. The mended RTL passes all
-  rounds.
+- The BUSY test in the bench catches a BUSY that reads 0 for one pixel
+  cycle before a waiting sof starts its frame in 4 to 8 of 12 rounds per
+  stream, and the PENDING test a PENDING that reads 0 for two `hclk` cycles
+  across a pixel reset in 9 of 12 first-COMMIT rounds, since both drops are
+  short against the `hclk` reads. The RTL passes all rounds.
 - One control mutant survives (the reset of the frozen level's
   synchronizer, stuck at 1), which the fcs interface explains.
 - `rtl` rests on random runs for 278 of 29,609 compare points (detector
@@ -108,10 +108,7 @@ Known weaknesses:
   for hold at the outputs.
 - The pin plan placed the output pins across the output registers' band of
   1.1. In 1.2 those registers sit at the band's north end and above it
-  (y 88.6 to 106.1 um), so the pins no longer lie beside them all.
-- The specification's edge counts for when a commit takes effect leave out
-  the crossing delay that its bounds elsewhere allow, so the edge that takes
-  the new settings can be one later than stated.
+  (y 88.6 to 106.1 um), so the pins do not lie beside them all.
 - The status and handshake bounds of the specification count the full
   one-period crossing delay of the SDC, so FRAME_COUNT's window at a pixel
   reset is given as 10 pixel cycles, where a simulation of the RTL without
